@@ -1,0 +1,68 @@
+{
+  "top": "trg_quadrant",
+  "files": [
+    "rtl/common/trg_pkg.sv",
+    "rtl/common/trg_clock_gate.sv",
+    "rtl/quadrant/trg_line_buffer.sv",
+    "rtl/quadrant/trg_patch_queue.sv",
+    "rtl/quadrant/trg_patch_lane.sv",
+    "rtl/quadrant/trg_state_buffer.sv",
+    "rtl/quadrant/trg_cand_sorter.sv",
+    "rtl/quadrant/trg_quadrant.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kylite_trg_tb",
+    "files": [
+      "rtl/common/trg_sync.sv",
+      "rtl/common/trg_reset.sv",
+      "rtl/top/trg_ingress.sv",
+      "rtl/top/trg_state_mem.sv",
+      "rtl/top/trg_cfg_bank.sv",
+      "rtl/top/trg_merge.sv",
+      "rtl/top/trg_apb.sv",
+      "rtl/top/trg_regfile.sv",
+      "rtl/top/kylite_trg.sv",
+      "tb/kylite_trg_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_quad_nw",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kylite_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/trg_quadrant/config.mk",
+    "sdc": [
+      "constraints/trg_quadrant/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
