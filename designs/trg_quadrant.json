@@ -8,6 +8,7 @@
     "rtl/quadrant/trg_patch_lane.sv",
     "rtl/quadrant/trg_state_buffer.sv",
     "rtl/quadrant/trg_cand_sorter.sv",
+    "rtl/quadrant/trg_word_pipe.sv",
     "rtl/quadrant/trg_quadrant.sv"
   ],
   "inc": [],
@@ -31,10 +32,12 @@
       "rtl/top/trg_ingress.sv",
       "rtl/top/trg_state_mem.sv",
       "rtl/top/trg_cfg_bank.sv",
+      "rtl/top/trg_merge_pair.sv",
       "rtl/top/trg_merge.sv",
       "rtl/top/trg_apb.sv",
       "rtl/top/trg_regfile.sv",
       "rtl/top/kylite_trg.sv",
+      "tb/trg_pin_checker.sv",
       "tb/kylite_trg_tb.sv"
     ],
     "inc": [],
@@ -44,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_quad_nw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=gaps",
+      "+test=errors",
+      "+test=config",
+      "+test=mask",
+      "+test=flash_track",
+      "+test=snapshot",
+      "+test=state_access",
+      "+test=resets_core",
+      "+test=resets_apb",
+      "+test=resets_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,8 @@ The APB slave follows APB3 with wait states. A transfer is captured in the
 access phase, passed to the ``clk`` domain by a four-phase request and
 acknowledge, and completes with ``apb_pready`` high for one cycle. The
 number of wait states is not fixed; it is at least 4 ``pclk`` cycles.
-``apb_prdata`` is zero on writes and on errors.
+``apb_prdata`` is zero on writes and on errors. A read of a write-only
+register returns zero without an error.
 
 A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
 an address that no register decodes, a write to a read-only register, a

@@ -210,7 +210,7 @@ following table; a cell that is not listed keeps the state.
 State       Class         Action
 ==========  ============  ==================================================
 STOPPED     any           the beat is dropped
-PRIMING     any           the beat is dropped; ``stray`` is set if running
+PRIMING     any           the beat is dropped
 ARMED       start         a frame opens with this beat as beat 0 (OPEN)
 ARMED       beat,         the beat is dropped and ``stray`` is set
             mismatch
@@ -220,8 +220,9 @@ OPEN        start,        the frame is dropped (section 5.2), PRIMING
             mismatch
 ==========  ============  ==================================================
 
-A frame is exactly 144 beats. A 145th beat finds no frame open and is a
-stray beat. An early ``sof`` drops the open frame and does not open one, so
+Clearing ``run`` moves ARMED to STOPPED at once, and PRIMING when its
+wait has passed. A frame is
+exactly 144 beats. A 145th beat finds no frame open and is a stray beat. An early ``sof`` drops the open frame and does not open one, so
 the beats that follow it are stray until the next ``sof`` that finds the
 ingress ARMED.
 
@@ -246,9 +247,10 @@ leaves STOPPED, which it does when ``run`` is set and the initialisation
 pass has finished. On every restart and abort a partition discards the
 state words that it has read ahead for the open or next frame, reads words
 0 to 7 again, and takes previous-frame persistence as zero for the next
-frame that opens. The ingress stays in PRIMING for 12 cycles after the
-cycle of the restart or abort, so a frame can open at the earliest 12
-cycles after it.
+frame that opens. The ingress stays in PRIMING after a restart or abort,
+so that a start can open a frame only when it is at the west pins 12 cycles
+or more after the offending beat (or after the cycle in which the restart
+was issued at the pins' timing).
 
 5.4 Start and stop
 ------------------
@@ -256,8 +258,8 @@ cycles after it.
 Clearing ``run`` stops the trigger at the next frame boundary: an open frame
 completes and no new frame opens. The state memories are idle when the
 ingress is STOPPED, the initialisation pass has finished, and 32 cycles have
-passed since the last frame closed or was dropped, which retires every
-write-back.
+passed since the closing or offending beat was in the ingress register,
+which retires every write-back.
 
 5.5 Configuration commit
 ------------------------
@@ -292,13 +294,20 @@ The frame number counts trigger words from zero after ``rst_n``, dropped
 frames included. It is read in ``FRAME_COUNT``, and its two low bits are
 sent in each word.
 
+The frame number of a frame is the count of trigger words sent before its
+own. ``FRAME_COUNT`` counts up in the cycle in which a word is sent, and
+``ERROR_COUNT`` in the cycle after the offending beat is registered. The
+snapshot of a processed frame is taken at edge ``X(143)`` + 8, in the first
+merge, unless ``snap_hold`` is set. An empty list entry reads zero.
+
 6.3 Initialisation
 ------------------
 
 After ``rst_n`` is released, the four state memories are written with zero
 at words 0 to 143, one word per cycle in all four in parallel. ``init_done``
 is set when the pass has finished. Until then the ingress is STOPPED and
-state access over APB ends with PSLVERR.
+state access over APB ends with PSLVERR. The partitions issue no state
+access before the restart that follows the pass.
 
 7 Timing
 ========
@@ -352,7 +361,14 @@ exchange out       ``x*_out_pers`` for word ``w`` loaded at ``X(w)`` + 1
 exchange in        ``x*_in_pers`` for word ``w`` captured at ``X(w)`` + 2
 ``cand_done``      loaded at ``X(143)`` + 7, high for one cycle
 ``A``              ``pix_abort`` captured in the partition's input register
+trigger            ``trig_valid`` high in the cycle after edge ``X(143)`` + 11
 =================  ===========================================================
+
+The top numbers edges so that a beat at the west pins in the cycle after
+edge ``c`` is captured by the ingress register at edge ``c`` + 1 and by the
+partition at ``P(b)`` = ``c`` + 2. Word 137 is made ready only by the last
+beat, and words 138 to 143 leave the queue after it, so ``X(143)`` =
+``c`` + 11 for every processed frame, whatever the gaps between beats.
 
 A read for word ``b`` + 8 (modulo 144, across the frame boundary) is issued
 when beat ``b`` is captured. After a restart or abort captured at ``A`` the
@@ -384,7 +400,9 @@ clock-domain handshake is also reset by the other domain's reset, through a
 synchroniser of its own clock.
 
 While ``rst_n`` is asserted, ingress beats are dropped, ``trig_valid`` is
-low and every APB transfer completes with PSLVERR and read data zero. While
+low and every APB transfer completes with PSLVERR and read data zero. Transfers still end with PSLVERR for up to 4
+``pclk`` edges after ``rst_n`` is released, the depth of the synchroniser
+that carries the release. While
 ``presetn`` is asserted, ``pready`` is low and no transfer is accepted, and
 the core keeps running. A transfer that either reset interrupts is
 performed at most once and never after the reset is released.

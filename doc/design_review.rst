@@ -1,0 +1,66 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst                 Review findings and their coverage
+   ----------------------------------------------------------------------
+
+==================================
+Kylite-TRG design review
+==================================
+
+1 Findings
+==========
+
+The plan was read against the requirements by reviewers who had no part in
+it, with concrete cases worked through its budgets, floorplan, clocking and
+hazards. A second reading of the plan added the cases S1 to S6. Each
+finding, the fix that the specification now carries and the test or run
+that covers it are given in the following table. The bench runs are those
+of the top-level testbench (``+test=NAME``).
+
+=====  ============  ==========================================  ==========================================  ==================================
+ID     Severity      Failing case                                Fix                                         Test or run
+=====  ============  ==========================================  ==========================================  ==================================
+R1     latency       Row 23 leaves 7 words, not 6; draining      Lanes take a word in every cycle from an    ``workload``, ``burst``, ``gaps``;
+                     them in the next frame's beats waits for    8-word queue; exchange outputs straight     ``FIGURE latency_cycles`` and
+                     the next ``sof``; separate exchange         from the input register; budget of 22       ``frame_cycles``
+                     registers cost one more edge                cycles
+R2     reset         An APB write in flight when ``rst_n``       Four-phase handshake; each side reset by    ``resets_core``, ``resets_apb``,
+                     falls hangs PREADY or is performed late;    both resets; minimum lengths from the       ``resets_both``
+                     ``presetn`` alone starts a phantom write    synchroniser depths
+R3     data loss     A mask written after reset is erased by     State access only while idle, otherwise     ``state_access``; SRAM
+                     the initialisation pass; write-back         PSLVERR; indirect access                    same-address assertion in
+                     overwrites an APB write after a stop                                                    ``trg_state_mem``
+R4     function      One stream drops a beat: the exchange       One common ``valid`` and ``sof``; frames    ``errors``
+                     pairs wrong beats; a 143-beat frame         of exactly 144 beats; ``pix_abort`` on any
+                     never ends                                  mismatch
+R5     function      Gains written 16 cycles apart give a        Pending and active sets, copied at the      ``config``
+                     frame mixed gains; stale persistence        first ``sof`` after a commit; persistence
+                     after a restart fires too early             zero in the first frame after a restart
+R6     function      A masked hot pixel still enters its eight   The mask zeroes the pixel before any sum    ``mask``
+                     neighbouring patches
+R7     function      A flash fills the list and hides a track    Track bit per hit, OR at the top            ``flash_track``
+R8     function      A list read takes a third of a frame;       Per-frame snapshot with its frame number;   ``snapshot``
+                     direct state mapping exceeds 4 KB           indirect state access
+R9     sign-off      The SRAM's 0.04 ns pin slew was to be       A ``clkinv_16`` against every address and   sign-off ``electrical`` on the
+                     waived on 160 pins                          mask pin; ``wmask0`` tied                   routed top
+R10    reset         ``sof`` right after reset meets the         Trigger starts after the pass and ``run``   ``resets_core``, ``state_access``
+                     initialisation pass
+R11    floorplan     The partition and die were too small for    Partition about 670 x 670 um, die about     first placement; own floorplan
+                     50% at freeze and for the east arm          2,650 x 2,550 um                            check
+R12    floorplan     A mirror puts ``xv_out[k]`` opposite        Bit k of an input one track from bit k of   global route of the top
+                     ``xv_out[k]``; 96 nets along one channel    its output
+S1     data loss     Words read ahead before a stop are used     Every restart and abort discards the        ``state_access``, ``errors``
+                     after APB changed the memory                read-ahead words and re-reads words 0 to
+                                                                 7; a frame opens only after 12 cycles
+S2     function      An abort early in frame N+1 destroys the    Entries carry their frame; the abort        ``errors``
+                     complete frame N                            affects only the open frame
+S3     function      Masked pixels at inner edges still reach    The sender's input register holds masked    ``mask``
+                     the neighbours' sums                        counts
+S4     function      A commit changes the configuration for      Configuration captured when a frame's       ``config``
+                     the last words of the previous frame        first word enters the lanes
+S5     function      Lists read over APB are torn                ``snap_hold`` holds all four lists and      ``snapshot``
+                                                                 the frame number
+S6     function      Restart and words after a framing error     Early ``sof`` opens no frame; one invalid   ``errors``
+                     are undefined                               word per dropped frame, 22 cycles after
+                                                                 the offending beat
+=====  ============  ==========================================  ==========================================  ==================================
