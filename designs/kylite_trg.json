@@ -75,7 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/kylite_model.py",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "trg_quadrant"
   ],
   "platform": "sky130hd",
   "flow": {

@@ -1,0 +1,210 @@
+..
+   ----------------------------------------------------------------------
+   floorplan.rst                     Kylite-TRG floorplan note
+   ----------------------------------------------------------------------
+
+==================================
+Kylite-TRG floorplan
+==================================
+
+1 Die
+=====
+
+The top level ``kylite_trg`` is an L-shaped block of 2670 x 2555 um in
+sky130hd. The chip's high-voltage control and housekeeping ADC take the
+north-east notch, 890 x 1022 um (a third of the width and 40% of the
+height), which lies above y = 1533 um and east of x = 1780 um. The flow
+sees a rectangular die, so the notch carries a hard placement blockage and
+a routing obstruction on li1 and met1 to met5, and no row reaches into it.
+The core is inset by one site and four rows (10.12 um and 10.88 um) on
+every edge.
+
+The four partitions sit as a 2 x 2 cluster in the south-west. Two arms of
+SRAM pairs wrap the cluster: the north arm above it and the east arm below
+the notch. All coordinates below are in um from the die's lower-left
+corner.
+
+2 Regions
+=========
+
+The regions and what they hold are given in the following table.
+
+=================  ==============================  ====================================================
+Region             Extent (x, y)                   Contents
+=================  ==============================  ====================================================
+West strip         10 to 130, 10 to 2543           Ingress registers beside the pixel pins, NW and SW
+                                                   state buses running north
+South strip        10 to 2660, 10 to 150           SW and SE ingress, configuration banks, candidate
+                                                   runs and first merge, test and clock pins
+Cluster            130 to 1508, 150 to 1528        Four partitions with 40 um plain channels
+North band         130 to 1780, 1528 to 1628       NW and NE configuration banks, NW plus NE first merge,
+                                                   routing band for the north-edge nets of NW and NE
+North arm          130 to 1169, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
+                                                   register bands
+Vertical channel   1508 to 1608, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
+East arm           1608 to 2647, 617 to 1533       SE pair (lower) and NE pair (upper) with their
+                                                   register bands
+South-east area    1608 to 2660, 10 to 617         Final merge, APB, register file, trigger output
+                                                   registers next to the south pins
+Notch              1780 to 2670, 1533 to 2555      Blocked for placement and every routing layer
+=================  ==============================  ====================================================
+
+3 Main sizes
+============
+
+The partition is 669.30 x 669.12 um (1455 sites by 246 rows, at 50%
+utilisation when frozen). Mirrored pins stay on their tracks only if a
+partition's origin steps by the met2 pitch (0.46 um) in x and the met3
+pitch (0.68 um) in y. The channels are therefore 39.56 um (86 met2
+pitches) between the columns and 39.44 um (58 met3 pitches) between the
+rows, and the cluster is 1378.16 x 1377.68 um.
+
+An SRAM is 479.78 x 397.5 um. A pair stands side by side with a 60 um gap,
+which holds the port-1 address drivers and keeps the placer's logic out of
+the gap, so a pair is 2 x 479.78 + 60 = 1019.56 um wide. Each macro has a
+30 um register band on its ``dout1`` (north) edge and on its ``din0``
+(south) edge, so two stacked pairs need 2 x 397.5 + 4 x 30 = 915 um.
+
+The width of the die follows from the south row of the L, as given in the
+following table.
+
+====================================================  ==========
+Item                                                  Width (um)
+====================================================  ==========
+Core inset                                            10.12
+West strip                                            119.60
+Cluster, two partitions and one channel               1378.16
+Vertical channel                                      99.82
+East arm, one pair                                    1019.56
+Outer halo of the east pair and core inset            32.74
+Die                                                   2670.00
+====================================================  ==========
+
+The height follows from the west column of the L, as given in the
+following table.
+
+====================================================  ===========
+Item                                                  Height (um)
+====================================================  ===========
+Core inset                                            10.88
+South strip                                           139.40
+Cluster, two partitions and one channel               1377.68
+North band                                            99.88
+North arm, two pairs and four register bands          915.14
+Core inset and grid rounding                          12.02
+Die                                                   2555.00
+====================================================  ===========
+
+The west strip carries the NW and SW state buses (146 wires each) north
+past the cluster. Its 120 um hold 260 met2 and 130 met4 tracks, of which
+the buses take 292 where both run side by side. The vertical channel is
+narrower, because the NE and SE buses cross it rather than run along it.
+The notch's lower edge at 1533 um clears the cluster (top at 1528 um), and
+the east arm's upper register band ends there. The east arm's pairs are
+placed from the notch downwards, which leaves the south-east area for the
+final merge and the APB logic.
+
+4 Partitions and channels
+=========================
+
+The partitions are placed as given in the following table. Each is mirrored
+so that its inner edges face its neighbours, and so that its south-east
+corner in R0, which holds the clock pin and the diagonal exchange, lies at
+the centre of the cluster.
+
+=============  ===========  ======================
+Instance       Orientation  Lower-left corner
+=============  ===========  ======================
+``u_quad_nw``  R0           (129.72, 858.84)
+``u_quad_ne``  MY           (838.58, 858.84)
+``u_quad_sw``  MX           (129.72, 150.28)
+``u_quad_se``  R180         (838.58, 150.28)
+=============  ===========  ======================
+
+The two channels carry soft placement blockages, so that only repeaters
+and the clock trunk are placed there. Each clock pin lies about 50 um from
+the centre of the cluster.
+
+5 SRAM pairs
+============
+
+Each SRAM is matched to its quadrant and word half by tracing its
+``dout1`` pins to the ``st_rd_data`` pins of a partition, and no instance
+name is assumed. The low half (bits 31:0) is placed in R0 and the high
+half in MY, so that both port-0 address edges face outwards and the port-1
+address pins of both macros face the gap. Only R0, MX, MY and R180 are
+used, because the macros' vertical met4 supply rings must cross the top's
+horizontal met5 straps. The pairs are placed as given in the following
+table.
+
+=========  ==================  =====================  =====================
+Quadrant   Arm                 Low half (R0)          High half (MY)
+=========  ==================  =====================  =====================
+NW         North, lower        (129.72, 1657.84)      (669.30, 1657.84)
+SW         North, upper        (129.72, 2115.48)      (669.30, 2115.48)
+SE         East, lower         (1607.70, 647.36)      (2147.28, 647.36)
+NE         East, upper         (1607.70, 1105.00)     (2147.28, 1105.00)
+=========  ==================  =====================  =====================
+
+The outer address edges and the gap carry 20 um soft halos, while the
+``dout1`` and ``din0`` edges are left open for the register bands. After
+the power grid, every ``clkinv_16`` that drives an address or mask pin is
+found from the pin's net and fixed in the nearest free site outside the
+macro, within 12 um of its pin. Its output net is kept from buffering.
+
+6 Pins
+======
+
+The top's pins are placed as given in the following table. Pins on the
+west edge are on met3 and pins on the south edge on met2.
+
+=====================================  =====  ========================
+Ports                                  Edge   Position (um)
+=====================================  =====  ========================
+``pix_se_*``, ``pix_sw_*``             West   y = 19 to 139
+``pix_nw_*``, ``pix_ne_*``             West   y = 1532 to 1618
+``scan_en``, ``test_mode``, ``scan_*``  South  x = 170 to 370
+``rst_n``, ``clk``                     South  x = 1547, 1559
+``trig_valid``, ``trig_word``          South  x = 1648 to 1908
+``pclk``, ``presetn``                  South  x = 1968, 1980
+``apb_*``                              South  x = 2008 to 2568
+=====================================  =====  ========================
+
+``clk`` enters below the vertical channel, where the trunk starts on its
+way to the cluster centre.
+
+7 Power grid
+============
+
+The standard-cell grid has met1 rails, met4 straps of 1.6 um every
+27.14 um and met5 straps of 1.6 um every 27.2 um for each net. met5
+carries power alone, and signals route on met1 to met4. The partitions'
+met4 straps and the SRAMs' met4 rings (``vccd1`` and ``vssd1``) are joined
+by macro grids wherever the top's met5 straps cross them. The static drop
+limit of 3% per rail is shared as 1.0% inside the partition and 2.0% at
+the top, with 4 mW per SRAM. The top is fed from the chip's supply pads,
+one every 217.6 um (every eighth strap of each net) on the four outer
+edges of the L. The notch's edges carry no feed.
+
+8 Floorplan checks
+==================
+
+The placed top is held to the targets given in the following table.
+
+=====================  ========================================================
+Target                 Rule
+=====================  ========================================================
+Notch                  Hard blockage and obstructions on met1 to met5, no row,
+                       cell, wire or pin inside it
+Channels               Both partition channels wider than 0 and at most 40 um
+Orientation            Every macro in R0, MX, MY or R180, partitions as in
+                       section 4
+Clock corner           Every partition clock pin within 60 um of the cluster
+                       centre
+Pin sides              ``pix_*`` west, every other signal port south, ``clk``
+                       below the vertical channel
+Routing layers         Signals at most met4, no signal shape or pin on met5,
+                       both supplies on met5
+SRAM drivers           Every address and mask pin driven by an inverter of
+                       size 16 within 30 um
+=====================  ========================================================

@@ -1,0 +1,188 @@
+..
+   ----------------------------------------------------------------------
+   floorplan_quadrant.rst            Partition floorplan and port budgets
+   ----------------------------------------------------------------------
+
+==================================
+Kylite-TRG partition floorplan
+==================================
+
+1 Partition trg_quadrant
+========================
+
+The partition is one square block of standard cells with no macro, hardened
+once and placed four times (NW in R0, NE in MY, SW in MX, SE in R180). It
+routes met1 to met4. Its supply pins are the met4 straps, which the top
+joins from met5. Everything below is given for the NW placement.
+
+1.1 Outline
+-----------
+
+The outline is sized from the first synthesis of the partition's RTL, so
+that the cells fill 50% of the core at freeze. Taps, the clock tree and
+timing repair add 7 to 10 points of utilisation over the synthesised cells,
+and the plan takes 8.5. Every scan flop is larger than the flop it replaces
+by 6.26 um2 (``sdfxtp_1`` against ``dfxtp_1``, and likewise for ``sdfrtp``
+and ``sedfxtp``), and that growth is added before sizing. The figures are
+given in the following table.
+
+=====================================  ==================================
+Item                                   Value
+=====================================  ==================================
+Synthesised cells                      18,590
+Synthesised area                       151,235 um2
+Scan flops for the 3,861 flops         +24,154 um2
+Cells to place                         175,389 um2
+Share of the core at placement         50% less 8.5 points, 41.5%
+Core area                              422,539 um2
+Rows                                   239 of 2.72 um, 650.08 um
+Sites                                  1,413 of 0.46 um, 649.98 um
+Die                                    649.98 x 651.44 um
+=====================================  ==================================
+
+The partition has no supply ring and the top's channels begin at its edge,
+so the core is flush with the die on the west and east. On the south and
+north it stands 0.68 um (two met1 tracks) inside the die. The outer rails
+are 0.48 um wide and centred on the core's edge, so they would otherwise
+lie half outside the outline, and two tracks keep the cells on the met1
+track grid. Whole rows and sites make the core, so every row starts and
+ends with a tap.
+
+The die is 1,413 met2 pitches wide and 958 met3 pitches high. A mirrored
+copy therefore keeps every pin on the top's routing tracks, provided that
+its origin also lies on the met2 grid in x and on the met3 grid in y.
+
+At placement the cells must fill 41.5% of the core, the taps 1.7 points
+(5,663 ``tapvpwrvgnd_1``) and the port buffers 1.2 points (652 ``buf_4``),
+which makes 44.4%. The floorplan check holds the placed database to 44.4%
+within 2 points. The tree, timing repair and hold repair then have
+5.1 points left before the 50% of the freeze.
+
+1.2 Pins
+--------
+
+Pins are placed by a script that finds each group of ports by name and lays
+it on consecutive routing tracks. Vertical pins are on met2 (pitch 0.46 um)
+and horizontal pins on met3 (pitch 0.68 um). The groups, their edges and
+their positions along the edge, from the west end or from the south end,
+are given in the following table.
+
+===========================================  ======  =====  ================  ========
+Group                                        Edge    Pins   Position (um)     Spacing
+===========================================  ======  =====  ================  ========
+``pix_valid``, ``pix_sof``, ``pix_abort``,   north   35     20 to 51          2 tracks
+``pix_data``
+``cfg_*``                                    north   151    256 to 394        2 tracks
+``cand_*``                                   north   132    509 to 630        2 tracks
+``st_wr_*``                                  west    73     227 to 325        2 tracks
+``st_rd_*``                                  west    73     326 to 424        2 tracks
+``rst_n``, ``scan_en``, ``test_mode``,       west    11     20 to 34          2 tracks
+``scan_in``, ``scan_out``
+``xh_*``                                     east    40     306 to 345        pairs
+``xv_*``                                     south   112    286 to 363        pairs
+``xd_*``                                     south   24     614 to 630        pairs
+``clk``                                      south   1      640               single
+===========================================  ======  =====  ================  ========
+
+The north edge faces the north arm, where the ingress arrives from the west
+strip and the first merge lies between NW and NE. The state pins are centred
+on the west edge. Under MX they keep their distance from the inner edge, so
+the SW state bus leaves SW 227 to 424 um below the channel and then passes
+the channel and the height of NW before it reaches the north arm.
+
+On the three exchange groups, input bit k and output bit k sit on adjacent
+tracks of the same layer, and one free track follows every pair. A mirror
+keeps positions along its axis, so each output then faces its partner's
+input one track away and crosses the channel with a one-pitch jog, as the
+design review requires (R12). The free track holds the vias of the two
+jogs that cross. ``clk`` sits 10 um from the south-east corner, so that the
+four clock pins meet at the centre of the cluster under the four
+orientations.
+
+1.3 Power grid
+--------------
+
+The grid has met1 rails of 0.48 um on every row and met4 straps of 1.6 um,
+with VSS and VDD alternating every 27.14 um (54.28 um between straps of one
+net). The straps are the block's only supply pins. pdngen also makes pins
+of the met1 rail ends at the die edge, and the flow removes those.
+
+The straps are spaced for routing rather than for drop, and they take about
+10% of the met4 tracks. With 32.8 mW at the slow corner (the flow's
+estimate at placement, with default switching activity), each of the 11 VDD
+straps carries 1.9 mA. The drop is estimated in the following table, for a
+segment fed at both ends of its span.
+
+=====================================  ============  ===========
+Segment                                Span          Drop
+=====================================  ============  ===========
+met1 rail between VDD straps           54.28 um      13 uV
+met4 strap between met5 crossings      50 um         26 uV
+met4 strap fed only at its two ends    650 um        4.5 mV
+=====================================  ============  ===========
+
+Even the last case is 0.28% of 1.60 V, within the partition's 1.0% share of
+the static drop. The estimate rests on default activity, and the sign-off
+figure comes from the workload at the top.
+
+1.4 Scan
+--------
+
+Every flop is replaced by its scan twin when the floorplan is made, so that
+the first placement sees the scan area and the ``scan_en`` net. After global
+placement the flops are stitched into the four chains of ``scan_in[3:0]``
+and ``scan_out[3:0]``, in serpentine order over bands of 30 um, and the
+chains differ in length by one flop at most. The partition holds one clock,
+so every chain stays in one domain, and it holds no synchroniser, so no
+chain can end on a first stage.
+
+1.5 Port budgets
+----------------
+
+Every data port of the partition is registered inside it, so each port path
+has one register inside and one at the top. One set of budgets serves all
+four placements. The top owns ``D_in`` before every input pin and ``D_out``
+after every output pin, counted from the mean clock arrival at the
+partition's registers. With the period ``T`` of 12.5 ns and the setup
+uncertainty ``U`` of 0.375 ns, the partition keeps ``T - U - D`` for its own
+part of each path.
+
+The longest run is the SW state bus, about 3.0 mm from the SW partition up
+the west strip to its SRAM pair in the north arm. A register beside the
+pair, a short stub and six ``buf_16`` repeaters 500 um apart bring a bit
+to the far end in 3.00 ns at the slow corner, with 5% derates and the
+flow's wire resistance and capacitance raised by 10%. With 0.3 ns for the
+skew between that register and the partition's mean arrival, the run needs
+3.3 ns outside the pin. The write direction needs about the same.
+
+The exchange between two partitions joins an output budget and an input
+budget in one cycle. The sending partition may use ``T - U - D_out``, the
+receiving one ``T - U - D_in``, and the channel between them adds ``w`` of
+about 0.05 ns, so the two budgets must satisfy
+``D_in + D_out >= T - U + w``, which is 12.18 ns. This bound, and not the
+long run, sets the budgets. The values are given in the following table.
+
+=====================================  ==========  ==========================
+Quantity                               Value       Basis
+=====================================  ==========  ==========================
+``D_in``, ``D_out``, maximum           6.25 ns     ``T`` / 2, above 6.09 ns
+``D_in``, ``D_out``, minimum           0.00 ns     no credit for the outside
+Partition share of a port path         5.875 ns    ``T - U - D``
+Margin on the SW state bus             2.95 ns     6.25 ns less 3.3 ns
+Margin on the exchange bound           0.32 ns     12.50 ns less 12.18 ns
+Driver of every input                  ``buf_4``
+Load on every output                   20 fF
+=====================================  ==========  ==========================
+
+Every pin faces a ``buf_4``, either a repeater of the top in the channel or
+the port buffer of the neighbouring partition, which the flow makes a
+``buf_4``. The 20 fF load is that buffer's input and up to 80 um of channel
+wire, so the top places its first repeater within 80 um of each partition
+pin. The minimum delays of zero make each partition meet hold on its own
+side of every port. The same budgets hold in the shift and capture modes at
+50 ns.
+
+At the first placement the longest port paths inside the partition took
+2.73 ns to an output (``xh_out_pix[3]``) and 3.27 ns from an input to its
+registers (``scan_en`` to the 3,861 scan enables), both within the
+5.875 ns share.
