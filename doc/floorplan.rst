@@ -150,7 +150,7 @@ The outer address edges and the gap carry 20 um soft halos, while the
 ``dout1`` and ``din0`` edges are left open for the register bands. After
 the power grid, every ``clkinv_16`` that drives an address or mask pin is
 found from the pin's net and fixed in the nearest free site outside the
-macro, within 12 um of its pin. Its output net is kept from buffering.
+macro, 16 um from its pin at most. Its output net is kept from buffering.
 
 6 Pins
 ======
@@ -162,7 +162,7 @@ west edge are on met3 and pins on the south edge on met2.
 Ports                                  Edge   Position (um)
 =====================================  =====  ========================
 ``pix_se_*``, ``pix_sw_*``             West   y = 19 to 139
-``pix_nw_*``, ``pix_ne_*``             West   y = 1532 to 1618
+``pix_nw_*``, ``pix_ne_*``             West   y = 1533 to 1619
 ``scan_en``, ``test_mode``, ``scan_*``  South  x = 170 to 370
 ``rst_n``, ``clk``                     South  x = 1547, 1559
 ``trig_valid``, ``trig_word``          South  x = 1648 to 1908

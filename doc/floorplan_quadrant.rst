@@ -37,18 +37,18 @@ Share of the core at placement         50% less 8.5 points, 41.5%
 Core area                              422,539 um2
 Rows                                   239 of 2.72 um, 650.08 um
 Sites                                  1,413 of 0.46 um, 649.98 um
-Die                                    649.98 x 651.44 um
+Die                                    649.98 x 655.52 um
 =====================================  ==================================
 
 The partition has no supply ring and the top's channels begin at its edge,
 so the core is flush with the die on the west and east. On the south and
-north it stands 0.68 um (two met1 tracks) inside the die. The outer rails
-are 0.48 um wide and centred on the core's edge, so they would otherwise
-lie half outside the outline, and two tracks keep the cells on the met1
-track grid. Whole rows and sites make the core, so every row starts and
-ends with a tap.
+north it stands one row (2.72 um) inside the die. The outer rails are
+0.48 um wide and centred on the core's edge, so they would otherwise lie
+half outside the outline, and rows can only start on multiples of the row
+height. Whole rows and sites make the core, so every row starts and ends
+with a tap.
 
-The die is 1,413 met2 pitches wide and 958 met3 pitches high. A mirrored
+The die is 1,413 met2 pitches wide and 964 met3 pitches high. A mirrored
 copy therefore keeps every pin on the top's routing tracks, provided that
 its origin also lies on the met2 grid in x and on the met3 grid in y.
 
@@ -74,11 +74,11 @@ Group                                        Edge    Pins   Position (um)     Sp
 ``pix_data``
 ``cfg_*``                                    north   151    256 to 394        2 tracks
 ``cand_*``                                   north   132    509 to 630        2 tracks
-``st_wr_*``                                  west    73     227 to 325        2 tracks
-``st_rd_*``                                  west    73     326 to 424        2 tracks
+``st_wr_*``                                  west    73     229 to 327        2 tracks
+``st_rd_*``                                  west    73     328 to 426        2 tracks
 ``rst_n``, ``scan_en``, ``test_mode``,       west    11     20 to 34          2 tracks
 ``scan_in``, ``scan_out``
-``xh_*``                                     east    40     306 to 345        pairs
+``xh_*``                                     east    40     308 to 347        pairs
 ``xv_*``                                     south   112    286 to 363        pairs
 ``xd_*``                                     south   24     614 to 630        pairs
 ``clk``                                      south   1      640               single
@@ -87,7 +87,7 @@ Group                                        Edge    Pins   Position (um)     Sp
 The north edge faces the north arm, where the ingress arrives from the west
 strip and the first merge lies between NW and NE. The state pins are centred
 on the west edge. Under MX they keep their distance from the inner edge, so
-the SW state bus leaves SW 227 to 424 um below the channel and then passes
+the SW state bus leaves SW 229 to 426 um below the channel and then passes
 the channel and the height of NW before it reaches the north arm.
 
 On the three exchange groups, input bit k and output bit k sit on adjacent

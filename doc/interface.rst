@@ -182,3 +182,7 @@ Port                 Dir   Width         Function
 Exchanged pixels are masked by the sender, since the sender's input
 register already holds masked counts. Exchanged persistence values outside
 the module, and all of them in the first frame after a restart, are zero.
+Position (24, 24) comes only from ``xd_in_pers``, so bits [11:8] of
+``xh_out_pers`` for row 23 and bits [23:20] of ``xv_out_pers`` for word
+(23, 5) are zero. Between the words for which they are defined, the
+exchange persistence ports hold values that the receiver ignores.

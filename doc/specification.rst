@@ -370,9 +370,10 @@ partition at ``P(b)`` = ``c`` + 2. Word 137 is made ready only by the last
 beat, and words 138 to 143 leave the queue after it, so ``X(143)`` =
 ``c`` + 11 for every processed frame, whatever the gaps between beats.
 
-A read for word ``b`` + 8 (modulo 144, across the frame boundary) is issued
-when beat ``b`` is captured. After a restart or abort captured at ``A`` the
-reads of words 0 to 7 are issued from ``A`` + 1, and beat 0 of the next
+The read of word ``b`` + 8 (modulo 144, across the frame boundary) is
+loaded into ``st_rd_en`` and ``st_rd_addr`` at ``P(b)`` + 1. After a restart
+or abort captured at ``A`` the reads of words 0 to 7 are loaded from ``A`` +
+1, and beat 0 of the next
 frame may be captured at ``A`` + 12 or later. A word of a dropped frame is
 written back if ``X(w)`` + 6 < ``A``. Every later word of that frame,
 queued or in the lanes, is discarded.
