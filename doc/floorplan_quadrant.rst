@@ -20,11 +20,13 @@ joins from met5. Everything below is given for the NW placement.
 
 The outline is sized from the first synthesis of the partition's RTL, so
 that the cells fill 50% of the core at freeze. Taps, the clock tree and
-timing repair add 7 to 10 points of utilisation over the synthesised cells,
-and the plan takes 8.5. Every scan flop is larger than the flop it replaces
-by 6.26 um2 (``sdfxtp_1`` against ``dfxtp_1``, and likewise for ``sdfrtp``
-and ``sedfxtp``), and that growth is added before sizing. The figures are
-given in the following table.
+timing repair add 7 to 10 points of utilisation over the synthesised cells.
+A first tree and hold repair on an outline sized for 8.5 points measured
+9.2 points in all (run q5 of the run records), with routing repair still to
+come, so the outline takes 10. Every scan flop is larger than the flop it
+replaces by 6.26 um2 (``sdfxtp_1`` against ``dfxtp_1``, and likewise for
+``sdfrtp`` and ``sedfxtp``), and that growth is added before sizing. The
+figures are given in the following table.
 
 =====================================  ==================================
 Item                                   Value
@@ -33,11 +35,11 @@ Synthesised cells                      18,590
 Synthesised area                       151,235 um2
 Scan flops for the 3,861 flops         +24,154 um2
 Cells to place                         175,389 um2
-Share of the core at placement         50% less 8.5 points, 41.5%
-Core area                              422,539 um2
-Rows                                   239 of 2.72 um, 650.08 um
-Sites                                  1,413 of 0.46 um, 649.98 um
-Die                                    649.98 x 655.52 um
+Share of the core before taps          50% less 10 points, 40%
+Rows                                   243 of 2.72 um, 660.96 um
+Sites                                  1,437 of 0.46 um, 661.02 um
+Core area                              436,908 um2, 40.1% for the cells
+Die                                    661.02 x 666.40 um
 =====================================  ==================================
 
 The partition has no supply ring and the top's channels begin at its edge,
@@ -48,15 +50,15 @@ half outside the outline, and rows can only start on multiples of the row
 height. Whole rows and sites make the core, so every row starts and ends
 with a tap.
 
-The die is 1,413 met2 pitches wide and 964 met3 pitches high. A mirrored
+The die is 1,437 met2 pitches wide and 980 met3 pitches high. A mirrored
 copy therefore keeps every pin on the top's routing tracks, provided that
 its origin also lies on the met2 grid in x and on the met3 grid in y.
 
-At placement the cells must fill 41.5% of the core, the taps 1.7 points
-(5,663 ``tapvpwrvgnd_1``) and the port buffers 1.2 points (652 ``buf_4``),
-which makes 44.4%. The floorplan check holds the placed database to 44.4%
-within 2 points. The tree, timing repair and hold repair then have
-5.1 points left before the 50% of the freeze.
+At placement the cells fill 40.1% of the core, the taps 1.7 points and the
+port buffers 1.1 points (652 ``buf_4``), which makes 42.9%. The floorplan
+check holds the placed database to 42.9% within 2 points. Placement
+repair, the tree, hold repair and routing repair then have 7.1 points
+before the 50% of the freeze.
 
 1.2 Pins
 --------
@@ -72,22 +74,22 @@ Group                                        Edge    Pins   Position (um)     Sp
 ===========================================  ======  =====  ================  ========
 ``pix_valid``, ``pix_sof``, ``pix_abort``,   north   35     20 to 51          2 tracks
 ``pix_data``
-``cfg_*``                                    north   151    256 to 394        2 tracks
-``cand_*``                                   north   132    509 to 630        2 tracks
-``st_wr_*``                                  west    73     229 to 327        2 tracks
-``st_rd_*``                                  west    73     328 to 426        2 tracks
+``cfg_*``                                    north   151    261 to 399        2 tracks
+``cand_*``                                   north   132    520 to 641        2 tracks
+``st_wr_*``                                  west    73     234 to 332        2 tracks
+``st_rd_*``                                  west    73     334 to 431        2 tracks
 ``rst_n``, ``scan_en``, ``test_mode``,       west    11     20 to 34          2 tracks
 ``scan_in``, ``scan_out``
-``xh_*``                                     east    40     308 to 347        pairs
-``xv_*``                                     south   112    286 to 363        pairs
-``xd_*``                                     south   24     614 to 630        pairs
-``clk``                                      south   1      640               single
+``xh_*``                                     east    40     313 to 353        pairs
+``xv_*``                                     south   112    292 to 368        pairs
+``xd_*``                                     south   24     625 to 641        pairs
+``clk``                                      south   1      651               single
 ===========================================  ======  =====  ================  ========
 
 The north edge faces the north arm, where the ingress arrives from the west
 strip and the first merge lies between NW and NE. The state pins are centred
 on the west edge. Under MX they keep their distance from the inner edge, so
-the SW state bus leaves SW 229 to 426 um below the channel and then passes
+the SW state bus leaves SW 234 to 431 um below the channel and then passes
 the channel and the height of NW before it reaches the north arm.
 
 On the three exchange groups, input bit k and output bit k sit on adjacent
@@ -109,19 +111,19 @@ of the met1 rail ends at the die edge, and the flow removes those.
 
 The straps are spaced for routing rather than for drop, and they take about
 10% of the met4 tracks. With 32.8 mW at the slow corner (the flow's
-estimate at placement, with default switching activity), each of the 11 VDD
-straps carries 1.9 mA. The drop is estimated in the following table, for a
-segment fed at both ends of its span.
+estimate at the first placement, with default switching activity), each of
+the 12 VDD straps carries 1.7 mA. The drop is estimated in the following
+table, for a segment fed at both ends of its span.
 
 =====================================  ============  ===========
 Segment                                Span          Drop
 =====================================  ============  ===========
-met1 rail between VDD straps           54.28 um      13 uV
-met4 strap between met5 crossings      50 um         26 uV
-met4 strap fed only at its two ends    650 um        4.5 mV
+met1 rail between VDD straps           54.28 um      12 uV
+met4 strap between met5 crossings      50 um         24 uV
+met4 strap fed only at its two ends    661 um        4.2 mV
 =====================================  ============  ===========
 
-Even the last case is 0.28% of 1.60 V, within the partition's 1.0% share of
+Even the last case is 0.26% of 1.60 V, within the partition's 1.0% share of
 the static drop. The estimate rests on default activity, and the sign-off
 figure comes from the workload at the top.
 
@@ -186,3 +188,28 @@ At the first placement the longest port paths inside the partition took
 2.73 ns to an output (``xh_out_pix[3]``) and 3.27 ns from an input to its
 registers (``scan_en`` to the 3,861 scan enables), both within the
 5.875 ns share.
+
+1.6 Results at placement
+------------------------
+
+The current outline was placed at full size with the RTL of 18,616 cells
+and then taken once through the clock tree and hold repair (run q6). The
+figures are given in the following table. Setup slack is at the slow
+corner with 5% derates and 375 ps of setup uncertainty, and hold is at the
+fast corner.
+
+=====================================  =========================
+Figure                                 Value
+=====================================  =========================
+Utilisation placed, target 42.9%       43.8%
+Utilisation after the tree and hold    49.4%
+Setup WNS placed, func                 +2.272 ns
+Setup WNS placed, shift and capture    +40.172 ns
+Setup WNS after the tree, func         +0.705 ns
+Hold WNS after hold repair             +0.099 ns
+Global route overflow, placed          0
+=====================================  =========================
+
+Routing, DRC and the drop have not been run. After the tree the timer
+shows up to 1.99 ns of setup skew between free registers and the clock
+pins of clock gates, so the tree is not balanced yet.

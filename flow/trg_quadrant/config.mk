@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# config.mk                         trg_quadrant flow settings
+# ------------------------------------------------------------------
+
+# ---- Design ------------------------------------------------------
+export DESIGN_NAME            = trg_quadrant
+export DESIGN_NICKNAME        = trg_quadrant
+export PLATFORM               = sky130hd
+
+export VERILOG_FILES          = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trg_quadrant.json"))["files"]))')
+export SDC_FILE               = constraints/trg_quadrant/func.sdc
+
+# ---- Corners -----------------------------------------------------
+LIBERTY_DIR                   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES         = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# ---- Synthesis ---------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 1
+export ADDER_MAP_FILE         =
+
+# ABC maps with the typical Liberty, so its target is the period
+# divided by the slow-to-typical delay ratio of about 1.95.
+export ABC_CLOCK_PERIOD_IN_PS = 6400
+
+# ---- Floorplan ---------------------------------------------------
+# 243 rows of 2.72 um and 1437 sites of 0.46 um. The core is flush
+# with the die on the west and east. It stands one row inside on the
+# south and north, because rows start on multiples of the row height
+# and the outer rails must stay within the outline.
+export DIE_AREA               = 0 0 661.02 666.40
+export CORE_AREA              = 0 2.72 661.02 663.68
+
+export FOOTPRINT_TCL          = flow/trg_quadrant/floorplan.tcl
+export POST_FLOORPLAN_TCL     = flow/trg_quadrant/scan_replace.tcl
+export PDN_TCL                = flow/trg_quadrant/pdn.tcl
+export POST_PDN_TCL           = flow/trg_quadrant/pdn_pins.tcl
+
+# ---- Placement ---------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
+
+export POST_GLOBAL_PLACE_TCL  = flow/trg_quadrant/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/trg_quadrant/legalise.tcl
+
+# ---- Clock tree --------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/trg_quadrant/legalise.tcl
+export POST_CTS_TCL           = flow/trg_quadrant/cts.tcl
+export QUADRANT_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ---- Routing -----------------------------------------------------
+export MIN_ROUTING_LAYER      = met1
+export MAX_ROUTING_LAYER      = met4
+export PRE_GLOBAL_ROUTE_TCL   = flow/trg_quadrant/legalise.tcl
