@@ -16,18 +16,19 @@ north-east notch, 890 x 1022 um (a third of the width and 40% of the
 height), which lies above y = 1533 um and east of x = 1780 um. The flow
 sees a rectangular die, so the notch carries a hard placement blockage and
 a routing obstruction on li1 and met1 to met5, and no row reaches into it.
-The core is inset by one site and four rows (10.12 um and 10.88 um) on
-every edge.
+The core is inset by 22 sites (10.12 um) and four rows (10.88 um) at the
+lower-left corner, and by about 10 um at the others.
 
-The four partitions sit as a 2 x 2 cluster in the south-west. Two arms of
-SRAM pairs wrap the cluster: the north arm above it and the east arm below
-the notch. All coordinates below are in um from the die's lower-left
+The four partitions sit as a 2 x 2 cluster in the south-west. The SRAM
+pairs stand in two arms, the north arm above the cluster and the east arm
+below the notch. All coordinates below are in um from the die's lower-left
 corner.
 
 2 Regions
 =========
 
-The regions and what they hold are given in the following table.
+The regions and what they hold are given in the following table, for the
+current partition abstract of 661.02 x 666.40 um.
 
 =================  ==============================  ====================================================
 Region             Extent (x, y)                   Contents
@@ -36,13 +37,13 @@ West strip         10 to 130, 10 to 2543           Ingress registers beside the 
                                                    state buses running north
 South strip        10 to 2660, 10 to 150           SW and SE ingress, configuration banks, candidate
                                                    runs and first merge, test and clock pins
-Cluster            130 to 1508, 150 to 1528        Four partitions with 40 um plain channels
-North band         130 to 1780, 1528 to 1628       NW and NE configuration banks, NW plus NE first merge,
+Cluster            130 to 1491, 150 to 1523        Four partitions with 40 um plain channels
+North band         130 to 1780, 1523 to 1628       NW and NE configuration banks, NW plus NE first merge,
                                                    routing band for the north-edge nets of NW and NE
-North arm          130 to 1169, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
+North arm          110 to 1169, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
                                                    register bands
-Vertical channel   1508 to 1608, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
-East arm           1608 to 2647, 617 to 1533       SE pair (lower) and NE pair (upper) with their
+Vertical channel   1491 to 1608, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
+East arm           1588 to 2648, 617 to 1533       SE pair (lower) and NE pair (upper) with their
                                                    register bands
 South-east area    1608 to 2660, 10 to 617         Final merge, APB, register file, trigger output
                                                    registers next to the south pins
@@ -52,18 +53,23 @@ Notch              1780 to 2670, 1533 to 2555      Blocked for placement and eve
 3 Main sizes
 ============
 
-The partition is 669.30 x 669.12 um (1455 sites by 246 rows, at 50%
-utilisation when frozen). Mirrored pins stay on their tracks only if a
-partition's origin steps by the met2 pitch (0.46 um) in x and the met3
-pitch (0.68 um) in y. The channels are therefore 39.56 um (86 met2
-pitches) between the columns and 39.44 um (58 met3 pitches) between the
-rows, and the cluster is 1378.16 x 1377.68 um.
+The die is sized for the planned partition of 669.30 x 669.12 um (1455
+sites by 246 rows, at 50% utilisation when frozen). The scripts read the
+partition's size from its abstract, and a smaller partition leaves its
+spare to the vertical channel and the north band, which carry the longest
+runs.
 
-An SRAM is 479.78 x 397.5 um. A pair stands side by side with a 60 um gap,
-which holds the port-1 address drivers and keeps the placer's logic out of
-the gap, so a pair is 2 x 479.78 + 60 = 1019.56 um wide. Each macro has a
-30 um register band on its ``dout1`` (north) edge and on its ``din0``
-(south) edge, so two stacked pairs need 2 x 397.5 + 4 x 30 = 915 um.
+Mirrored pins stay on their tracks only if a partition's origin steps by
+the met2 pitch (0.46 um) in x and the met3 pitch (0.68 um) in y. The
+channels are therefore 39.56 um (86 met2 pitches) between the columns and
+39.44 um (58 met3 pitches) between the rows.
+
+An SRAM is 479.78 x 397.5 um. A pair stands side by side with a 60 um gap
+(59.80 um on the met2 grid), which holds the port-1 address drivers and
+keeps the placer's logic out of the gap, so a pair is 1019.36 um wide. Each
+macro has a 30 um register band on its ``dout1`` (north) edge and on its
+``din0`` (south) edge, so two stacked pairs need 2 x 397.5 + 4 x 30 =
+915 um.
 
 The width of the die follows from the south row of the L, as given in the
 following table.
@@ -73,10 +79,11 @@ Item                                                  Width (um)
 ====================================================  ==========
 Core inset                                            10.12
 West strip                                            119.60
-Cluster, two partitions and one channel               1378.16
-Vertical channel                                      99.82
-East arm, one pair                                    1019.56
-Outer halo of the east pair and core inset            32.74
+Cluster, two planned partitions and one channel       1378.16
+Vertical channel, at least                            100.28
+East arm, one pair                                    1019.36
+Outer halo and driver room of the east pair           32.20
+Core inset                                            10.28
 Die                                                   2670.00
 ====================================================  ==========
 
@@ -88,26 +95,29 @@ Item                                                  Height (um)
 ====================================================  ===========
 Core inset                                            10.88
 South strip                                           139.40
-Cluster, two partitions and one channel               1377.68
-North band                                            99.88
-North arm, two pairs and four register bands          915.14
-Core inset and grid rounding                          12.02
+Cluster, two planned partitions and one channel       1377.68
+North band, at least                                  99.88
+North arm, two pairs and four register bands          915.36
+Core inset                                            11.80
 Die                                                   2555.00
 ====================================================  ===========
 
-The west strip carries the NW and SW state buses (146 wires each) north
-past the cluster. Its 120 um hold 260 met2 and 130 met4 tracks, of which
-the buses take 292 where both run side by side. The vertical channel is
+With the current abstract the cluster is 1361.60 x 1372.24 um, the
+vertical channel 116.84 um and the north band 105.32 um. The west strip
+carries the NW and SW state buses (146 wires each) north past the
+cluster. Its 120 um hold 260 met2 and 130 met4 tracks, of which the buses
+take 292 where both run side by side. The vertical channel can be
 narrower, because the NE and SE buses cross it rather than run along it.
-The notch's lower edge at 1533 um clears the cluster (top at 1528 um), and
-the east arm's upper register band ends there. The east arm's pairs are
-placed from the notch downwards, which leaves the south-east area for the
-final merge and the APB logic.
+The notch's lower edge at 1533 um clears the cluster, and the east arm's
+upper register band ends there. The east arm's pairs are placed from the
+notch downwards, which leaves the south-east area for the final merge and
+the APB logic.
 
 4 Partitions and channels
 =========================
 
-The partitions are placed as given in the following table. Each is mirrored
+The partitions are placed as given in the following table, for the
+current abstract. Each is mirrored
 so that its inner edges face its neighbours, and so that its south-east
 corner in R0, which holds the clock pin and the diagonal exchange, lies at
 the centre of the cluster.
@@ -115,10 +125,10 @@ the centre of the cluster.
 =============  ===========  ======================
 Instance       Orientation  Lower-left corner
 =============  ===========  ======================
-``u_quad_nw``  R0           (129.72, 858.84)
-``u_quad_ne``  MY           (838.58, 858.84)
+``u_quad_nw``  R0           (129.72, 856.12)
+``u_quad_ne``  MY           (830.30, 856.12)
 ``u_quad_sw``  MX           (129.72, 150.28)
-``u_quad_se``  R180         (838.58, 150.28)
+``u_quad_se``  R180         (830.30, 150.28)
 =============  ===========  ======================
 
 The two channels carry soft placement blockages, so that only repeaters
@@ -142,8 +152,8 @@ Quadrant   Arm                 Low half (R0)          High half (MY)
 =========  ==================  =====================  =====================
 NW         North, lower        (129.72, 1657.84)      (669.30, 1657.84)
 SW         North, upper        (129.72, 2115.48)      (669.30, 2115.48)
-SE         East, lower         (1607.70, 647.36)      (2147.28, 647.36)
-NE         East, upper         (1607.70, 1105.00)     (2147.28, 1105.00)
+SE         East, lower         (1608.16, 647.36)      (2147.74, 647.36)
+NE         East, upper         (1608.16, 1105.00)     (2147.74, 1105.00)
 =========  ==================  =====================  =====================
 
 The outer address edges and the gap carry 20 um soft halos, while the
@@ -151,27 +161,30 @@ The outer address edges and the gap carry 20 um soft halos, while the
 the power grid, every ``clkinv_16`` that drives an address or mask pin is
 found from the pin's net and fixed in the nearest free site outside the
 macro, 16 um from its pin at most. Its output net is kept from buffering.
+At placement the address pins do not yet meet the kit's 0.04 ns slew
+limit, because the inverters' inputs are slow (run top_place_3).
 
 6 Pins
 ======
 
-The top's pins are placed as given in the following table. Pins on the
-west edge are on met3 and pins on the south edge on met2.
+The top's pins are placed as given in the following table, for the
+current abstract. Pins on the west edge are on met3 and pins on the south
+edge on met2.
 
-=====================================  =====  ========================
-Ports                                  Edge   Position (um)
-=====================================  =====  ========================
-``pix_se_*``, ``pix_sw_*``             West   y = 19 to 139
-``pix_nw_*``, ``pix_ne_*``             West   y = 1533 to 1619
-``scan_en``, ``test_mode``, ``scan_*``  South  x = 170 to 370
-``rst_n``, ``clk``                     South  x = 1547, 1559
-``trig_valid``, ``trig_word``          South  x = 1648 to 1908
-``pclk``, ``presetn``                  South  x = 1968, 1980
-``apb_*``                              South  x = 2008 to 2568
-=====================================  =====  ========================
+=========================================  =====  ========================
+Ports                                      Edge   Position (um)
+=========================================  =====  ========================
+``pix_se_*``, ``pix_sw_*``                 West   y = 19 to 139
+``pix_nw_*``, ``pix_ne_*``                 West   y = 1528 to 1614
+``scan_en``, ``test_mode``, ``scan_*``     South  x = 170 to 370
+``rst_n``, ``clk``                         South  x = 1538, 1550
+``trig_valid``, ``trig_word``              South  x = 1648 to 1908
+``pclk``, ``presetn``                      South  x = 1968, 1980
+``apb_*``                                  South  x = 2008 to 2568
+=========================================  =====  ========================
 
-``clk`` enters below the vertical channel, where the trunk starts on its
-way to the cluster centre.
+``clk`` enters at the middle of the vertical channel, where the trunk
+starts on its way to the cluster centre.
 
 7 Power grid
 ============
@@ -180,9 +193,9 @@ The standard-cell grid has met1 rails, met4 straps of 1.6 um every
 27.14 um and met5 straps of 1.6 um every 27.2 um for each net. met5
 carries power alone, and signals route on met1 to met4. The partitions'
 met4 straps and the SRAMs' met4 rings (``vccd1`` and ``vssd1``) are joined
-by macro grids wherever the top's met5 straps cross them. The static drop
-limit of 3% per rail is shared as 1.0% inside the partition and 2.0% at
-the top, with 4 mW per SRAM. The top is fed from the chip's supply pads,
+by macro grids wherever the top's met5 straps cross them. The
+specification's static drop limit of 3% per rail is shared as 1.0% inside
+the partition and 2.0% at the top, with 4 mW per SRAM. The top is fed from the chip's supply pads,
 one every 217.6 um (every eighth strap of each net) on the four outer
 edges of the L. The notch's edges carry no feed.
 

@@ -11,18 +11,21 @@ Run top_place_4: the partition's own abstract
 ========
 
 The top was placed with the partition's abstract in place of the
-stand-in: 649.98 x 655.52 um, written from the partition's placed database
-at the slow and the fast corner. The east arm now stands against the
-core's east edge, so that the smaller partition widens the vertical
-channel (138.92 um) and the north band (127.08 um) instead of the east
-margin.
+stand-in: 661.02 x 666.40 um, at the slow and the fast corner. The top now
+works on its own copy of the abstract, because a partition run removed
+the views in the middle of an earlier top run (``cannot read file
+build/trg_quadrant/results/trg_quadrant_slow.lib``). The east arm now
+stands against the core's east edge, so that a partition smaller than the
+planned 669.30 x 669.12 um widens the vertical channel (116.84 um) and the
+north band (105.32 um) instead of the east margin. Pins now sit on their
+tracks.
 
 2 Result
 ========
 
-The floorplan check passed all 55 items, and the placed top passed the
-supply, placement and constraint checks in every mode. Timing failed at
-every partition boundary:
+The floorplan check passed all 55 items, the damaged copy failed seven of
+them, and the placed top passed the supply, placement and constraint
+checks in every mode. Timing failed at every partition boundary:
 
 .. code-block:: text
 
@@ -31,46 +34,46 @@ every partition boundary:
    -2.926    1.677   library setup time
    -3.801   slack (VIOLATED)
 
-The abstract was written before the partition's clock tree, so its clock
-pin carries the load of every flop (2.5076 pF) on one net, and the model
-holds a clock tree delay of 7.5 ns. Every boundary path takes it in setup
-and in hold. The figures are given in the following table, with the
-stand-in of run top_place_3 for comparison.
+The abstract models the partition before its clock tree: its clock pin
+carries the load of every flop (2.52 pF) on one net, and the model holds
+a clock tree delay of 7.5 ns. Every boundary path takes it in setup and
+in hold. The figures are given in the following table, with the stand-in
+of run top_place_3 for comparison.
 
 =========================================  ==============  ==============
 Figure (slow setup, fast hold, ns)         top_place_3     top_place_4
 =========================================  ==============  ==============
-Setup WNS, func                            +1.111          -4.206
-Setup TNS, func                            0               -54.961
-Setup WNS, shift and capture               +1.739          +1.113
-Hold WNS, every mode                       +0.085          -7.253
-Setup WNS, func, top registers only        (not taken)     +0.032
-Hold WNS, top registers only               (not taken)     +0.131
-Buffers added by repair                    328             990
-Standard-cell area, taps in (um2)          222,098         253,529
+Setup WNS, func                            +1.111          -3.977
+Setup TNS, func                            0               -52.472
+Setup WNS, shift and capture               +1.739          +1.237
+Hold WNS, every mode                       +0.085          -7.265
+Setup WNS, func, top registers only        (not taken)     +1.026
+Hold WNS, top registers only               (not taken)     +0.128
+Buffers added by repair                    328             742
+Standard-cell area, taps in (um2)          222,098         241,179
 =========================================  ==============  ==============
 
-Between top registers, the worst path runs from ``u_regfile.snap_east`` in
-the south-east area to ``u_merge_north.snap_data[10]`` in the north band,
-about 2 mm, through 18 repeaters, with 0.032 ns to spare. The SRAM address
-pins show the slew of run top_place_3 (0.0875 ns median, 0.127 ns at
-worst, against 0.04 ns).
+An earlier placement with a 649.98 um abstract left only 0.032 ns on the
+snapshot path from ``u_regfile.snap_east`` in the south-east area to
+``u_merge_north.snap_data[10]`` in the north band, about 2 mm and 18
+repeaters apart. That path moves with the placement and is the one to
+watch. The SRAM address pins show the slew of run top_place_3 (0.087 ns
+median, 0.126 ns at worst, against 0.04 ns).
 
 3 Failed or not run
 ===================
 
-The early sign-off run on this database stopped in ``sdc``,
-``constrained`` and ``exceptions``, because the abstract has no view for
-the typical corner:
+``make early-top`` stops, because the abstract has no view for the
+typical corner, which sign-off also times:
 
 .. code-block:: text
 
-   error run: corner tt_025C_1v80: there is no file build/trg_quadrant/results/trg_quadrant_typ.lib
+   Missing partition abstract build/trg_quadrant/results/trg_quadrant_typ.lib
 
-The early run of the top_place_3 database, placed with the stand-in views,
-which have a typical view, gave SIGNOFF PARTIAL with ``lock``,
-``constrained``, ``exceptions``, ``sdc`` and ``placement`` passed.
-Boundary timing can be judged only once the abstract is written from a
-database with a clock tree, at each corner in a session of its own, with
-a typical view as well. Global routing, the clock tree and IR drop were
-not run.
+An early run with the slow view standing in as the typical one passed
+``lock``, ``constrained``, ``exceptions`` and ``placement``. Its ``sdc``
+check failed only on the derate rule for a macro with a typical view
+alone, which that stand-in causes. Boundary timing can be judged only once
+the abstract is written from a database with a clock tree, at each corner
+in a session of its own, with a typical view as well. Global routing, the
+clock tree and IR drop were not run.

@@ -4,10 +4,137 @@
 include = "signoff/kylite_trg.limits.toml"
 design  = "designs/kylite_trg.json"
 
+# The top's copy of the partition's abstract, which its layout was made
+# with; -D quad_views=DIR points a run at another copy.
+[vars]
+quad_views = "build/kylite_trg/views"
+
 [files]
-synth = "build/kylite_trg/results/1_synth.v"
+synth = "build/kylite_trg/results/1_2_yosys.v"
 odb   = "build/kylite_trg/results/6_final.odb"
 gds   = "build/kylite_trg/results/6_final.gds"
 
+# ---- Modes -------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/kylite_trg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kylite_trg/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/kylite_trg/capture.sdc"]
+
+# ---- Port budgets -----------------------------------------------
+# The functional budgets are the specification's. Scan ports get 40% of
+# the period each way, and in the test modes the functional ports keep
+# their functional delays, which a 50 ns period meets with room.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name     = "pix_*"
+modes    = ["shift", "capture"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name      = "trig_*"
+modes     = ["shift", "capture"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ---- Macros ------------------------------------------------------
+# The layout is made with the run-time LEF, which adds antenna gate area
+# to every SRAM input. Timing reads the kit's Liberty with its pin limits.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kylite_trg/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "trg_quadrant"
+lef  = "$quad_views/trg_quadrant.lef"
+gds  = "build/trg_quadrant/results/6_final.gds"
+lib  = { slow = "$quad_views/trg_quadrant_slow.lib", typical = "$quad_views/trg_quadrant_typ.lib", fast = "$quad_views/trg_quadrant_fast.lib" }
+
+# ---- Power -------------------------------------------------------
+# The chip's supply pads sit every 217.6 um, one for every eighth strap
+# of each net, on the four outer edges of the L and feed the strap ends
+# there: met5 on the west and east edges, met4 on the south and north
+# edges. The notch edges face the high-voltage control and the ADC and
+# carry no feed.
+[power]
+sources.VDD = [
+  ["met5", 11.12, 38.08], ["met5", 11.12, 255.68], ["met5", 11.12, 473.28], ["met5", 11.12, 690.88],
+  ["met5", 11.12, 908.48], ["met5", 11.12, 1126.08], ["met5", 11.12, 1343.68], ["met5", 11.12, 1561.28],
+  ["met5", 11.12, 1778.88], ["met5", 11.12, 1996.48], ["met5", 11.12, 2214.08], ["met5", 11.12, 2431.68],
+  ["met5", 2658.72, 146.88], ["met5", 2658.72, 364.48], ["met5", 2658.72, 582.08], ["met5", 2658.72, 799.68],
+  ["met5", 2658.72, 1017.28], ["met5", 2658.72, 1234.88], ["met5", 2658.72, 1452.48], ["met4", 37.26, 14.88],
+  ["met4", 254.38, 14.88], ["met4", 471.50, 14.88], ["met4", 688.62, 14.88], ["met4", 905.74, 14.88],
+  ["met4", 1122.86, 14.88], ["met4", 1339.98, 14.88], ["met4", 1557.10, 14.88], ["met4", 1774.22, 14.88],
+  ["met4", 1991.34, 14.88], ["met4", 2208.46, 14.88], ["met4", 2425.58, 14.88], ["met4", 2642.70, 14.88],
+  ["met4", 145.82, 2539.20], ["met4", 362.94, 2539.20], ["met4", 580.06, 2539.20], ["met4", 797.18, 2539.20],
+  ["met4", 1014.30, 2539.20], ["met4", 1231.42, 2539.20], ["met4", 1448.54, 2539.20], ["met4", 1665.66, 2539.20]
+]
+sources.VSS = [
+  ["met5", 11.12, 24.48], ["met5", 11.12, 242.08], ["met5", 11.12, 459.68], ["met5", 11.12, 677.28],
+  ["met5", 11.12, 894.88], ["met5", 11.12, 1112.48], ["met5", 11.12, 1330.08], ["met5", 11.12, 1547.68],
+  ["met5", 11.12, 1765.28], ["met5", 11.12, 1982.88], ["met5", 11.12, 2200.48], ["met5", 11.12, 2418.08],
+  ["met5", 2658.72, 133.28], ["met5", 2658.72, 350.88], ["met5", 2658.72, 568.48], ["met5", 2658.72, 786.08],
+  ["met5", 2658.72, 1003.68], ["met5", 2658.72, 1221.28], ["met5", 2658.72, 1438.88], ["met4", 23.69, 14.88],
+  ["met4", 240.81, 14.88], ["met4", 457.93, 14.88], ["met4", 675.05, 14.88], ["met4", 892.17, 14.88],
+  ["met4", 1109.29, 14.88], ["met4", 1326.41, 14.88], ["met4", 1543.53, 14.88], ["met4", 1760.65, 14.88],
+  ["met4", 1977.77, 14.88], ["met4", 2194.89, 14.88], ["met4", 2412.01, 14.88], ["met4", 2629.13, 14.88],
+  ["met4", 132.25, 2539.20], ["met4", 349.37, 2539.20], ["met4", 566.49, 2539.20], ["met4", 783.61, 2539.20],
+  ["met4", 1000.73, 2539.20], ["met4", 1217.85, 2539.20], ["met4", 1434.97, 2539.20], ["met4", 1652.09, 2539.20]
+]
+
+# ---- Crossings ---------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronisers of every domain that each one clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives every asynchronous reset from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_apb.ack"]
+reason = "four-phase APB request into clk and its acknowledge back into pclk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.reg_addr", "u_apb.reg_write", "u_apb.reg_wdata"]
+reason = "transfer held in pclk from the request until the acknowledge is seen, and read in clk after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.reg_rdata", "u_regfile.reg_error"]
+reason = "response held in clk while the acknowledge is high, and read in pclk after the synchronised acknowledge"
+
+# ---- Scan --------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the partitions' chains are stitched in the partition layout, while their RTL ties scan_out low"

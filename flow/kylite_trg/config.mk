@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# config.mk                       Top-level flow settings
+# ----------------------------------------------------------------------
+export DESIGN_NAME     = kylite_trg
+export DESIGN_NICKNAME = kylite_trg
+export PLATFORM        = sky130hd
+
+TOP_FLOW   = flow/kylite_trg
+TOP_VIEWS ?= build/kylite_trg/views
+
+SRAM     = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+TOP_VERILOG ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/kylite_trg.json"))["files"]))')
+
+# The partition enters as its abstract. Its RTL stays out, because the
+# slang front end then fails on the blackboxed module's generate names.
+export VERILOG_FILES      = $(filter-out rtl/quadrant/%,$(TOP_VERILOG))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/kylite_trg/func.sdc
+export TOP_IN_FLOW        = 1
+
+# The SDC is in ns, and the stock extraction would read 12.5 ps.
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# The kit's adder map and the stock ABC script made the 32-bit frame
+# counter a chain of half adders, 0.28 ns short at placement.
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+export ADDER_MAP_FILE =
+
+# Macro views: the SRAM's run-time copies and the partition's abstract
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/trg_quadrant.lef
+export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds build/trg_quadrant/results/6_final.gds
+
+# Synthesis maps on the slow corner, since that is the one that binds.
+export SLOW_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_slow.lib
+export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_fast.lib
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_slow.lib
+override export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+export DIE_AREA  = 0 0 2670 2555
+export CORE_AREA = 10.12 10.88 2659.72 2543.20
+
+# Regions, in um from the core's edges (derived in the floorplan note)
+export TOP_WEST_STRIP    = 120
+export TOP_SOUTH_STRIP   = 140
+export TOP_CHANNEL       = 40
+export TOP_EAST_CHANNEL  = 100
+export TOP_REGISTER_BAND = 30
+export TOP_SRAM_GAP      = 60
+export TOP_SRAM_HALO     = 20
+export TOP_EAST_MARGIN   = 32
+
+# North-east notch for the high-voltage control and housekeeping ADC
+export TOP_NOTCH = 1780 1533 2670 2555
+
+export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pin_drivers.tcl
+
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# ======================================================================
+# Placement
+# ======================================================================
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
+
+# ======================================================================
+# Routing
+# ======================================================================
+# met5 carries the power grid alone.
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4

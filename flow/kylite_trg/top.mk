@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------
+# top.mk                          Top-level flow targets
+# ----------------------------------------------------------------------
+TOP_BUILD  := build/kylite_trg
+TOP_CONFIG := flow/kylite_trg/config.mk
+TOP_CORES  := 4
+
+TOP_SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
+TOP_SRAM_KIT  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+
+# Partition abstract, from its placed or routed database
+QUAD_VIEWS ?= build/trg_quadrant/results
+
+top_comma := ,
+top_space := $(subst ,, )
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) \
+	WORK_HOME=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEW_DIR) \
+	RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
+	REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects
+
+.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-top-bad picture-top
+
+# ======================================================================
+# Run-time SRAM views
+# ======================================================================
+# The Liberty copy drops the 0.04 ns pin slew limit, which stops repair at
+# the slow corner. The SDC's design-wide limit binds repair instead, and
+# sign-off reads the kit's view with the pin limit.
+$(TOP_VIEW_DIR)/$(TOP_SRAM).lib: $(TOP_SRAM_KIT)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF has no antenna figures, so nets into the SRAM would go
+# unchecked. Each input gets a gate area for the antenna repair to see.
+$(TOP_VIEW_DIR)/$(TOP_SRAM).lef: $(TOP_SRAM_KIT)/lef/$(TOP_SRAM).lef
+	mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+TOP_SRAM_VIEWS = $(TOP_VIEW_DIR)/$(TOP_SRAM).lib $(TOP_VIEW_DIR)/$(TOP_SRAM).lef
+
+# The top works on its own copy of the partition's abstract, so that a
+# partition run in progress cannot change the views under a top run.
+$(QUAD_VIEWS)/trg_quadrant.lef $(QUAD_VIEWS)/trg_quadrant_slow.lib $(QUAD_VIEWS)/trg_quadrant_fast.lib \
+$(QUAD_VIEWS)/trg_quadrant_typ.lib:
+	@echo "Missing partition abstract $@: run the partition flow and its generate_abstract first." >&2
+	@false
+
+# The copy is checked on every run and renewed only when the partition's
+# view differs, so that a switch of QUAD_VIEWS always takes effect.
+$(TOP_VIEW_DIR)/trg_quadrant%: $(QUAD_VIEWS)/trg_quadrant% top-always
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+.PHONY: top-always
+top-always:
+
+TOP_QUAD_VIEWS = $(TOP_VIEW_DIR)/trg_quadrant.lef $(TOP_VIEW_DIR)/trg_quadrant_slow.lib $(TOP_VIEW_DIR)/trg_quadrant_fast.lib
+
+# ======================================================================
+# Flow stages
+# ======================================================================
+synth-top: $(TOP_SRAM_VIEWS) $(TOP_QUAD_VIEWS)
+	$(TOP_ORFS) synth
+
+floorplan-top: synth-top
+	$(TOP_ORFS) floorplan
+
+# The placed database must pass the constraint and supply checks, and its
+# timing is reported in every mode.
+TOP_SDC = constraints/kylite_trg/func.sdc constraints/kylite_trg/shift.sdc constraints/kylite_trg/capture.sdc
+
+top_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(TOP_CONFIG) -f flow/common/settings.mk \
+	TOP_VIEWS=$(TOP_VIEW_DIR) print-$(1))
+
+place-top: floorplan-top
+	$(TOP_ORFS) place
+	for sdc in $(TOP_SDC); do \
+	  CHECK_SLOW_LIBS="$(call top_setting,SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(call top_setting,FAST_LIB_FILES)" \
+	  CHECK_ODB=$(TOP_BUILD)/results/3_place.odb CHECK_SDC=$$sdc CHECK_REPORT_DIR=$(TOP_BUILD)/reports/placed \
+	    openroad -exit -no_init -threads $(TOP_CORES) flow/common/check_placed.tcl \
+	    > $(TOP_BUILD)/logs/check_placed_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+	cat $(TOP_BUILD)/reports/placed/func.txt $(TOP_BUILD)/reports/placed/shift.txt $(TOP_BUILD)/reports/placed/capture.txt
+
+# ======================================================================
+# Checks
+# ======================================================================
+TOP_PLACED ?= $(TOP_BUILD)/results/3_place.odb
+
+# Sign-off also times the partition at the typical corner.
+early-top: $(TOP_QUAD_VIEWS) $(TOP_VIEW_DIR)/trg_quadrant_typ.lib
+	signoff run signoff/kylite_trg.toml --early $(TOP_PLACED) -D quad_views=$(TOP_VIEW_DIR)
+
+check-floorplan-top:
+	openroad -python -exit -no_splash scripts/check_floorplan_top.py \
+		--odb $(TOP_PLACED) --config $(TOP_CONFIG)
+
+# The check must reject a floorplan that breaks its targets
+TOP_BAD := $(TOP_BUILD)/check/floorplan_bad.odb
+
+check-floorplan-top-bad:
+	mkdir -p $(dir $(TOP_BAD))
+	CHECK_ODB=$(TOP_PLACED) CHECK_BAD_ODB=$(TOP_BAD) openroad -exit -no_init -no_splash tests/cases/floorplan_top_bad.tcl \
+		> $(TOP_BUILD)/check/damage.log
+	@if openroad -python -exit -no_splash scripts/check_floorplan_top.py --odb $(TOP_BAD) --config $(TOP_CONFIG) \
+	    > $(TOP_BUILD)/check/floorplan_bad.txt; then \
+	  echo "check_floorplan_top passed a damaged floorplan"; exit 1; \
+	fi
+	@grep '^FAIL' $(TOP_BUILD)/check/floorplan_bad.txt
+	@echo "check_floorplan_top rejected the damaged floorplan"
+
+# PNG of the placed top, beside the flow's reports
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(abspath $(TOP_VIEW_DIR)/$(TOP_SRAM).lef) $(abspath $(TOP_VIEW_DIR)/trg_quadrant.lef)
+
+picture-top:
+	TOP_PLACED=$(TOP_PLACED) TOP_PICTURE_DEF=$(TOP_BUILD)/reports/placed.def \
+		openroad -exit -no_init -no_splash flow/kylite_trg/picture.tcl > $(TOP_BUILD)/logs/picture.log
+	klayout -zz -r flow/kylite_trg/picture.py -rd layout=$(TOP_BUILD)/reports/placed.def \
+		-rd png=$(TOP_BUILD)/reports/placed.png -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_PICTURE_LEFS)))
