@@ -18,6 +18,8 @@ CASES         = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 FRAME_IDLE    = 56
 TAIL          = 150
 STIM_BUDGET   = 3 * 1024 * 1024
+POLLED_FRAMES = 20
+POLL_PERIOD   = 10
 
 IDLE_LINE     = (0, 0, 0, (0, 0, 0, 0))
 
@@ -276,13 +278,36 @@ def case_burst():
         image = sky.image()
         add(image, 18 + number, 18 + number, 80)
         stim.frame(image)
+
+    # Four frames of a spot whose hits reach SE (23,23) and no other patch
+    # around NW (23,23), then a block on the four centre pixels led by NW
+    # (23,23), whose persistence then comes from the diagonal neighbour alone
+    for number in range(5):
+        image = sky.image()
+        if number < 4:
+            add(image, 25, 25, 80)
+        else:
+            for row, column in ((23, 23), (23, 24), (24, 23), (24, 24)):
+                add(image, row, column, 60)
+            add(image, 22, 22, 60)
+        stim.frame(image)
     stim.at(stim.cycle + 40, read(FRAME_COUNT))
 
     def check(outcome):
         frames = outcome.frames
-        assert len(frames) == 12 and all(frame.processed for frame in frames)
+        assert len(frames) == 17 and all(frame.processed for frame in frames)
+        corner = fields(frames[16])
+        assert (corner['row'], corner['column'], corner['persistence']) == (23, 23, 5)
+        before = frames[15]
+        for row in (22, 23, 24):
+            for column in (22, 23, 24):
+                quadrant = quadrant_of(row, column)
+                local_row, local_column = model.module_coord(quadrant, row, column)
+                index = 4 * (6 * local_row + local_column // 4) + local_column % 4
+                expected = 4 if (row, column) == (24, 24) else 0
+                assert before.results[quadrant].patches[index].persistence == expected
         assert all(later.start - earlier.end == 1 for earlier, later in zip(frames, frames[1:]))
-        assert all(fields(frame)['fire'] for frame in frames[4:])
+        assert all(fields(frame)['fire'] for frame in frames[4:12] + frames[16:])
         centre = frames[5]
         assert all(result.hits for result in centre.results)
         assert all(result.track for result in frames[6].results)
@@ -412,6 +437,43 @@ def case_errors():
     normal()
     normal()
 
+    # Frames with a single spot, so that one quadrant holds the strongest
+    # candidate and every hit, and the trigger word shows its addresses
+    # and hit count
+    def lone(quadrant, local_row, local_column, amount=90):
+        picture = sky.image()
+        add(picture, *model.module_coord(quadrant, local_row, local_column), amount)
+        return picture
+
+    def aborted(picture, beats, quadrant):
+        lanes = streams(picture)
+        lanes[quadrant][beats] = (0, 0, 0)
+        stim.streams([lane[:beats + 1] for lane in lanes])
+        return stim.cycle - 1
+
+    # Frame N+1 dropped 2 to 8 cycles after the last beat of frame N, so
+    # frame N's last words are still queued, then a frame as soon as the
+    # ingress is armed
+    followers = []
+    abort_cycles = []
+    for beats in range(1, 8):
+        normal(idle=0)
+        abort_cycles.append(aborted(lone(NE, 0, 2 + beats), beats, beats % 4))
+        stim.idle(model.PRIME_WAIT - 1)
+        quadrant = model.QUADRANTS[beats % 4]
+        followers.append((quadrant, stim.frame(lone(quadrant, 4 + 2 * beats, 21 - beats))))
+        stim.idle(FRAME_IDLE)
+
+    # Drops in row 23 and in mid-frame, after spots in NW and NE
+    for beats, quadrant in ((139, NW), (142, NE), (143, NW), (60, NE)):
+        picture = lone(NW, 3, 9 + beats % 7)
+        add(picture, *model.module_coord(NE, 5, 14), 80)
+        abort_cycles.append(aborted(picture, beats, SE))
+        stim.idle(model.PRIME_WAIT - 1)
+        followers.append((quadrant, stim.frame(lone(quadrant, 16 + beats % 5, 6 + beats % 11))))
+        stim.idle(FRAME_IDLE)
+        normal()
+
     # SW list of the probed frame, held while it is read
     update = probed + 143 + 19
     probe_reads = [SNAP_FRAME, model.snap_sum(SW)]
@@ -432,11 +494,26 @@ def case_errors():
         frames = outcome.frames
         kinds = [frame.processed for frame in frames]
         assert kinds == [True, False, True, False, True, True, True, False, True, False,
-                         True, False, True, True]
+                         True, False, True, True] + [True, False, True] * 7 + [False, True, True] * 4
         results = outcome.results[len(probe_reads) + 2:]
-        assert results[0] == (False, 5)
+        assert results[0] == (False, 16)
         assert results[1] == (False, 0x303) and results[3] == (False, 0x3)
-        assert results[4] == (False, 14)
+        assert results[4] == (False, 47)
+        dropped = [frame for frame in frames if not frame.processed][5:]
+        assert [frame.end for frame in dropped] == abort_cycles
+        for frame in dropped[:7]:
+            earlier = frames[frame.number - 1]
+            assert frame.start == earlier.end + 1 and not frame.written
+            assert 2 <= frame.end - earlier.end <= 8
+        assert all(len(frame.written) > 100 for frame in dropped[7:10])
+        assert 30 < len(dropped[10].written) < 50
+        by_start = {frame.start: frame for frame in frames}
+        for quadrant, start in followers:
+            frame = by_start[start]
+            result = frame.results[quadrant]
+            assert frame.processed and 0 < result.hits < 15
+            assert fields(frame)['hits'] == result.hits
+            assert result.candidates[0].module == (fields(frame)['row'], fields(frame)['column'])
         assert frames[3].end == early and frames[3].written == list(range(85))
         listed = {(entry.row, entry.column) for entry in frames[4].results[SW].candidates}
         assert (14, 4) in listed
@@ -587,9 +664,254 @@ def case_flash_track():
     return Case(standard_setup(), stim, check)
 
 
+def patch_excess(image, memory, config, quadrant, row, column):
+    """S, B, G and O of one patch for a frame that reads `memory`; no masks."""
+    module_row, module_column = model.module_coord(quadrant, row, column)
+    pixel_sum = sum(image[line][place]
+                    for line in range(max(0, module_row - 1), min(SIZE, module_row + 2))
+                    for place in range(max(0, module_column - 1), min(SIZE, module_column + 2)))
+    word = model.BEATS_PER_ROW * row + column // 4
+    background = model.patch_field(memory[quadrant][word], column % 4) & 0x3FF
+    pmt = model.pmt_index(module_row, module_column)
+    return pixel_sum, background, config.gain[pmt], config.offset[pmt]
+
+
+def scaled(pixel_sum, background, gain):
+    return (max(4 * pixel_sum - background, 0) * gain) >> 6
+
+
+def set_columns(image, quadrant, row, first_column, totals):
+    """Rows row-1 to row+1 of consecutive local columns, each column summing to its total."""
+    for index, total in enumerate(totals):
+        for line in range(3):
+            value = total // 3 + (line < total % 3)
+            image_row, image_column = model.module_coord(quadrant, row - 1 + line, first_column + index)
+            image[image_row][image_column] = value
+
+
+def block_columns(sums, rng):
+    """Column totals of a block three rows high that give consecutive
+    patches of its middle row their patch sums, or None."""
+    count = len(sums)
+    options = []
+    for first in range(0, 766, 15):
+        for second in range(0, 766, 15):
+            totals = [first, second]
+            for index, pixel_sum in enumerate(sums):
+                totals.append(pixel_sum - totals[index] - totals[index + 1])
+            if all(0 <= total <= 765 for total in totals[:count + 2]):
+                options.append(totals)
+    if not options:
+        return None
+    return rng.choice(options)
+
+
+# Gains of the three rows of photomultipliers of each quadrant. All have
+# their four low bits set, for long carries in the gain product, and the
+# low ones give steps of X of one count. The three of a row are equal, so
+# a block near a column boundary stays ahead of its neighbours.
+BAND_GAINS = ((15, 255, 31), (31, 239, 15), (15, 191, 31), (31, 223, 15))
+
+
+def band_gains():
+    gains = [0] * model.PMT_COUNT
+    for quadrant in model.QUADRANTS:
+        for local in range(9):
+            row, column = model.module_coord(quadrant, 8 * (local // 3), 8 * (local % 3))
+            gains[model.pmt_index(row, column)] = BAND_GAINS[quadrant][local // 3]
+    return gains
+
+
+@dataclass
+class ListPlan:
+    kind: str
+    row: int
+    group: int
+    lead: int
+    base: int
+    ranks: tuple
+    step: tuple
+    move: tuple = None
+    blocks: list = field(default_factory=list)
+
+
+class ListPlanner:
+    """The hits that end a quadrant's list in a polled frame: one word of
+    close hits, either alone (a staircase of X, or X with long carries) or
+    after earlier blocks whose entries it pushes down."""
+
+    KINDS = ('stair', 'move', 'carry')
+    STEPS = ((1, 1, 1), (1, 2, 3), (2, 1, 4), (0, 1, 0), (3, 5, 7), (1, 0, 2), (8, 4, 1),
+             (6, 7, 1), (0, 0, 1), (16, 1, 32), (2, 2, 0), (5, 9, 3), (1, 3, 1))
+    WIDE_STEPS = ((0, 1, 5), (17, 31, 1), (64, 2, 100), (3, 0, 9), (1, 47, 16))
+    MOVES = ((1, 0), (1, 1), (2, 0), (1, 2), (3, 0), (2, 1), (1, 3), (2, 2))
+    REMAINDERS = (15, 31, 47, 63)
+    LOW_BYTES = (0x55, 0xAA, 0x33, 0xCC, 0x0F, 0xF0, 0x99, 0x66)
+
+    def __init__(self, rng, config):
+        self.rng = rng
+        self.config = config
+
+    def gain_of(self, quadrant, row):
+        return BAND_GAINS[quadrant][row // 8]
+
+    def plan(self, quadrant, index):
+        rng = self.rng
+        kind = self.KINDS[(index + quadrant) % len(self.KINDS)]
+        turn = index // len(self.KINDS)
+        low_bands = [band for band in range(3) if BAND_GAINS[quadrant][band] < 64]
+        if kind == 'stair':
+            band = low_bands[turn % 2]
+        elif kind == 'move':
+            band = (1, 2)[turn % 2]
+        else:
+            band = turn % 3
+        row = 8 * band + rng.randint(2, 5)
+        gain = self.gain_of(quadrant, row)
+        high = scaled(2000, 0, gain)
+        low = max(3 * gain, high // 5)
+
+        # Earlier blocks, so far apart that no patch sees two of them
+        blocks = []
+        if kind == 'move':
+            rows = [line for line in range(2, row - 4) if 2 <= line % 8 <= 5]
+            for count in ((2,), (1, 2), (3,), (2, 2), (1, 3))[turn % 5]:
+                for _ in range(50):
+                    block = (rng.choice(rows), rng.randint(4, 19 - count), count)
+                    if all(abs(block[0] - other[0]) >= 5 or block[1] > other[1] + other[2] + 3
+                           or other[1] > block[1] + block[2] + 3 for other in blocks):
+                        blocks.append(block)
+                        high = min(high, scaled(1800, 0, self.gain_of(quadrant, block[0])))
+                        break
+        # Low byte set in turn, so that every bit of X is seen at both values
+        base = rng.randint(min(low, high), high)
+        base = base & ~0xFF | self.LOW_BYTES[(index + quadrant) % len(self.LOW_BYTES)]
+        shift = (index + quadrant) % 4
+        ranks = tuple((lane + shift) % 4 if index % 8 < 4 else (shift - lane) % 4 for lane in range(4))
+        lead = rng.randint(1 if kind == 'carry' else 0, POLL_PERIOD - 1)
+        return ListPlan(kind, row, rng.randint(1, 4), lead, base, ranks,
+                        self.STEPS[(index + quadrant) % len(self.STEPS)],
+                        self.MOVES[(index + quadrant) % len(self.MOVES)],
+                        sorted(blocks))
+
+    def spots(self, image, quadrant, plan):
+        """Spots ahead of the blocks, kept to a third of their excess."""
+        rng = self.rng
+        last = min([plan.row] + [block[0] for block in plan.blocks]) - 2
+        if last < 2:
+            return
+        for _ in range(rng.randint(2, 5)):
+            row, column = rng.randrange(1, last), rng.randrange(1, 23)
+            gain = max(self.gain_of(quadrant, line) for line in (row - 1, row, row + 1))
+            amount = min(rng.randrange(40, 256), plan.base * 16 // (3 * gain) - 30)
+            if amount > 0:
+                add(image, *model.module_coord(quadrant, row, column), amount)
+
+    def lanes(self, image, memory, quadrant, row, first_column, count):
+        return [patch_excess(image, memory, self.config, quadrant, row, first_column + lane)
+                for lane in range(count)]
+
+    def track(self, image, memory, quadrant, plan, tune_background):
+        """The word's block in a frame before the polled one; the last one
+        leaves every background at 1 modulo 4 for the carry words."""
+        first = 4 * plan.group
+        level = self.rng.randrange(130, 250)
+        sums = []
+        for _, background, _, _ in self.lanes(image, memory, quadrant, plan.row, first, 4):
+            pixel_sum = 9 * level
+            if tune_background:
+                for candidate in range(240, 120, -1):
+                    updated = background + ((4 * candidate - background) >> self.config.bg_shift)
+                    if updated % 4 == 1 and 4 * candidate - background > 300:
+                        pixel_sum = candidate
+                        break
+            sums.append(pixel_sum)
+        totals = block_columns(sums, self.rng)
+        if totals is not None:
+            set_columns(image, quadrant, plan.row, first - 1, totals)
+
+    def sums_for(self, targets, patches, remainders=None):
+        """Patch sums nearest to target excess values."""
+        sums = []
+        for index, (target, (_, background, gain, _)) in enumerate(zip(targets, patches)):
+            estimate = min(max((target * 64 // gain + background) // 4, 0), 2295)
+            choices = range(max(0, estimate - 4), min(2296, estimate + 5))
+            if remainders and remainders[index] is not None:
+                choices = [pixel_sum for pixel_sum in range(max(0, estimate - 20), min(2296, estimate + 21))
+                           if (4 * pixel_sum - background) % 64 == remainders[index]] or choices
+            sums.append(min(choices, key=lambda pixel_sum: abs(scaled(pixel_sum, background, gain) - target)))
+        return sums
+
+    def place(self, image, memory, quadrant, row, first, targets, remainders=None):
+        patches = self.lanes(image, memory, quadrant, row, first, len(targets))
+        totals = block_columns(self.sums_for(targets, patches, remainders), self.rng)
+        if totals is None:
+            return None
+        set_columns(image, quadrant, row, first - 1, totals)
+        return [scaled(*patch[:3]) for patch in self.lanes(image, memory, quadrant, row, first, len(targets))]
+
+    def design(self, image, memory, quadrant, plan, index):
+        rows = [plan.row]
+
+        # Earlier blocks, their excess a multiple of 256 apart
+        listed = []
+        peaks = []
+        for push_row, start, count in plan.blocks:
+            spacing = 256 * max(1, plan.base // 8000)
+            targets = [plan.base + spacing * (2 - len(peaks) - lane) for lane in range(count)]
+            values = self.place(image, memory, quadrant, push_row, start, targets)
+            if values is not None:
+                listed += values
+                peaks += [(push_row, start + lane) for lane in range(count)]
+                rows.append(push_row)
+        listed.sort(reverse=True)
+
+        # Everything else ahead of the word stays below it
+        floor = 0
+        for row in range(0, plan.row - 1):
+            for column in range(24):
+                if (row, column) not in peaks:
+                    patch = patch_excess(image, memory, self.config, quadrant, row, column)
+                    floor = max(floor, 4 * patch[3], scaled(*patch[:3]))
+        base = max(plan.base, floor * 3 // 2)
+
+        first = 4 * plan.group
+        targets = [0] * 4
+        remainders = None
+        if plan.kind == 'move' and len(listed) >= 2:
+            strong, interval = plan.move
+            interval = min(interval, len(listed))
+            top = listed[interval - 1] if interval else listed[0] * 105 // 100
+            bottom = listed[interval] if interval < len(listed) else max(floor + 1, listed[-1] * 95 // 100)
+            for lane in range(4):
+                rank = plan.ranks[lane]
+                if rank < strong:
+                    targets[lane] = top - (top - bottom) * (rank + 1) // (strong + 1)
+                else:
+                    targets[lane] = floor // 2
+        else:
+            steps = plan.step if plan.kind == 'stair' else self.WIDE_STEPS[index % len(self.WIDE_STEPS)]
+            below = [0, steps[0], steps[0] + steps[1], sum(steps)]
+            targets = [max(base - below[plan.ranks[lane]], floor + 1) for lane in range(4)]
+            if plan.kind == 'carry':
+                remainders = [self.REMAINDERS[(lane + index) % 4] if patch[1] % 4 == 1 else None
+                              for lane, patch in enumerate(self.lanes(image, memory, quadrant,
+                                                                      plan.row, first, 4))]
+        self.place(image, memory, quadrant, plan.row, first, targets, remainders)
+        return rows
+
+
 def case_snapshot():
     rng = random.Random(808)
     sky = Sky(rng)
+    tune = random.Random(818)
+
+    # Offsets follow the gains, so that the excess needed for a hit is
+    # about the same in every photomultiplier
+    gains = band_gains()
+    offsets = [round(0.7 * gain) for gain in gains]
+    setup = standard_setup(gains, offsets)
+    config = model.Config(list(gains), list(offsets))
     stim = Stimulus()
     stim.idle(8)
 
@@ -627,6 +949,49 @@ def case_snapshot():
     for position, (number, address) in enumerate(after):
         stim.at(update(number) + 16 + 80 * (position % 2), read(address))
 
+    # Busy frames whose lists software polls, one frame in ten read in
+    # full under hold. In the polled frame every quadrant holds one word
+    # of four close hits, often followed by a later word that pushes part
+    # of the list down, after a track of up to nine frames on that word.
+    memory = model.Trigger().simulate(setup, list(stim.lines), [], []).memory
+    planner = ListPlanner(tune, config)
+    polled = []
+    designs = []
+    for cycle_index in range(POLLED_FRAMES):
+        plans = [planner.plan(quadrant, cycle_index) for quadrant in model.QUADRANTS]
+        for step in range(POLL_PERIOD):
+            number = len(stim.starts)
+            ahead = POLL_PERIOD - 1 - step
+            image = sky.image()
+            for quadrant, plan in enumerate(plans):
+                planner.spots(image, quadrant, plan)
+            if ahead:
+                for quadrant, plan in enumerate(plans):
+                    if ahead <= plan.lead:
+                        planner.track(image, memory, quadrant, plan, tune_background=ahead == 1)
+            else:
+                for quadrant, plan in enumerate(plans):
+                    designs.append((number, quadrant, planner.design(image, memory, quadrant, plan,
+                                                                      cycle_index)))
+                polled.append(number)
+            stim.frame(image)
+            stim.idle(FRAME_IDLE)
+            beats = quadrant_beats(image)
+            results = model.process_frame([[beat[quadrant] for beat in beats]
+                                           for quadrant in model.QUADRANTS], memory, config, False)
+            memory = [result.words for result in results]
+    for _ in range(POLL_PERIOD):
+        stim.frame(sky.image())
+        stim.idle(FRAME_IDLE)
+
+    for held_frame in polled:
+        stim.at(update(held_frame) + 64, write(CTRL, 3))
+        cycle = update(held_frame) + 150
+        for address in addresses:
+            stim.at(cycle, read(address))
+            cycle += 80
+        stim.at(update(held_frame + POLL_PERIOD - 1) + 64, write(CTRL, 1))
+
     def check(outcome):
         frames = outcome.frames
         values = [value for _, value in outcome.results[1:held + 1]]
@@ -639,8 +1004,12 @@ def case_snapshot():
                             != frames[2].results[quadrant].candidates[0].register())
             assert differing == 4
         assert outcome.results[held + 2][1] == release + 1
+        for number, quadrant, rows in designs:
+            listed = frames[number].results[quadrant].candidates
+            assert len(listed) == model.CAND_DEPTH
+            assert all(min(abs(entry.row - row) for row in rows) <= 1 for entry in listed)
 
-    return Case(standard_setup(), stim, check)
+    return Case(setup, stim, check)
 
 
 def case_state_access():
