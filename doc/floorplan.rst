@@ -157,12 +157,19 @@ NE         East, upper         (1608.16, 1105.00)     (2147.74, 1105.00)
 =========  ==================  =====================  =====================
 
 The outer address edges and the gap carry 20 um soft halos, while the
-``dout1`` and ``din0`` edges are left open for the register bands. After
-the power grid, every ``clkinv_16`` that drives an address or mask pin is
-found from the pin's net and fixed in the nearest free site outside the
-macro, 16 um from its pin at most. Its output net is kept from buffering.
-At placement the address pins do not yet meet the kit's 0.04 ns slew
-limit, because the inverters' inputs are slow (run top_place_3).
+``dout1`` and ``din0`` edges are left open for the register bands.
+
+The kit's Liberty limits the address and mask pins to 0.04 ns of slew,
+measured from 10% to 90%, which is 0.030 ns in the cell library's terms.
+Every address pin therefore has its own ``dfxtp_4``, ``inv_16`` and
+``clkinv_16``, and every mask pin a ``clkinv_16`` with a constant input.
+After the power grid the chains are traced from the pins, and every
+``clkinv_16`` is fixed in the free site nearest its pin before any other
+cell, so that the four ``addr1`` pins 0.68 um apart on the south edge get
+the four rows nearest the macro. Each ``inv_16`` is then fixed next to its
+``clkinv_16``, and each register next to its ``inv_16``. The nets between
+them are kept from buffering. At placement the worst pin sees 0.0377 ns
+at the slow corner (run top_place_6).
 
 6 Pins
 ======
@@ -218,6 +225,8 @@ Pin sides              ``pix_*`` west, every other signal port south, ``clk``
                        below the vertical channel
 Routing layers         Signals at most met4, no signal shape or pin on met5,
                        both supplies on met5
-SRAM drivers           Every address and mask pin driven by an inverter of
-                       size 16 within 30 um
+SRAM drivers           Every address and mask pin driven by a ``clkinv_16``
+                       within 30 um
+SRAM driver chains     Every address pin with its own register and ``inv_16``,
+                       each within 20 um of the cell that it drives
 =====================  ========================================================

@@ -35,7 +35,7 @@ APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift and capture         20 MHz (50 ns) on both clocks
 Frame                          144 beats of 4 pixels per quadrant, 200 cycles
 Latency                        22 cycles, limit 24 (section 7)
-Candidates per quadrant        ``CAND_DEPTH`` = 4
+Candidates per quadrant        ``CAND_DEPTH`` = 2 (section 9)
 State memory                   8 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
 =============================  ============================================
 
@@ -411,3 +411,13 @@ performed at most once and never after the reset is released.
 Each reset must be asserted for at least 3 cycles of ``pclk`` (120 ns).
 That is one cycle more than the two-flop synchronisers of the slower clock
 need to pass the assertion into both domains.
+
+9 Sizing
+========
+
+The number of candidates kept per quadrant sets the partition's size, and
+the plan allows 2 to 8. The first synthesis of the partition in its own
+flow gave more than the planned 15,000 cells at every depth (run record
+``quadrant_synth_depth``), so ``CAND_DEPTH`` is set to 2, the depth nearest
+the plan. Only the snapshot registers show the second entry, since the
+trigger word carries the strongest candidate alone.

@@ -31,6 +31,7 @@ south_ports = ["trig_*", "apb_*", "clk", "rst_n", "pclk", "presetn", "scan_*", "
 notch_layers = ["met1", "met2", "met3", "met4", "met5"]
 signal_layers = ["met1", "met2", "met3", "met4"]
 driver_reach = 30.0
+chain_reach = 20.0
 clock_reach = 60.0
 
 db = odb.dbDatabase.create()
@@ -208,26 +209,55 @@ for supply in ("VDD", "VSS"):
 # ======================================================================
 # SRAM pin drivers
 # ======================================================================
+def driver_of(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+    return drivers[0] if drivers else None
+
+
+def spacing(first, second):
+    a = um(first.getBBox())
+    b = um(second.getBBox())
+    return abs((a[0] + a[2]) / 2 - (b[0] + b[2]) / 2) + abs((a[1] + a[3]) / 2 - (b[1] + b[3]) / 2)
+
+
 far = []
+chains = []
 count = 0
+registers = set()
 for inst in macros:
     if not inst.getMaster().getName().startswith("sky130_sram"):
         continue
     for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or not re.match(r"(addr[01]|wmask0)", iterm.getMTerm().getName()):
+        name = iterm.getMTerm().getName()
+        if iterm.getNet() is None or not re.match(r"(addr[01]|wmask0)", name):
             continue
-        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
-        if not drivers:
+        final = driver_of(iterm)
+        if final is None:
             continue
         count += 1
-        pin = um(iterm.getBBox())
-        out = um(drivers[0].getBBox())
-        distance = abs((pin[0] + pin[2]) / 2 - (out[0] + out[2]) / 2) + abs((pin[1] + pin[3]) / 2 - (out[1] + out[3]) / 2)
-        master = drivers[0].getInst().getMaster().getName()
-        if distance > driver_reach or not master.endswith("inv_16"):
-            far.append(f"{inst.getName()}/{iterm.getMTerm().getName()} {master} {distance:.0f} um")
-report(count > 0 and not far, "sram/drivers", f"{count} pins, {len(far)} without an inverter within {driver_reach:g} um {far[:3]}")
+        master = final.getInst().getMaster().getName()
+        if spacing(iterm, final) > driver_reach or not master.endswith("clkinv_16"):
+            far.append(f"{inst.getName()}/{name} {master} {spacing(iterm, final):.0f} um")
+        if not name.startswith("addr"):
+            continue
+
+        # Address pins: register, inv_16 and clkinv_16, each next to the next
+        inverter = driver_of(final.getInst().findITerm("A"))
+        register = driver_of(inverter.getInst().findITerm("A")) if inverter else None
+        if inverter is None or not inverter.getInst().getMaster().getName().endswith("__inv_16") \
+                or register is None or "__dfxtp_" not in register.getInst().getMaster().getName() \
+                or register.getInst().getName() in registers \
+                or spacing(inverter, final.getInst().findITerm("A")) > chain_reach \
+                or spacing(register, inverter.getInst().findITerm("A")) > chain_reach:
+            chains.append(f"{inst.getName()}/{name}")
+            continue
+        registers.add(register.getInst().getName())
+report(count > 0 and not far, "sram/drivers", f"{count} pins, {len(far)} without a clkinv_16 within {driver_reach:g} um {far[:3]}")
+report(len(registers) > 0 and not chains, "sram/chains",
+       f"{len(registers)} address pins with their own register and inv_16 within {chain_reach:g} um, {len(chains)} without {chains[:3]}")
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

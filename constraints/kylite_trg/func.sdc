@@ -10,6 +10,11 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
+# No latency is set before the tree. With ideal clocks the timer takes the
+# partition's clock tree path out of its arcs at each corner, so that its
+# registers and the top's stand on one edge, as the tree will balance them.
+# That holds only for partition views written with the partition's tree.
+
 # The flow reads this file with TOP_IN_FLOW set and leaves the test controls
 # free, so that repair buffers their nets and sees the shift paths.
 if {![info exists ::env(TOP_IN_FLOW)]} {

@@ -17,9 +17,10 @@ CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # ======================================================================
 TOP_VERILOG ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/kylite_trg.json"))["files"]))')
 
-# The partition enters as its abstract. Its RTL stays out, because the
-# slang front end then fails on the blackboxed module's generate names.
-export VERILOG_FILES      = $(filter-out rtl/quadrant/%,$(TOP_VERILOG))
+# The partition is a black box, declared by its ports alone. Its RTL stays
+# out, because the slang front end fails on the blackboxed module's
+# generate names.
+export VERILOG_FILES      = $(filter-out rtl/quadrant/%,$(TOP_VERILOG)) $(TOP_VIEWS)/trg_quadrant_ports.v
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = constraints/kylite_trg/func.sdc
 export TOP_IN_FLOW        = 1
@@ -38,9 +39,14 @@ export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/trg_quadrant.lef
 export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds build/trg_quadrant/results/6_final.gds
 
 # Synthesis maps on the slow corner, since that is the one that binds.
-export SLOW_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_slow.lib
-export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_fast.lib
-export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM).lib $(TOP_VIEWS)/trg_quadrant_slow.lib
+# The partition's Liberty is taken where it is present, so that the
+# netlist alone can be made without it. The layout targets make sure of
+# it before the floorplan.
+QUAD_SLOW_LIB = $(wildcard $(TOP_VIEWS)/trg_quadrant_slow.lib)
+QUAD_FAST_LIB = $(wildcard $(TOP_VIEWS)/trg_quadrant_fast.lib)
+export SLOW_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(SRAM).lib $(QUAD_SLOW_LIB)
+export FAST_LIB_FILES = $(CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(SRAM).lib $(QUAD_FAST_LIB)
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/$(SRAM).lib $(QUAD_SLOW_LIB)
 override export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 

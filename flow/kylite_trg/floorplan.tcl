@@ -42,19 +42,34 @@ foreach row [$block getRows] {
 # ======================================================================
 # SRAM pin drivers
 # ======================================================================
-# Each address and mask pin has its own strong inverter in the
-# RTL. Its net is kept from buffering here, and the inverter is placed
-# against its pin after the power grid.
+# Each address pin has its own register, inv_16 and clkinv_16 in the RTL,
+# and each mask pin a clkinv_16. The nets between them and the pin are
+# kept from buffering here, and the cells are placed against the pin
+# after the power grid.
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return $candidate }
+  }
+  return ""
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      if {![string match "*inv_16" [[[$driver getInst] getMaster] getName]]} continue
-      $net setDoNotTouch 1
-    }
+    if {![$iterm isInputSignal]} continue
+    set final [driver_of $iterm]
+    if {$final eq "" || ![string match "*inv_16" [[[$final getInst] getMaster] getName]]} continue
+    [$iterm getNet] setDoNotTouch 1
+
+    set inverter [driver_of [[$final getInst] findITerm A]]
+    if {$inverter eq "" || ![string match "*__inv_16" [[[$inverter getInst] getMaster] getName]]} continue
+    [[[$final getInst] findITerm A] getNet] setDoNotTouch 1
+
+    set register [driver_of [[$inverter getInst] findITerm A]]
+    if {$register eq "" || ![string match "*__dfxtp_*" [[[$register getInst] getMaster] getName]]} continue
+    [[[$inverter getInst] findITerm A] getNet] setDoNotTouch 1
   }
 }
 

@@ -1,43 +1,47 @@
 # ----------------------------------------------------------------------
 # pin_drivers.tcl                 SRAM pin drivers against their pins
 # ----------------------------------------------------------------------
-# The shipped SRAM Liberty limits address and mask pins to 0.04 ns. An
-# inverter of size 16 meets it at the slow corner only with a sharp input
-# and a few um of wire, so every such driver is fixed next to its own pin
-# before global placement.
+# The shipped SRAM Liberty limits address and mask pins to 0.04 ns. A
+# clkinv_16 meets it at the slow corner only with a sharp input and a few
+# um of wire, so each address pin has its own register, inv_16 and
+# clkinv_16, fixed as a group next to the pin before global placement.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clearance [expr {round(1.0 * $dbu)}]
-set window    [expr {round(40.0 * $dbu)}]
+set ::window  [expr {round(40.0 * $dbu)}]
 
 # ======================================================================
 # Free space by row
 # ======================================================================
-set rows {}
+# The flow sources this file inside a procedure, so the tables that
+# place_near reads are global.
+set ::rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+  lappend ::rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
 }
 
-set blocked {}
+# Macros with their clearance, and hard blockages
+set ::blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::blocked [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   }
 }
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Occupied intervals per row, keyed by the row's lower edge
-array set taken {}
+array set ::taken {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
-  lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  lappend ::taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
 proc overlaps {lx ly ux uy boxes} {
@@ -48,67 +52,95 @@ proc overlaps {lx ly ux uy boxes} {
   return 0
 }
 
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fix an instance in the free site nearest to a point, outside every macro
+# and hard blockage
+proc place_near {inst px py} {
+  global rows blocked taken window
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  set best_cost 0
+  foreach row $rows {
+    lassign $row rx1 ry1 rx2 ry2 orient site
+    if {abs(($ry1 + $ry2) / 2 - $py) > $window} continue
+    set start [expr {$rx1 + (max($rx1, $px - $window) - $rx1) / $site * $site}]
+    for {set x $start} {$x + $width <= min($rx2, $px + $window)} {incr x $site} {
+      set ux [expr {$x + $width}]
+      set uy [expr {$ry1 + $height}]
+      set cost [expr {abs($x + $width / 2 - $px) + abs($ry1 + $height / 2 - $py)}]
+      if {$best ne "" && $cost >= $best_cost} continue
+      if {[overlaps $x $ry1 $ux $uy $blocked]} continue
+      set free 1
+      if {[info exists taken($ry1)]} {
+        foreach span $taken($ry1) {
+          if {$x < [lindex $span 1] && $ux > [lindex $span 0]} { set free 0; break }
+        }
+      }
+      if {!$free} continue
+      set best [list $x $ry1 $orient]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { error "no free site for [$inst getName] within reach" }
+  lassign $best x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend taken($y) [list $x [expr {$x + $width}]]
+}
+
+# The cell that drives an input pin's net, or an empty string
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} { return $candidate }
+  }
+  return ""
+}
+
 # ======================================================================
-# Drivers
+# Driver chains
 # ======================================================================
-set drivers {}
+# Every chain is traced first, from the SRAM pin back through its
+# clkinv_16 and inv_16 to the register.
+set finals {}
+set inverters {}
+set registers {}
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
-  set macro [$sram getBBox]
-  set mx1 [expr {[$macro xMin] - $clearance}]
-  set my1 [expr {[$macro yMin] - $clearance}]
-  set mx2 [expr {[$macro xMax] + $clearance}]
-  set my2 [expr {[$macro yMax] + $clearance}]
-
   foreach iterm [$sram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-    }
-    if {$driver eq "" || ![string match "*inv_16" [[$driver getMaster] getName]]} continue
+    if {![$iterm isInputSignal]} continue
+    set final [driver_of $iterm]
+    if {$final eq "" || ![string match "*inv_16" [[[$final getInst] getMaster] getName]]} continue
+    lappend finals [list [$final getInst] $iterm]
 
-    set pin [$iterm getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set width  [[$driver getMaster] getWidth]
-    set height [[$driver getMaster] getHeight]
+    set inverter [driver_of [[$final getInst] findITerm A]]
+    if {$inverter eq "" || ![string match "*__inv_16" [[[$inverter getInst] getMaster] getName]]} continue
+    lappend inverters [list [$inverter getInst] [[$final getInst] findITerm A]]
 
-    # Nearest free site in a window round the pin, outside the macro and
-    # every hard blockage
-    set best ""
-    set best_cost 0
-    foreach row $rows {
-      lassign $row rx1 ry1 rx2 ry2 orient site
-      if {abs(($ry1 + $ry2) / 2 - $py) > $window} continue
-      set start [expr {$rx1 + (max($rx1, $px - $window) - $rx1) / $site * $site}]
-      for {set x $start} {$x + $width <= min($rx2, $px + $window)} {incr x $site} {
-        set ux [expr {$x + $width}]
-        set uy [expr {$ry1 + $height}]
-        if {$x < $mx2 && $ux > $mx1 && $ry1 < $my2 && $uy > $my1} continue
-        set cost [expr {abs($x + $width / 2 - $px) + abs($ry1 + $height / 2 - $py)}]
-        if {$best ne "" && $cost >= $best_cost} continue
-        if {[overlaps $x $ry1 $ux $uy $blocked]} continue
-        set free 1
-        if {[info exists taken($ry1)]} {
-          foreach span $taken($ry1) {
-            if {$x < [lindex $span 1] && $ux > [lindex $span 0]} { set free 0; break }
-          }
-        }
-        if {!$free} continue
-        set best [list $x $ry1 $orient]
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} { error "no free site for [$driver getName] near [$sram getName]/[[$iterm getMTerm] getName]" }
-
-    lassign $best x y orient
-    $driver setOrient $orient
-    $driver setLocation $x $y
-    $driver setPlacementStatus FIRM
-    lappend drivers $driver
-    lappend taken($y) [list $x [expr {$x + $width}]]
+    set register [driver_of [[$inverter getInst] findITerm A]]
+    if {$register eq "" || ![string match "*__dfxtp_*" [[[$register getInst] getMaster] getName]]} continue
+    lappend registers [list [$register getInst] [[$inverter getInst] findITerm A]]
   }
 }
 
-utl::info FLW 901 "Placed [llength $drivers] SRAM pin drivers against their pins."
+# ======================================================================
+# Placement
+# ======================================================================
+# All final inverters go first, so that where pins stand 0.68 um apart
+# they take the rows nearest the macro, and each inverter and register
+# then goes next to the cell that it drives.
+foreach group [list $finals $inverters $registers] {
+  foreach pair $group {
+    lassign $pair inst target
+    place_near $inst {*}[centre $target]
+  }
+}
+
+utl::info FLW 901 "Placed [llength $finals] SRAM pin drivers, [llength $inverters] inverters and [llength $registers] registers against their pins."

@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
 	REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects
 
-.PHONY: synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-top-bad picture-top
+.PHONY: synth-top floorplan-top place-top early-top early-top-placed check-floorplan-top check-floorplan-top-bad picture-top
 
 # ======================================================================
 # Run-time SRAM views
@@ -59,10 +59,26 @@ top-always:
 
 TOP_QUAD_VIEWS = $(TOP_VIEW_DIR)/trg_quadrant.lef $(TOP_VIEW_DIR)/trg_quadrant_slow.lib $(TOP_VIEW_DIR)/trg_quadrant_fast.lib
 
+# The partition's ports, written from its RTL, make it a black box in the
+# top's synthesis, so that the top's netlist needs none of its views.
+# Where its Liberty is present, synthesis takes that in place of this file.
+TOP_QUAD_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/trg_quadrant.json"))["files"]))')
+TOP_QUAD_PORTS := $(TOP_VIEW_DIR)/trg_quadrant_ports.v
+TOP_CELL_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(TOP_QUAD_PORTS): $(TOP_QUAD_RTL)
+	mkdir -p $(@D)
+	rm -f $@
+	yosys -q -p "read_liberty -lib $(TOP_CELL_LIB); \
+	  read_slang -D SYNTHESIS --ignore-assertions --top trg_quadrant $(TOP_QUAD_RTL); \
+	  blackbox trg_quadrant; setattr -mod -unset top =trg_quadrant; select =trg_quadrant; \
+	  write_verilog -blackboxes -selected $@" 2>&1 | grep -v 'Ignoring boxed module' || true
+	test -s $@
+
 # ======================================================================
 # Flow stages
 # ======================================================================
-synth-top: $(TOP_SRAM_VIEWS) $(TOP_QUAD_VIEWS)
+synth-top: $(TOP_SRAM_VIEWS) $(TOP_QUAD_VIEWS) $(TOP_QUAD_PORTS)
 	$(TOP_ORFS) synth
 
 floorplan-top: synth-top
@@ -90,8 +106,20 @@ place-top: floorplan-top
 # ======================================================================
 TOP_PLACED ?= $(TOP_BUILD)/results/3_place.odb
 
-# Sign-off also times the partition at the typical corner.
-early-top: $(TOP_QUAD_VIEWS) $(TOP_VIEW_DIR)/trg_quadrant_typ.lib
+# CI judges the top's constraints on its synthesized netlist, which takes
+# a minute from a clean checkout. The partition's views are pointed at a
+# folder that holds none, so that the partition has its RTL's ports and no
+# arcs, whatever state its own flow is in.
+TOP_NETLIST  := $(TOP_BUILD)/results/1_2_yosys.v
+TOP_NO_VIEWS := $(TOP_BUILD)/no_views
+
+early-top: $(TOP_SRAM_VIEWS) $(TOP_QUAD_PORTS)
+	$(TOP_ORFS) $(TOP_NETLIST)
+	signoff run signoff/kylite_trg.toml --early $(TOP_NETLIST) -D quad_views=$(TOP_NO_VIEWS)
+
+# The placed top with the partition's views, which sign-off also times at
+# the typical corner
+early-top-placed: $(TOP_QUAD_VIEWS) $(TOP_VIEW_DIR)/trg_quadrant_typ.lib
 	signoff run signoff/kylite_trg.toml --early $(TOP_PLACED) -D quad_views=$(TOP_VIEW_DIR)
 
 check-floorplan-top:

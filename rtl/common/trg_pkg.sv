@@ -11,7 +11,7 @@ package trg_pkg;
   localparam int PRIME_WAIT  = 12;
 
   // Candidates kept per quadrant, set from the first synthesis
-  localparam int CAND_DEPTH  = 4;
+  localparam int CAND_DEPTH  = 2;
   localparam int CAND_BITS   = 30;
 
   // State word fields of one patch

@@ -88,8 +88,8 @@ module trg_state_mem
     logic        csb0_q;
     logic        web0_q;
     logic        csb1_q;
-    logic [7:0]  addr0_n_q;
-    logic [7:0]  addr1_n_q;
+    logic [7:0]  addr0_q;
+    logic [7:0]  addr1_q;
     logic [31:0] din0_q;
     logic [7:0]  addr0_pin;
     logic [7:0]  addr1_pin;
@@ -109,22 +109,46 @@ module trg_state_mem
     end
 
     always_ff @(posedge clk) begin
-      addr0_n_q <= ~write_addr;
-      addr1_n_q <= ~read_addr;
-      din0_q    <= write_data[32*half +: 32];
+      din0_q <= write_data[32*half +: 32];
     end
 
-    // The Liberty of the macro limits address and mask pins to 0.04 ns
-    // slew, which only a 16x inverter against the pin meets. The address
-    // registers hold the inverted value for that reason.
+    // The macro's Liberty limits address and mask pins to 0.04 ns of slew.
+    // Each address pin therefore has its own register, a 16x inverter and a
+    // 16x clock inverter against the pin, all kit cells, so that synthesis
+    // cannot share a register between the two halves of the pair.
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_addr
+      logic addr0_n;
+      logic addr1_n;
+
+      sky130_fd_sc_hd__dfxtp_4 u_addr0_reg (
+        .CLK (clk),
+        .D   (write_addr[bit_index]),
+        .Q   (addr0_q[bit_index])
+      );
+
+      sky130_fd_sc_hd__inv_16 u_addr0_inv (
+        .A (addr0_q[bit_index]),
+        .Y (addr0_n)
+      );
+
       sky130_fd_sc_hd__clkinv_16 u_addr0_drv (
-        .A (addr0_n_q[bit_index]),
+        .A (addr0_n),
         .Y (addr0_pin[bit_index])
       );
 
+      sky130_fd_sc_hd__dfxtp_4 u_addr1_reg (
+        .CLK (clk),
+        .D   (read_addr[bit_index]),
+        .Q   (addr1_q[bit_index])
+      );
+
+      sky130_fd_sc_hd__inv_16 u_addr1_inv (
+        .A (addr1_q[bit_index]),
+        .Y (addr1_n)
+      );
+
       sky130_fd_sc_hd__clkinv_16 u_addr1_drv (
-        .A (addr1_n_q[bit_index]),
+        .A (addr1_n),
         .Y (addr1_pin[bit_index])
       );
     end
@@ -154,7 +178,7 @@ module trg_state_mem
     // Port 0 writes and port 1 reads never meet on one address
     same_address_a : assert property (
       @(posedge clk) disable iff (!rst_n)
-      !(!csb0_q && !csb1_q && (addr0_n_q == addr1_n_q))
+      !(!csb0_q && !csb1_q && (addr0_q == addr1_q))
     );
   end
 
