@@ -34,3 +34,31 @@ routed, so no DRC count exists yet. The clock tree rows time the tree with
 propagated clocks after the flow's repair, and their hold is after hold
 repair. Run q2 used the stock synthesis script, and the others the flow's.
 Run q6 is the current floorplan (661.02 x 666.40 um).
+
+The candidate depth was set from the first synthesis at three depths, in
+run ``quadrant_synth_depth``: 17,559, 18,616 and 22,301 cells at depths 2, 4
+and 8.
+
+2 Top kylite_trg
+================
+
+Every run is at full size on 4 cores, timed as for the partition. The area
+is that of the standard cells with taps, without macros. Runs t1 to t3 used
+a stand-in abstract of the partition, t4 its view from before its clock
+tree, and t5 and t6 views written from its clock-tree database, one corner
+per session. The runs are given in the following table.
+
+======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
+Run     Stage        WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)   Record
+======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
+t1      placement    -0.277      -0.277      +0.069      --        --     218,153      ``top_place_1``
+t2      placement    +1.536      0.000       +0.077      --        --     212,027      ``top_place_2``
+t3      placement    +1.111      0.000       +0.085      --        --     222,098      ``top_place_3``
+t4      placement    -3.977      -52.472     -7.265      --        --     241,179      ``top_place_4``
+t5      placement    -0.569      -9.367      +0.091      --        --     265,888      ``top_place_5``
+t6      placement    +0.241      0.000       +0.081      --        --     262,016      ``top_place_6``
+======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
+
+Runs t1 to t6 were made at a candidate depth of 4. Hold of t5 and t6 is
+read with the fast corner alone in the session. The stock clock tree of
+the top was tried once (``top_cts_1``) and not kept.
