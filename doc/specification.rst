@@ -35,7 +35,7 @@ APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift and capture         20 MHz (50 ns) on both clocks
 Frame                          144 beats of 4 pixels per quadrant, 200 cycles
 Latency                        22 cycles, limit 24 (section 7)
-Candidates per quadrant        ``CAND_DEPTH`` = 2 (section 9)
+Candidates per quadrant        ``CAND_DEPTH`` = 2 (section 10)
 State memory                   8 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
 =============================  ============================================
 
@@ -391,8 +391,8 @@ words (22, 4), (22, 5), (23, 4) and (23, 5) ready. Row 0's beats and beat
 the last beat, which leave in the next 7 cycles, while the next frame's
 first 7 beats make no word.
 
-8 Clocks and resets
-===================
+8 Resets
+=========
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are asserted asynchronously and released through two-flop reset
@@ -412,8 +412,45 @@ Each reset must be asserted for at least 3 cycles of ``pclk`` (120 ns).
 That is one cycle more than the two-flop synchronisers of the slower clock
 need to pass the assertion into both domains.
 
-9 Sizing
-========
+9 Clock, power and test
+=======================
+
+9.1 Clock structure
+-------------------
+
+``clk`` enters on the south edge below the vertical channel between the
+partition cluster and the east arm. A trunk runs up the channel to the
+centre of the cluster, where the four partitions' clock pins meet, since
+the mirrored placements put every partition's clock pin at its inner
+corner. The top's own registers and the SRAM clock pins hang on branches
+balanced to the partitions' internal insertion delay, so that the port
+registers on both sides of every boundary see nearly the same arrival.
+``pclk`` serves only the APB slave. Wide register banks with one enable are
+clock-gated by the kit's integrated gate, whose test enable is
+``test_mode``.
+
+9.2 Power
+---------
+
+The partitions route met1 to met4 and have their supply pins on met4
+straps. The top adds met5, which carries power only and joins the
+partitions' and the SRAMs' met4 pins in macro grids. The static drop limit
+of 3% per rail is shared out as 1.0% inside the partition and 2.0% at the
+top, because the drops of the two levels add. Each SRAM counts 4 mW.
+
+9.3 Test
+--------
+
+Every register is scanned. The partition has four chains and the top eight
+scan ports, and each top chain passes through two partition chains before
+the top's own registers. Chains stay within one clock domain and never end
+on a synchroniser's first stage. In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1, in ``capture`` mode ``scan_en`` is 0 and ``test_mode``
+1, and both clocks run at 50 ns. ``test_mode`` opens every clock gate and
+bypasses the reset synchronisers.
+
+10 Sizing
+=========
 
 The number of candidates kept per quadrant sets the partition's size, and
 the plan allows 2 to 8. The first synthesis of the partition in its own

@@ -365,17 +365,21 @@ def case_errors():
     number = 0
 
     # The early sof below comes at beat 100, so that dropped frame writes
-    # back words 0 to 84. A pixel pair in SW words 84 and 85 lets the next
-    # frame's list show where the write-back stopped.
-    probe = [model.module_coord(SW, 14, 3), model.module_coord(SW, 14, 4)]
+    # back words 0 to 84. Bright pixels at SW (13,3), (13,4) and (15,3)
+    # make patches (14,3) and (14,4), in words 84 and 85, the two
+    # strongest of the next frame, so its list shows where the write-back
+    # stopped. Row 15, whose words were not written, sees only the dim
+    # pixel, so that it stays behind.
+    probe = {(13, 3): 150, (13, 4): 150, (15, 3): 60}
+    boundary = [(14, 4), (14, 3)]
 
     def image(bright=False):
         nonlocal number
         picture = sky.image()
         add(picture, 34, 4 + number, 70)
         if bright:
-            for row, column in probe:
-                add(picture, row, column, 150)
+            for (row, column), amount in probe.items():
+                add(picture, *model.module_coord(SW, row, column), amount)
         number += 1
         return picture
 
@@ -474,6 +478,23 @@ def case_errors():
         stim.idle(FRAME_IDLE)
         normal()
 
+    # Drops at beat 60 after a pause of 20 or 21 cycles, in which the lanes
+    # go idle, with a spot in every quadrant ahead of the pause. The quiet
+    # frame that follows must find every list and hit count empty, whatever
+    # the lanes did while idle.
+    quiet = []
+    for pause in (20, 21):
+        picture = sky.image()
+        for quadrant in model.QUADRANTS:
+            add(picture, *model.module_coord(quadrant, 3, 6 + 3 * quadrant), 90)
+        lanes = streams(picture)
+        lanes[NE][60] = (0, 0, 0)
+        stim.streams([lane[:60] + [(0, 0, 0)] * pause + [lane[60]] for lane in lanes])
+        abort_cycles.append(stim.cycle - 1)
+        stim.idle(model.PRIME_WAIT - 1)
+        quiet.append(stim.frame(sky.image()))
+        stim.idle(FRAME_IDLE)
+
     # SW list of the probed frame, held while it is read
     update = probed + 143 + 19
     probe_reads = [SNAP_FRAME, model.snap_sum(SW)]
@@ -494,11 +515,12 @@ def case_errors():
         frames = outcome.frames
         kinds = [frame.processed for frame in frames]
         assert kinds == [True, False, True, False, True, True, True, False, True, False,
-                         True, False, True, True] + [True, False, True] * 7 + [False, True, True] * 4
+                         True, False, True, True] + [True, False, True] * 7 + [False, True, True] * 4 \
+            + [False, True] * 2
         results = outcome.results[len(probe_reads) + 2:]
-        assert results[0] == (False, 16)
+        assert results[0] == (False, 18)
         assert results[1] == (False, 0x303) and results[3] == (False, 0x3)
-        assert results[4] == (False, 47)
+        assert results[4] == (False, 51)
         dropped = [frame for frame in frames if not frame.processed][5:]
         assert [frame.end for frame in dropped] == abort_cycles
         for frame in dropped[:7]:
@@ -507,7 +529,13 @@ def case_errors():
             assert 2 <= frame.end - earlier.end <= 8
         assert all(len(frame.written) > 100 for frame in dropped[7:10])
         assert 30 < len(dropped[10].written) < 50
+        for frame in dropped[11:]:
+            assert len(frame.written) == 54 and all(result.hits for result in frame.results)
+            assert frame.end - frame.cycles[-1] > 20
         by_start = {frame.start: frame for frame in frames}
+        for start in quiet:
+            frame = by_start[start]
+            assert frame.processed and frame.fresh and fields(frame)['hits'] == 0
         for quadrant, start in followers:
             frame = by_start[start]
             result = frame.results[quadrant]
@@ -515,8 +543,8 @@ def case_errors():
             assert fields(frame)['hits'] == result.hits
             assert result.candidates[0].module == (fields(frame)['row'], fields(frame)['column'])
         assert frames[3].end == early and frames[3].written == list(range(85))
-        listed = {(entry.row, entry.column) for entry in frames[4].results[SW].candidates}
-        assert (14, 4) in listed
+        listed = [(entry.row, entry.column) for entry in frames[4].results[SW].candidates]
+        assert listed[:2] == boundary[:model.CAND_DEPTH]
         assert outcome.results[1] == (False, 4)
         assert frames[7].start == frames[6].end + 1 and not frames[7].written
         assert frames[7].word_cycle - frames[6].word_cycle == 3
@@ -755,6 +783,13 @@ class ListPlanner:
     def gain_of(self, quadrant, row):
         return BAND_GAINS[quadrant][row // 8]
 
+    def steps_in_turn(self, steps, turn):
+        """Steps rotated from turn to turn, so that with fewer entries than
+        lanes every step still lies between two listed entries."""
+        shown = max(1, min(model.CAND_DEPTH, model.LANES) - 1)
+        rotation = turn % math.ceil(len(steps) / shown) * shown
+        return steps[rotation:] + steps[:rotation]
+
     def plan(self, quadrant, index):
         rng = self.rng
         kind = self.KINDS[(index + quadrant) % len(self.KINDS)]
@@ -789,9 +824,15 @@ class ListPlanner:
         shift = (index + quadrant) % 4
         ranks = tuple((lane + shift) % 4 if index % 8 < 4 else (shift - lane) % 4 for lane in range(4))
         lead = rng.randint(1 if kind == 'carry' else 0, POLL_PERIOD - 1)
+
+        steps = self.STEPS[(index + quadrant) % len(self.STEPS)]
+        if kind != 'stair':
+            steps = self.WIDE_STEPS[index % len(self.WIDE_STEPS)]
+
+        # Moves that keep the word's hits inside the list
+        moves = [move for move in self.MOVES if sum(move) <= model.CAND_DEPTH]
         return ListPlan(kind, row, rng.randint(1, 4), lead, base, ranks,
-                        self.STEPS[(index + quadrant) % len(self.STEPS)],
-                        self.MOVES[(index + quadrant) % len(self.MOVES)],
+                        self.steps_in_turn(steps, turn), moves[(turn + quadrant) % len(moves)],
                         sorted(blocks))
 
     def spots(self, image, quadrant, plan):
@@ -890,7 +931,7 @@ class ListPlanner:
                 else:
                     targets[lane] = floor // 2
         else:
-            steps = plan.step if plan.kind == 'stair' else self.WIDE_STEPS[index % len(self.WIDE_STEPS)]
+            steps = plan.step
             below = [0, steps[0], steps[0] + steps[1], sum(steps)]
             targets = [max(base - below[plan.ranks[lane]], floor + 1) for lane in range(4)]
             if plan.kind == 'carry':
@@ -935,11 +976,19 @@ def case_snapshot():
         addresses += [model.snap_cand(quadrant, entry) for entry in range(model.CAND_DEPTH)]
         addresses.append(model.snap_sum(quadrant))
 
+    # Entries beyond the depth and the word after SNAP_SUM decode no register
+    unmapped = [model.snap_sum(NW) + 4]
+    if model.CAND_DEPTH < model.MAX_DEPTH:
+        unmapped += [model.snap_cand(quadrant, model.CAND_DEPTH) for quadrant in model.QUADRANTS]
+
     # Hold and release land 64 to 128 cycles after a snapshot update
     stim.at(update(2) + 64, write(CTRL, 3))
     cycle = update(2) + 150
     for address in addresses:
         stim.at(cycle, read(address))
+        cycle += 80
+    for address in unmapped:
+        stim.at(cycle, read(address), error=True)
         cycle += 80
     held = len(addresses)
     release = next(number for number in range(16) if update(number) + 64 > cycle)
@@ -996,6 +1045,8 @@ def case_snapshot():
         frames = outcome.frames
         values = [value for _, value in outcome.results[1:held + 1]]
         assert values[0] == 2 and all(values)
+        rejected = outcome.results[held + 1:held + 1 + len(unmapped)]
+        assert rejected == [(True, 0)] * len(unmapped)
         for frame in frames[2:release + 3]:
             assert all(result.hits >= model.CAND_DEPTH for result in frame.results)
         for number in range(3, release + 1):
@@ -1003,7 +1054,7 @@ def case_snapshot():
                             if frames[number].results[quadrant].candidates[0].register()
                             != frames[2].results[quadrant].candidates[0].register())
             assert differing == 4
-        assert outcome.results[held + 2][1] == release + 1
+        assert outcome.results[held + len(unmapped) + 2][1] == release + 1
         for number, quadrant, rows in designs:
             listed = frames[number].results[quadrant].candidates
             assert len(listed) == model.CAND_DEPTH

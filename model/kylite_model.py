@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------
 import heapq
 import random
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 
 # -- Geometry ------------------------------------------------------------
@@ -14,10 +16,36 @@ BEATS          = 144
 LANES          = 4
 BEATS_PER_ROW  = 6
 PMT_COUNT      = 36
-CAND_DEPTH     = 4
 
 NW, NE, SW, SE = 0, 1, 2, 3
 QUADRANTS      = (NW, NE, SW, SE)
+
+
+# -- Candidate depth -------------------------------------------------------
+
+PACKAGE        = Path(__file__).resolve().parent.parent / 'rtl' / 'common' / 'trg_pkg.sv'
+MAX_DEPTH      = 8
+
+
+def package_depth(path=PACKAGE):
+    """CAND_DEPTH as the RTL package sets it."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise SystemExit(f'cannot read CAND_DEPTH: {error}')
+    text = re.sub(r'//[^\n]*', '', text)
+    values = re.findall(r'\blocalparam\s+int\s+CAND_DEPTH\s*=\s*(\d+)\s*;', text)
+    if len(values) != 1 or len(re.findall(r'\bCAND_DEPTH\s*=', text)) != 1:
+        raise SystemExit(f'{path}: expected one plain "localparam int CAND_DEPTH = N;"')
+    depth = int(values[0])
+
+    # SNAP_CAND has room for eight entries ahead of SNAP_SUM
+    if not 1 <= depth <= MAX_DEPTH:
+        raise SystemExit(f'{path}: CAND_DEPTH = {depth} is outside 1 to {MAX_DEPTH}')
+    return depth
+
+
+CAND_DEPTH     = package_depth()
 
 
 def module_coord(quadrant, row, column):
@@ -85,7 +113,7 @@ PMT_CFG        = 0x100
 SNAP_CAND      = 0x200
 SNAP_SUM       = 0x220
 
-ID_VALUE       = 0x4B5401 << 8 | CAND_DEPTH
+ID_CODE        = 0x4B5401
 RESET_GAIN     = 64
 RESET_OFFSET   = 32
 RESET_TRACK    = 5
@@ -542,7 +570,7 @@ class Trigger:
     def read(self, address, first, last):
         """Value read by an operation landing in [first, last]; (error, value)."""
         if address == ID:
-            return False, ID_VALUE
+            return False, ID_CODE << 8 | self.depth
         if address == STATUS:
             value = 0
             for name, bit in STATUS_BITS.items():
@@ -552,8 +580,11 @@ class Trigger:
             return False, self.history.read(address, first, last)
         if PMT_CFG <= address < pmt_cfg(PMT_COUNT) and address % 4 == 0:
             return False, self.history.read(address, first, last)
-        if address in WRITE_ONLY or SNAP_CAND <= address < SNAP_CAND + 0x100:
+        if address in WRITE_ONLY:
             raise ModelError(f'read of {address:#05x} has no specified outcome')
+
+        # Entries at and beyond the depth, like every other address that
+        # no register decodes, end with PSLVERR
         return True, 0
 
     # -- Ingress ---------------------------------------------------------------

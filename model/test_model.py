@@ -2,7 +2,9 @@
 # test_model.py                 Hand-worked checks of the reference model
 # ----------------------------------------------------------------------
 import sys
+import tempfile
 import traceback
+from pathlib import Path
 
 import kylite_model as model
 from gen_cases import CASES, HEADER
@@ -125,12 +127,19 @@ def test_offset_threshold_and_gain():
 
 
 def test_candidate_order():
-    # Every patch around either pixel has X = 240, so word and lane order decide
-    pixels = {(2, 2): 60, (2, 10): 60}
-    results = model.process_frame(beats_from_pixels(pixels), blank_memory(), model.Config(), True)
-    kept = [(entry.row, entry.column) for entry in results[NW].candidates]
-    assert kept == [(1, 1), (1, 2), (1, 3), (1, 9)]
-    assert results[NW].hits == 18
+    # Every patch around either pixel has X = 240, so word and lane order
+    # decide. The first list starts in one word, the second across two.
+    scans = (
+        ({(2, 2): 60, (2, 10): 60}, 18,
+         [(1, 1), (1, 2), (1, 3), (1, 9), (1, 10), (1, 11), (2, 1), (2, 2)]),
+        ({(2, 4): 60}, 9,
+         [(1, 3), (1, 4), (1, 5), (2, 3), (2, 4), (2, 5), (3, 3), (3, 4)]),
+    )
+    for pixels, hits, order in scans:
+        results = model.process_frame(beats_from_pixels(pixels), blank_memory(), model.Config(), True)
+        kept = [(entry.row, entry.column) for entry in results[NW].candidates]
+        assert kept == order[:model.CAND_DEPTH]
+        assert results[NW].hits == hits
 
     # Equal excess in NW and SE: NW is the strongest candidate
     pixels = {(2, 2): 60, (45, 45): 60}
@@ -138,6 +147,44 @@ def test_candidate_order():
     assert results[SE].candidates[0].module == (46, 46)
     fields = model.decode_word(model.trigger_word(results, 0))
     assert (fields['row'], fields['column'], fields['excess']) == (1, 1, 60)
+
+
+# -- Candidate depth and its registers ---------------------------------------
+
+def test_candidate_depth_from_package():
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / 'trg_pkg.sv'
+        path.write_text('package trg_pkg;\n  // CAND_DEPTH = 9\n  localparam int CAND_DEPTH = 3;\nendpackage\n')
+        assert model.package_depth(path) == 3
+        for body in ('', 'localparam int CAND_DEPTH = 9;', 'localparam int CAND_DEPTH = 0;',
+                     'localparam int CAND_DEPTH = 2;\nlocalparam int CAND_DEPTH = 4;',
+                     'localparam int CAND_DEPTH = DEPTH;'):
+            path.write_text(f'package trg_pkg;\n{body}\nendpackage\n')
+            try:
+                model.package_depth(path)
+            except SystemExit:
+                continue
+            raise AssertionError(f'package_depth accepts {body!r}')
+        try:
+            model.package_depth(Path(folder) / 'missing.sv')
+        except SystemExit:
+            pass
+        else:
+            raise AssertionError('package_depth accepts a missing file')
+
+
+def test_unmapped_snapshot_addresses():
+    trigger = model.Trigger()
+    assert trigger.read(model.ID, 0, 0) == (False, 0x4B5401 << 8 | model.CAND_DEPTH)
+    for quadrant in model.QUADRANTS:
+        for entry in range(model.CAND_DEPTH, model.MAX_DEPTH):
+            assert trigger.read(model.snap_cand(quadrant, entry), 0, 0) == (True, 0)
+        for offset in range(4, 0x20, 4):
+            assert trigger.read(model.snap_sum(quadrant) + offset, 0, 0) == (True, 0)
+    assert model.snapshot_addresses() == {model.SNAP_FRAME} | {
+        model.snap_sum(quadrant) for quadrant in model.QUADRANTS} | {
+        model.snap_cand(quadrant, entry) for quadrant in model.QUADRANTS
+        for entry in range(model.CAND_DEPTH)}
 
 
 # -- Frames and timing -------------------------------------------------------
