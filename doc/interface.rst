@@ -94,6 +94,8 @@ Register                   Offset   Type  Fields
                            + 0x40 q
 =========================  =======  ====  ==========================================================
 
+Snapshot entries beyond ``CAND_DEPTH`` - 1 and the offsets between
+``SNAP_SUM[q]`` and the next quadrant's block decode no register.
 ``STATUS.running`` is set while the ingress is not STOPPED. ``STATUS.idle``
 is set while the state memories are idle (section 5.4 of the
 specification).

@@ -495,14 +495,20 @@ def case_errors():
         quiet.append(stim.frame(sky.image()))
         stim.idle(FRAME_IDLE)
 
-    # SW list of the probed frame, held while it is read
+    # SW list of the probed frame, held while it is read. The release
+    # lands 64 cycles after the first snapshot update that follows the reads.
+    frames = model.Trigger().simulate(standard_setup(), list(stim.lines), [], []).frames
+    updates = [frame.entries[-1] + model.SNAPSHOT_STAGE for frame in frames if frame.processed]
     update = probed + 143 + 19
+    assert update in updates
     probe_reads = [SNAP_FRAME, model.snap_sum(SW)]
     probe_reads += [model.snap_cand(SW, entry) for entry in range(model.CAND_DEPTH)]
     stim.at(update + 64, write(CTRL, 3))
-    for index, address in enumerate(probe_reads):
-        stim.at(update + 150 + 80 * index, read(address))
-    stim.at(update + 200 * 4 + 64, write(CTRL, 1))
+    cycle = update + 150
+    for address in probe_reads:
+        stim.at(cycle, read(address))
+        cycle += 80
+    stim.at(min(later for later in updates if later > cycle) + 64, write(CTRL, 1))
 
     end = stim.cycle
     stim.at(end, read(ERROR_COUNT))
@@ -991,7 +997,9 @@ def case_snapshot():
         stim.at(cycle, read(address), error=True)
         cycle += 80
     held = len(addresses)
-    release = next(number for number in range(16) if update(number) + 64 > cycle)
+    release = next((number for number in range(14) if update(number) + 64 > cycle), None)
+    if release is None:
+        raise model.ModelError(f'{len(addresses)} snapshot reads outlast the first 14 frames')
     stim.at(update(release) + 64, write(CTRL, 1))
     after = [(release + 1, SNAP_FRAME), (release + 1, model.snap_cand(SW, 0)),
              (release + 2, model.snap_sum(SE)), (release + 2, model.snap_cand(NE, 1))]
@@ -1039,7 +1047,11 @@ def case_snapshot():
         for address in addresses:
             stim.at(cycle, read(address))
             cycle += 80
-        stim.at(update(held_frame + POLL_PERIOD - 1) + 64, write(CTRL, 1))
+        hold_end = update(held_frame + POLL_PERIOD - 1) + 64
+        if cycle > hold_end:
+            raise model.ModelError(f'{len(addresses)} snapshot reads outlast a hold of '
+                                   f'{POLL_PERIOD} frames')
+        stim.at(hold_end, write(CTRL, 1))
 
     def check(outcome):
         frames = outcome.frames
