@@ -34,17 +34,35 @@ QUADRANT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   $(QUADRANT_ARGS)
 
-QUADRANT_PLACED := $(QUADRANT_BUILD)/results/3_place.odb
+QUADRANT_RESULTS := $(QUADRANT_BUILD)/results
+QUADRANT_PLACED  := $(QUADRANT_RESULTS)/3_place.odb
 
-# The stock flow tracks the RTL but not its own settings and hooks, so
-# a change to either starts the partition again from synthesis.
-QUADRANT_FLOW_FILES := $(QUADRANT_CONFIG) $(QUADRANT_SDC) \
-  $(wildcard flow/trg_quadrant/*.tcl) flow/common/pins.tcl flow/common/scan.tcl
+# ---- Stages ------------------------------------------------------
+# The stock flow tracks the RTL but not its own settings and hooks. A
+# change to a stage's hooks removes that stage's results and all later
+# ones, so the flow starts again from there, and the stamps chain so
+# that an earlier stage's change reaches every later one.
+QUADRANT_SYNTH_FILES     := $(QUADRANT_CONFIG) $(QUADRANT_SDC) designs/trg_quadrant.json
+QUADRANT_FLOORPLAN_FILES := flow/trg_quadrant/floorplan.tcl flow/trg_quadrant/scan_replace.tcl \
+                            flow/trg_quadrant/pdn.tcl flow/trg_quadrant/pdn_pins.tcl \
+                            flow/common/pins.tcl flow/common/scan.tcl
+QUADRANT_PLACE_FILES     := flow/trg_quadrant/scan_stitch.tcl flow/trg_quadrant/legalise.tcl
+QUADRANT_CTS_FILES       := flow/trg_quadrant/clock_pre.tcl flow/trg_quadrant/cts.tcl
+QUADRANT_ROUTE_FILES     := flow/trg_quadrant/route_pre.tcl flow/trg_quadrant/route_post.tcl
 
-$(QUADRANT_BUILD)/flow.stamp: $(QUADRANT_FLOW_FILES)
-	rm -rf $(addprefix $(QUADRANT_BUILD)/,results logs reports objects)
-	mkdir -p $(QUADRANT_BUILD)
-	touch $@
+# stage, files, earlier stamp, results that it makes void
+define quadrant_stage
+$(QUADRANT_BUILD)/$(1).stamp: $(2) $(3)
+	mkdir -p $(QUADRANT_RESULTS)
+	rm -f $(addprefix $(QUADRANT_RESULTS)/,$(4))
+	touch $$@
+endef
+
+$(eval $(call quadrant_stage,synth,$(QUADRANT_SYNTH_FILES),,1_* 2_* 3_* 4_* 5_* 6_*))
+$(eval $(call quadrant_stage,floorplan,$(QUADRANT_FLOORPLAN_FILES),$(QUADRANT_BUILD)/synth.stamp,2_* 3_* 4_* 5_* 6_*))
+$(eval $(call quadrant_stage,place,$(QUADRANT_PLACE_FILES),$(QUADRANT_BUILD)/floorplan.stamp,3_* 4_* 5_* 6_*))
+$(eval $(call quadrant_stage,cts,$(QUADRANT_CTS_FILES),$(QUADRANT_BUILD)/place.stamp,4_* 5_* 6_*))
+$(eval $(call quadrant_stage,route,$(QUADRANT_ROUTE_FILES),$(QUADRANT_BUILD)/cts.stamp,5_* 6_*))
 
 # One setting of the partition's flow, as the flow expands it
 quadrant_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(QUADRANT_CONFIG) \
@@ -62,21 +80,22 @@ QUADRANT_CHECK = $(QUADRANT_LIBERTY) \
 
 .PHONY: synth-quadrant floorplan-quadrant place-quadrant early-quadrant \
         check-floorplan-quadrant check-floorplan-quadrant-bad \
-        abstract-quadrant route-quadrant signoff-quadrant clean-quadrant
+        cts-quadrant route-quadrant finish-quadrant views-quadrant \
+        abstract-quadrant picture-quadrant signoff-quadrant clean-quadrant
 
 # ---- Synthesis ---------------------------------------------------
-synth-quadrant: $(QUADRANT_BUILD)/flow.stamp
+synth-quadrant: $(QUADRANT_BUILD)/synth.stamp
 	$(QUADRANT_FLOW) synth
 	@grep -E 'Chip area|cells$$' $(QUADRANT_BUILD)/reports/synth_stat.txt | head -2
 
 # ---- Floorplan, pins, scan flops and power grid ------------------
-floorplan-quadrant: $(QUADRANT_BUILD)/flow.stamp
+floorplan-quadrant: $(QUADRANT_BUILD)/floorplan.stamp
 	$(QUADRANT_FLOW) floorplan
 
 # ---- Global placement, repair, legalisation ----------------------
 # The placed database must pass the constraint and supply checks, and
 # its timing is reported in every mode.
-place-quadrant: $(QUADRANT_BUILD)/flow.stamp
+place-quadrant: $(QUADRANT_BUILD)/place.stamp
 	$(QUADRANT_FLOW) place
 	for sdc in $(QUADRANT_SDC); do \
 	  $(QUADRANT_LIBERTY) CHECK_ODB=$(QUADRANT_PLACED) CHECK_SDC=$$sdc \
@@ -107,20 +126,82 @@ check-floorplan-quadrant-bad:
 	done
 	@echo "check_floorplan rejected the damaged floorplan"
 
-# ---- Abstract views for the top ---------------------------------
-# One corner a session, because with both loaded the fast view takes
-# the slow clock-to-output and hides hold at the top
+# ---- Clock tree and timing repair --------------------------------
+cts-quadrant: place-quadrant $(QUADRANT_BUILD)/cts.stamp
+	$(QUADRANT_FLOW) cts
+
+# ---- Global route, antenna repair, detailed route ----------------
+route-quadrant: cts-quadrant $(QUADRANT_BUILD)/route.stamp
+	$(QUADRANT_FLOW) route
+
+# ---- Fill, final report and GDS ----------------------------------
+# The stock layer map streams fill to the metal's own layer with
+# datatype 28. A copy maps it to the kit's fill layers.
+QUADRANT_LYT := $(QUADRANT_BUILD)/klayout/sky130hd.lyt
+
+$(QUADRANT_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s#'via.pin : 68/58')#'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')#" \
+	    -e 's#<base-path>./platforms/sky130hd/</base-path>#<base-path>$(FLOW_HOME)/platforms/sky130hd/</base-path>#' $< > $@
+	grep -q "met1.FILL : 36/28" $@
+
+# The kit's fill rules cover met5 too, which belongs to the top and
+# carries its power straps over the partition, so the copy stops at met4.
+QUADRANT_FILL := $(QUADRANT_BUILD)/fill/fill.json
+
+$(QUADRANT_FILL): $(FLOW_HOME)/platforms/sky130hd/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+finish-quadrant: route-quadrant $(QUADRANT_LYT) $(QUADRANT_FILL)
+	$(QUADRANT_FLOW) KLAYOUT_TECH_FILE=$(abspath $(QUADRANT_LYT)) FILL_CONFIG=$(abspath $(QUADRANT_FILL)) finish
+
+# ---- Views for the top -------------------------------------------
+# LEF abstract, one Liberty view for each corner, each written in a
+# session of its own, and the routed netlist, all from the database
+# that the GDS was streamed from. The names are those that the top
+# reads.
+QUADRANT_CORNERS := slow typ fast
+
+quadrant_views = \
+  for corner in $(QUADRANT_CORNERS); do \
+    lef=$$([ $$corner = slow ] && echo $(QUADRANT_RESULTS)/trg_quadrant.lef); \
+    case $$corner in \
+      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)" ;; \
+      typ)  libs="$(call quadrant_setting,TYP_LIB_FILES)" ;; \
+      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)" ;; \
+    esac; \
+    VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_ODB=$(1) VIEW_SPEF="$(2)" VIEW_TREE=$(3) \
+    VIEW_SDC=$(SDC_FUNC) VIEW_LIB=$(QUADRANT_RESULTS)/trg_quadrant_$$corner.lib VIEW_LEF=$$lef \
+    VIEW_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+      $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/trg_quadrant/views.tcl \
+      > $(QUADRANT_BUILD)/logs/views_$$corner.log || exit 1; \
+  done
+
+SDC_FUNC := constraints/trg_quadrant/func.sdc
+
+views-quadrant: finish-quadrant
+	$(call quadrant_views,$(QUADRANT_RESULTS)/6_final.odb,$(QUADRANT_RESULTS)/6_final.spef,1)
+	cp $(QUADRANT_RESULTS)/6_final.v $(QUADRANT_RESULTS)/trg_quadrant.v
+	@ls -l $(QUADRANT_RESULTS)/trg_quadrant{.lef,.v,_slow.lib,_typ.lib,_fast.lib}
+
+# Early views from the placed database, with ideal clocks, so that the
+# top can start before the partition is routed
 QUADRANT_ABSTRACT_SOURCE ?= 3_place
 
 abstract-quadrant:
-	$(QUADRANT_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(QUADRANT_ABSTRACT_SOURCE) CORNERS=slow
-	$(QUADRANT_FLOW) do-generate_abstract ABSTRACT_SOURCE=$(QUADRANT_ABSTRACT_SOURCE) CORNERS=fast
+	$(call quadrant_views,$(QUADRANT_RESULTS)/$(QUADRANT_ABSTRACT_SOURCE).odb,,$(if $(filter 1_% 2_% 3_%,$(QUADRANT_ABSTRACT_SOURCE)),0,1))
 
-# ---- Clock tree, routing and sign-off ----------------------------
-route-quadrant: $(QUADRANT_BUILD)/flow.stamp
-	$(QUADRANT_FLOW) finish
+# ---- Layout picture ----------------------------------------------
+picture-quadrant: finish-quadrant
+	mkdir -p doc/images
+	klayout -zz -rd gds=$(QUADRANT_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+	  -rd png=doc/images/trg_quadrant.png -r flow/trg_quadrant/picture.py
 
-signoff-quadrant: route-quadrant
+# ---- Sign-off ----------------------------------------------------
+signoff-quadrant: views-quadrant
 	$(SIGNOFF) run signoff/trg_quadrant.toml
 
 clean-quadrant:

@@ -106,9 +106,16 @@ With the current abstract the cluster is 1361.60 x 1372.24 um, the
 vertical channel 116.84 um and the north band 105.32 um. The west strip
 carries the NW and SW state buses (146 wires each) north past the
 cluster. Its 120 um hold 260 met2 and 130 met4 tracks, of which the buses
-take 292 where both run side by side. The vertical channel can be
-narrower, because the NE and SE buses cross it rather than run along it.
-The notch's lower edge at 1533 um clears the cluster, and the east arm's
+take 292 where both run side by side. The vertical channel is too
+narrow. The cluster blocks met1 to met4, so every net between the north
+of the die and its south-east runs along the west strip or the vertical
+channel, and the NE and SE state buses need a vertical run in the channel
+from the partitions' east pins to the SRAMs' data edges. That is about
+730 vertical tracks, mostly the register file's read-back of the NW and
+NE configuration banks, against about 290 that the 117 um channel offers
+on met2 and met4 after derating, and the first global route did not
+converge (run top_route_1). The channel must grow to about 350 um, or
+the read-back must be narrowed inside each bank. The notch's lower edge at 1533 um clears the cluster, and the east arm's
 upper register band ends there. The east arm's pairs are placed from the
 notch downwards, which leaves the south-east area for the final merge and
 the APB logic.
@@ -206,8 +213,77 @@ the partition and 2.0% at the top, with 4 mW per SRAM. The top is fed from the c
 one every 217.6 um (every eighth strap of each net) on the four outer
 edges of the L. The notch's edges carry no feed.
 
-8 Floorplan checks
-==================
+8 Clock tree
+============
+
+The top's clock tree is built by the flow's clock hooks and has four
+parts. A ``clkbuf_16`` (``clk_entry``) beside the ``clk`` pin takes the
+port's load. From it a trunk of eight ``clkbuf_16``, at most 220 um apart,
+runs up the vertical channel and west along the channel between the
+partition rows to the cluster centre, where the last one drives the four
+partition clock pins. A second ``clkbuf_16`` (``clk_top``) beside the
+entry buffer is the root of the tree for the top's registers, which the
+tree builder makes on listed nets only: the root's net, the output of
+every clock gate, and the net of a ``clkbuf_8`` beside the ``pclk`` pin.
+The trunk is not listed, so it stays as placed. The SRAM clock pins are
+taken off the clock before the builder runs, because it would give the
+macros a tree of their own, and are then joined to the nearest ungated
+leaf of the register tree.
+
+The builder gives the clock gates a shallower tree than the registers, so
+gated registers come early. A partition's registers stand after its clock
+pin by the mean of its view's minimum and maximum clock tree path. Delay
+cells (``clkdlybuf4s50_2``, about 1.0 ns each at the slow corner) are
+therefore inserted ahead of every clock gate whose registers come more
+than 0.25 ns early, and ahead of the top root, or of the trunk where the
+top is late, until the top's ungated registers stand within half a cell
+of the partitions' registers. The arrivals after the tree at the slow
+corner, with placement parasitics, are given in the following table.
+
+=========================================  ===================
+Sinks                                      Arrival (ns)
+=========================================  ===================
+Partition clock pins                       2.91
+Partition registers, pin plus view         5.55
+Top registers of ``clk``, 2,965            4.73 to 6.89, mean 5.36
+SRAM clock pins                            4.92 to 5.60
+=========================================  ===================
+
+The widest spread is in the first merge of the north pair, whose snapshot
+registers stand up to 1.3 ns after the mean.
+
+9 Scan
+======
+
+Every register of the top is a scan flop from the floorplan on, and its
+scan enable is ``scan_en``. The RTL wires each ``scan_in`` port through
+two partition chains to a ``scan_out`` port. After global placement the
+partition's last chain output is taken off the port and the top's
+registers are inserted between the two, so that each of the eight chains
+ends with a segment of top registers. The ``clk`` registers are ordered
+in rows of 30 um from north to south and cut into eight runs, and the
+southern run goes to ``scan_out[5]``. A synchroniser's first stage is
+always followed by its own second stage, so no chain ends on it and its
+output feeds nothing else. The segments are given in the following table.
+
+=================  ====================================================
+Chains             Top segment
+=================  ====================================================
+0 to 4, 6, 7       368 to 371 ``clk`` registers each
+5                  371 ``clk`` registers, ``scan_lockup_pclk``, 93 ``pclk``
+                   registers
+=================  ====================================================
+
+The ``pclk`` domain has no scan port of its own, so its registers end
+chain 5 behind a lockup latch (``dlxtn_1``) clocked by the last ``clk``
+register's clock. The latch is open while ``clk`` is low, so a ``pclk``
+edge that the tester gives together with the ``clk`` edge still takes the
+previous bit. ``scan_out[5]`` is constrained against ``pclk``. The SRAM
+address registers are ``sdfxtp_4``, so the next register's scan input
+adds a short wire to each driver chain's first net.
+
+10 Floorplan checks
+===================
 
 The placed top is held to the targets given in the following table.
 

@@ -124,10 +124,35 @@ met4 strap fed only at its two ends    661 um        4.2 mV
 =====================================  ============  ===========
 
 Even the last case is 0.26% of 1.60 V, within the partition's 1.0% share of
-the static drop. The estimate rests on default activity, and the sign-off
-figure comes from the workload at the top.
+the static drop.
 
-1.4 Scan
+The top joins the straps from its met5 straps, which run east with 27.2 um
+between straps of one net, through a macro grid with a via stack at every
+crossing. The sign-off configuration feeds each strap at those crossings,
+24 on each strap, with the phase of the NW placement. Under the other
+placements the crossings shift by at most 13.6 um along the straps. The
+drop along the top's met5 belongs to the top's 2.0%.
+
+1.4 Clock tree
+--------------
+
+The partition has one clock. ``clk`` enters 10 um from the south-east
+corner, where a ``clkbuf_16`` is placed against the pin after the tree is
+built, so that the top's driver sees one input and the 470 um wire to the
+tree's root has a sharp edge. The tree builder then makes one tree for
+the 47 clock gates (``sdlclkp_4``) and one for the free registers, and
+balances the registers behind each gate against the free ones. Its
+branches are estimated on met4 and buffered every 100 um, so that the
+estimate holds once the router has put them on met3 and met4.
+
+Port budgets count from the mean clock arrival at the registers, so
+every register on a port path must lie near that mean at every corner.
+The limit is 0.3 ns, the larger of 2% of the period and 300 ps. A gate's
+clock pin arrives before its registers by the gate and its two buffer
+levels (about 1.2 ns at the slow corner), which the enable paths into
+the gates absorb with more than 6 ns of slack.
+
+1.5 Scan
 --------
 
 Every flop is replaced by its scan twin when the floorplan is made, so that
@@ -138,7 +163,7 @@ chains differ in length by one flop at most. The partition holds one clock,
 so every chain stays in one domain, and it holds no synchroniser, so no
 chain can end on a first stage.
 
-1.5 Port budgets
+1.6 Port budgets
 ----------------
 
 Every data port of the partition is registered inside it, so each port path
@@ -189,8 +214,8 @@ At the first placement the longest port paths inside the partition took
 registers (``scan_en`` to the 3,861 scan enables), both within the
 5.875 ns share.
 
-1.6 Results at placement
-------------------------
+1.7 Results
+-----------
 
 The current outline was placed at full size with the RTL of 18,616 cells
 and then taken once through the clock tree and hold repair (run q6). The

@@ -177,6 +177,10 @@ for bterm in block.getBTerms():
                 wrong.append(f"{name} ({side(um(box))})")
 report(not wrong, "pins/sides", f"{len(wrong)} ports off their edge {wrong[:4]}")
 
+outside = [bterm.getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
+           for box in bpin.getBoxes() if not covers(die, um(box))]
+report(not outside, "pins/inside", f"{len(outside)} pin shapes not wholly inside the die {outside[:3]}")
+
 clock = block.findBTerm("clk")
 if clock and len(partitions) == 4:
     box = um(clock.getBPins()[0].getBoxes()[0])
@@ -248,7 +252,7 @@ for inst in macros:
         inverter = driver_of(final.getInst().findITerm("A"))
         register = driver_of(inverter.getInst().findITerm("A")) if inverter else None
         if inverter is None or not inverter.getInst().getMaster().getName().endswith("__inv_16") \
-                or register is None or "__dfxtp_" not in register.getInst().getMaster().getName() \
+                or register is None or not re.search(r"__s?dfxtp_", register.getInst().getMaster().getName()) \
                 or register.getInst().getName() in registers \
                 or spacing(inverter, final.getInst().findITerm("A")) > chain_reach \
                 or spacing(register, inverter.getInst().findITerm("A")) > chain_reach:
@@ -258,6 +262,97 @@ for inst in macros:
 report(count > 0 and not far, "sram/drivers", f"{count} pins, {len(far)} without a clkinv_16 within {driver_reach:g} um {far[:3]}")
 report(len(registers) > 0 and not chains, "sram/chains",
        f"{len(registers)} address pins with their own register and inv_16 within {chain_reach:g} um, {len(chains)} without {chains[:3]}")
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+# Each scan_out port is traced back, through buffers, along the scan
+# inputs of the top's registers to the partition chain that the RTL
+# wires to it. The registers' clock is traced to its port through
+# buffers, inverters, clock gates and the lockup latch's own clock.
+def is_scan_flop(inst):
+    return inst.getMaster().findMTerm("SCD") is not None
+
+
+def source_of(net):
+    """Driving ITerm of a net, past buffers and delay cells."""
+    while net is not None:
+        driver = driver_of_net(net)
+        if driver is None:
+            return None
+        master = driver.getInst().getMaster().getName()
+        if re.search(r"__(clk)?(buf|dlygate|clkdlybuf)", master) and driver.getInst().findITerm("A"):
+            net = driver.getInst().findITerm("A").getNet()
+            continue
+        return driver
+    return None
+
+
+def driver_of_net(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return drivers[0] if drivers else None
+
+
+def clock_port(inst):
+    pin = inst.findITerm("CLK") or inst.findITerm("GATE_N")
+    net = pin.getNet() if pin else None
+    for _ in range(200):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = driver_of_net(net)
+        if driver is None:
+            return None
+        nxt = driver.getInst().findITerm("A") or driver.getInst().findITerm("CLK")
+        net = nxt.getNet() if nxt else None
+    return None
+
+
+expected = {}
+for quadrant_index, quadrant in enumerate(["u_quad_nw", "u_quad_ne", "u_quad_sw", "u_quad_se"]):
+    expected[2 * quadrant_index] = (quadrant, "scan_out[1]")
+    expected[2 * quadrant_index + 1] = (quadrant, "scan_out[3]")
+
+visited = set()
+broken = []
+lengths = []
+for chain in range(8):
+    port = block.findBTerm(f"scan_out[{chain}]")
+    iterm = source_of(port.getNet()) if port and port.getNet() else None
+    members = []
+    while iterm is not None:
+        inst = iterm.getInst()
+        if is_scan_flop(inst):
+            scan_in = inst.findITerm("SCD").getNet()
+        elif "__dlxtn_" in inst.getMaster().getName():
+            scan_in = inst.findITerm("D").getNet()
+        else:
+            break
+        members.append(inst)
+        iterm = source_of(scan_in) if scan_in else None
+    start = (iterm.getInst().getName(), iterm.getMTerm().getName()) if iterm else None
+    if start != expected[chain]:
+        broken.append(f"scan_out[{chain}] starts at {start}")
+    if members and re.search(r"meta", members[0].getName()):
+        broken.append(f"scan_out[{chain}] ends on the first stage {members[0].getName()}")
+    clocks = []
+    for inst in reversed(members):
+        clock = clock_port(inst)
+        if not clocks or clocks[-1] != clock:
+            clocks.append(clock)
+    if len(clocks) > 2 or (len(clocks) == 2 and not any("__dlxtn_" in inst.getMaster().getName() for inst in members)):
+        broken.append(f"scan_out[{chain}] changes clock without a lockup latch {clocks}")
+    visited.update(inst.getName() for inst in members if is_scan_flop(inst))
+    lengths.append(len([inst for inst in members if is_scan_flop(inst)]))
+
+flops = [inst.getName() for inst in block.getInsts() if is_scan_flop(inst)]
+plain = [inst.getName() for inst in block.getInsts()
+         if re.search(r"__(e?df[a-z]+)_[0-9]+$", inst.getMaster().getName()) and not is_scan_flop(inst)]
+missing = [name for name in flops if name not in visited]
+report(not broken, "scan/chains", f"segments of {lengths} registers {broken[:3]}")
+report(not missing and not plain, "scan/registers",
+       f"{len(visited)} of {len(flops)} scan flops in a chain, {len(plain)} plain flops {missing[:2]}{plain[:2]}")
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

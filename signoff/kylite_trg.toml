@@ -4,15 +4,17 @@
 include = "signoff/kylite_trg.limits.toml"
 design  = "designs/kylite_trg.json"
 
-# The top's copy of the partition's abstract, which its layout was made
-# with; -D quad_views=DIR points a run at another copy.
+# The top's build folder, its copy of the partition's abstract and the
+# partition's GDS; -D points a run at another build.
 [vars]
+top_build  = "build/kylite_trg"
 quad_views = "build/kylite_trg/views"
+quad_gds   = "build/trg_quadrant/results/6_final.gds"
 
 [files]
-synth = "build/kylite_trg/results/1_2_yosys.v"
-odb   = "build/kylite_trg/results/6_final.odb"
-gds   = "build/kylite_trg/results/6_final.gds"
+synth = "$top_build/results/1_2_yosys.v"
+odb   = "$top_build/results/6_final.odb"
+gds   = "$top_build/results/6_final.gds"
 
 # ---- Modes -------------------------------------------------------
 [[mode]]
@@ -64,12 +66,12 @@ output_ns = [0.0, 16.0]
 # to every SRAM input. Timing reads the kit's Liberty with its pin limits.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/kylite_trg/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "$top_build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "trg_quadrant"
 lef  = "$quad_views/trg_quadrant.lef"
-gds  = "build/trg_quadrant/results/6_final.gds"
+gds  = "$quad_gds"
 lib  = { slow = "$quad_views/trg_quadrant_slow.lib", typical = "$quad_views/trg_quadrant_typ.lib", fast = "$quad_views/trg_quadrant_fast.lib" }
 
 # ---- Power -------------------------------------------------------
@@ -132,7 +134,18 @@ scheme = "qualified"
 from   = ["u_regfile.reg_rdata", "u_regfile.reg_error"]
 reason = "response held in clk while the acknowledge is high, and read in pclk after the synchronised acknowledge"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_pclk"]
+modes  = ["shift"]
+reason = "scan shift from the last clk register of chain 5 into the pclk registers, through a lockup latch that holds the bit while clk is high; the tester pulses both clocks together"
+
 # ---- Scan --------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_pclk"]
+reason = "lockup latch between the clk and pclk parts of scan chain 5"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_out*"]

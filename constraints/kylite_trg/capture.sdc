@@ -64,8 +64,12 @@ set_output_delay {*}$pclk_outside -min 0.0  [get_ports {apb_prdata* apb_pready a
 # Scan ports
 set_input_delay  {*}$clk_outside -max 20.0 [get_ports scan_in*]
 set_input_delay  {*}$clk_outside -min 0.0  [get_ports scan_in*]
-set_output_delay {*}$clk_outside -max 20.0 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$clk_outside -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
+set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
+
+# Chain 5 ends on the pclk registers, behind its lockup latch
+set_output_delay {*}$pclk_outside -max 20.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[5]}]
 
 # ======================================================================
 # Resets

@@ -19,8 +19,12 @@ set_timing_derate -late  1.05
 # ==================================================================
 # Every pin faces a buf_4: the top's channel repeater or the port
 # buffer of the neighbouring partition. The load is that buffer and
-# up to 80 um of channel wire.
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# up to 80 um of channel wire. The top's timing views of the partition
+# are written without the driver, because the model would otherwise
+# count it into every arc and the top would count it again.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ==================================================================

@@ -36,7 +36,8 @@ export ADDER_MAP_FILE =
 
 # Macro views: the SRAM's run-time copies and the partition's abstract
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/trg_quadrant.lef
-export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds build/trg_quadrant/results/6_final.gds
+QUAD_GDS ?= build/trg_quadrant/results/6_final.gds
+export ADDITIONAL_GDS  = $(SRAM_KIT)/gds/$(SRAM).gds $(QUAD_GDS)
 
 # Synthesis maps on the slow corner, since that is the one that binds.
 # The partition's Liberty is taken where it is present, so that the
@@ -70,6 +71,7 @@ export TOP_EAST_MARGIN   = 32
 export TOP_NOTCH = 1780 1533 2670 2555
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_FLOW)/pin_drivers.tcl
@@ -83,7 +85,19 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+# The trunk and the roots are built by the hooks, and timing is repaired
+# only once the SDC has been read again with the tree in place.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = constraints/kylite_trg/func.sdc
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ======================================================================
 # Routing
@@ -92,3 +106,14 @@ export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
+
+# The flow's own antenna repair has no ratio margin, so the hook repairs
+# instead.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
+
+# ======================================================================
+# Finishing
+# ======================================================================
+export USE_FILL = 1

@@ -102,10 +102,12 @@ proc place_pin_span {patterns edge from to} {
   set position $from
   foreach name $names {
     set track [expr {($origin + round(($position * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
+    # A pin is centred on its location, which stands 1 um inside the edge
+    # so that the whole shape lies within the die.
     if {$edge eq "west"} {
-      place_pin -pin_name $name -layer met3 -location [list 0 $track] -pin_size {2.0 0.3}
+      place_pin -pin_name $name -layer met3 -location [list 1.0 $track] -pin_size {2.0 0.3}
     } else {
-      place_pin -pin_name $name -layer met2 -location [list $track 0] -pin_size {0.28 2.0}
+      place_pin -pin_name $name -layer met2 -location [list $track 1.0] -pin_size {0.28 2.0}
     }
     set position [expr {$position + $step}]
   }

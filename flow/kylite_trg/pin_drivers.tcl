@@ -125,7 +125,7 @@ foreach sram [$block getInsts] {
     lappend inverters [list [$inverter getInst] [[$final getInst] findITerm A]]
 
     set register [driver_of [[$inverter getInst] findITerm A]]
-    if {$register eq "" || ![string match "*__dfxtp_*" [[[$register getInst] getMaster] getName]]} continue
+    if {$register eq "" || ![string match "*__*dfxtp_*" [[[$register getInst] getMaster] getName]]} continue
     lappend registers [list [$register getInst] [[$inverter getInst] findITerm A]]
   }
 }

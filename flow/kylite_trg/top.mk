@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # top.mk                          Top-level flow targets
 # ----------------------------------------------------------------------
-TOP_BUILD  := build/kylite_trg
+TOP_BUILD  ?= build/kylite_trg
 TOP_CONFIG := flow/kylite_trg/config.mk
 TOP_CORES  := 4
 
@@ -21,7 +21,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
 	REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects
 
-.PHONY: synth-top floorplan-top place-top early-top early-top-placed check-floorplan-top check-floorplan-top-bad picture-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top early-top early-top-placed \
+	check-floorplan-top check-floorplan-top-bad picture-top
 
 # ======================================================================
 # Run-time SRAM views
@@ -100,6 +101,25 @@ place-top: floorplan-top
 	    > $(TOP_BUILD)/logs/check_placed_$$(basename $$sdc .sdc).log || exit 1; \
 	done
 	cat $(TOP_BUILD)/reports/placed/func.txt $(TOP_BUILD)/reports/placed/shift.txt $(TOP_BUILD)/reports/placed/capture.txt
+
+cts-top: place-top
+	$(TOP_ORFS) cts
+
+route-top: cts-top
+	$(TOP_ORFS) route
+
+# The stock layer map streams fill to the metal's own layer with
+# datatype 28. A copy maps it to the kit's fill layers.
+TOP_LYT := $(TOP_BUILD)/klayout/sky130hd.lyt
+
+$(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s#'via.pin : 68/58')#'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')#" \
+	    -e 's#<base-path>./platforms/sky130hd/</base-path>#<base-path>$(FLOW_HOME)/platforms/sky130hd/</base-path>#' $< > $@
+	grep -q "met1.FILL : 36/28" $@
+
+finish-top: route-top $(TOP_LYT)
+	$(TOP_ORFS) KLAYOUT_TECH_FILE=$(abspath $(TOP_LYT)) finish
 
 # ======================================================================
 # Checks

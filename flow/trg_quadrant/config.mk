@@ -16,6 +16,9 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(LIBERTY_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES         = $(LIBERTY_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
+# Typical is timed only for the top's view of the partition
+export TYP_LIB_FILES          = $(LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
 # ---- Synthesis ---------------------------------------------------
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_ARGS             = -noabc
@@ -47,8 +50,11 @@ export POST_GLOBAL_PLACE_TCL  = flow/trg_quadrant/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/trg_quadrant/legalise.tcl
 
 # ---- Clock tree --------------------------------------------------
+# Buffers every 100 um on the tree's long branches, and clock wires
+# estimated on met4, where the router puts the trunks
+export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = flow/trg_quadrant/legalise.tcl
+export PRE_CTS_TCL            = flow/trg_quadrant/clock_pre.tcl
 export POST_CTS_TCL           = flow/trg_quadrant/cts.tcl
 export QUADRANT_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.10
@@ -56,4 +62,12 @@ export HOLD_SLACK_MARGIN      = 0.10
 # ---- Routing -----------------------------------------------------
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met4
-export PRE_GLOBAL_ROUTE_TCL   = flow/trg_quadrant/legalise.tcl
+export PRE_GLOBAL_ROUTE_TCL   = flow/trg_quadrant/route_pre.tcl
+
+# The flow's own antenna repair after global routing has no ratio
+# margin, so the hook repairs instead, with 30%.
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = flow/trg_quadrant/route_post.tcl
+
+# ---- Finishing ---------------------------------------------------
+export USE_FILL               = 1

@@ -1,0 +1,223 @@
+# ----------------------------------------------------------------------
+# cts.tcl                         SRAM clocks, balance and repair
+# ----------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ======================================================================
+# SRAM clock pins
+# ======================================================================
+# Each SRAM clock pin joins the ungated leaf net of the top tree whose
+# buffer is nearest, so that the macro is clocked with the registers
+# beside it.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return ""
+}
+
+set leaves {}
+set pending [list [output_net [$block findInst clk_top]]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+      incr flops
+    } elseif {[string match *clkbuf* [$master getName]] && [output_net $inst] ne ""} {
+      lappend pending [output_net $inst]
+    }
+  }
+  if {$flops && $driver ne ""} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+
+# The SRAM clock pins are those left open before the tree was built
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+  foreach pin {clk0 clk1} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend sram_clock_pins [list [$inst getName] $pin] }
+  }
+}
+
+if {![llength $leaves]} { error "clock: no leaf net of the top tree found" }
+foreach pin $sram_clock_pins {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s on %s, %.0f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ======================================================================
+# Balance
+# ======================================================================
+# The builder gives the clock gates a tree of their own, shallower than
+# the register tree, so gated registers come early. Delay cells ahead of
+# each early gate bring its registers level with the ungated ones. A
+# partition's registers stand its view's clock tree path after its pin,
+# and delay cells ahead of the top root, or of the trunk where the top
+# is late, then put the top's registers level with them at the slow
+# corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set channel [open [lsearch -inline $::env(SLOW_LIB_FILES) *trg_quadrant_slow.lib]]
+set text [read $channel]
+close $channel
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tree_min
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tree_max
+set insertion [expr {($tree_min + $tree_max) / 2.0}]
+
+# Register clock pins below a net, through clock buffers but not gates
+proc registers_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm SCD] ne "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match *clkbuf* [$master getName]] || [string match *clkdlybuf* [$master getName]]} {
+        set next [output_net $inst]
+        if {$next ne ""} { lappend pending $next }
+      }
+    }
+  }
+  return $pins
+}
+
+# The timer is brought up to date first, since a property read before
+# any report finds no arrivals.
+proc mean_arrival {names} {
+  report_worst_slack -max
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Delay cells in series ahead of one input pin
+set ::delay_cell  sky130_fd_sc_hd__clkdlybuf4s50_2
+set ::delay_count 0
+proc delay_pin {inst_name pin_name count} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] ok x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_delay_$::delay_count
+    incr ::delay_count
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $inst_name/$pin_name] \
+      -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
+set ungated [registers_below [output_net [$block findInst clk_top]]]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    set pins [registers_below [output_net $inst]]
+    if {[llength $pins]} { lappend gates [list [$inst getName] $pins] }
+  }
+}
+
+# The delay of one cell is measured ahead of the first early gate.
+set step 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set level [mean_arrival $ungated]
+  set changed 0
+  foreach gate $gates {
+    lassign $gate name pins
+    set early [expr {$level - [mean_arrival $pins]}]
+    if {$early < 0.25} continue
+    if {$step == 0.0} {
+      set before [pin_arrival $name/CLK]
+      delay_pin $name CLK 1
+      estimate_parasitics -placement
+      report_worst_slack -max
+      set step [expr {[pin_arrival $name/CLK] - $before}]
+      puts [format "clock: one %s adds %.3f ns" $::delay_cell $step]
+      set early [expr {$early - $step}]
+    }
+    set count [expr {int(round($early / $step))}]
+    if {$count > 0} {
+      delay_pin $name CLK $count
+      incr changed
+    }
+    puts [format "clock: %s registers %.3f ns early, %d more delay cells" $name $early $count]
+  }
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+
+if {$step == 0.0} { set step 0.5 }
+set partition_pins {u_quad_nw/clk u_quad_ne/clk u_quad_sw/clk u_quad_se/clk}
+for {set round 0} {$round < 3} {incr round} {
+  set level [mean_arrival $ungated]
+  set target [expr {[mean_arrival $partition_pins] + $insertion}]
+  puts [format "clock: top registers at %.3f ns, partition registers at %.3f ns" $level $target]
+  set count [expr {int(round(abs($level - $target) / $step))}]
+  if {$count == 0} break
+  if {$level < $target} {
+    delay_pin clk_top A $count
+  } else {
+    delay_pin clk_trunk_1 A $count
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $::delay_count delay cells in the tree"
+
+# ======================================================================
+# Budgets and repair
+# ======================================================================
+# Port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again once the tree exists.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# The first merge after cand_list is short by about 2 ns whatever the
+# repair does, and a full pass over every endpoint took over ten
+# minutes without gain, so only the worst tenth is repaired here.
+set ::env(TNS_END_PERCENT) 10
+repair_timing_helper
+
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
