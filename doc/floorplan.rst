@@ -114,8 +114,11 @@ from the partitions' east pins to the SRAMs' data edges. That is about
 730 vertical tracks, mostly the register file's read-back of the NW and
 NE configuration banks, against about 290 that the 117 um channel offers
 on met2 and met4 after derating, and the first global route did not
-converge (run top_route_1). The channel must grow to about 350 um, or
-the read-back must be narrowed inside each bank. The notch's lower edge at 1533 um clears the cluster, and the east arm's
+converge (run top_route_1). A die 230 um wider, with a 347 um channel,
+removed the channel's overflow but left overflow over the partitions
+themselves (run top_route_2), which is not yet explained, so the die is
+kept until that is. Narrowing the read-back inside each bank would cut
+the channel's load without moving the east arm. The notch's lower edge at 1533 um clears the cluster, and the east arm's
 upper register band ends there. The east arm's pairs are placed from the
 notch downwards, which leaves the south-east area for the final merge and
 the APB logic.

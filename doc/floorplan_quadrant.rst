@@ -238,3 +238,33 @@ Global route overflow, placed          0
 Routing, DRC and the drop have not been run. After the tree the timer
 shows up to 1.99 ns of setup skew between free registers and the clock
 pins of clock gates, so the tree is not balanced yet.
+
+1.8 Views for the top
+---------------------
+
+The top is built with views written from the routed partition, the same
+database that the GDS is streamed from. The files are given in the
+following table.
+
+=====================================  ==========================================
+File                                   Content
+=====================================  ==========================================
+``trg_quadrant.lef``                   Abstract with pins, met1 to met4
+                                       obstructions and the met4 supply straps
+``trg_quadrant_slow.lib``              Timing model, ss, 1.60 V, 100 C
+``trg_quadrant_typ.lib``               Timing model, tt, 1.80 V, 25 C
+``trg_quadrant_fast.lib``              Timing model, ff, 1.95 V, -40 C
+``trg_quadrant.v``                     Routed netlist, without fill and taps
+``6_final.gds``                        Layout with metal fill up to met4
+=====================================  ==========================================
+
+Each timing model is written in a session with its corner alone, because
+with several corners loaded every model takes the slow corner's
+clock-to-output. The models are written from the functional constraints
+without the input driving cell, which the model would otherwise count
+into every arc, and with the insertion delay of the partition's own tree
+inside the arcs. The parasitics are the flow's extraction of the routed
+database at nominal RC for all three corners. The abstract's pins carry
+the gate area of the port buffers that they drive and the diffusion area
+of the buffers that drive them, so that the top's antenna check sees the
+partition's side of every net.

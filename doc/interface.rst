@@ -20,9 +20,9 @@ Port                                   Dir   Width  Clock    Function
 ``rst_n``                              in    1               core reset, active low
 ``pclk``                               in    1               APB clock, 25 MHz
 ``presetn``                            in    1               APB reset, active low
-``pix_nw_valid`` .. ``pix_se_valid``   in    1 each clk      beat valid, one per quadrant stream
-``pix_nw_sof`` .. ``pix_se_sof``       in    1 each clk      first beat of a frame
-``pix_nw_data`` .. ``pix_se_data``     in    32 each clk     four pixel counts (section 2.2 of the specification)
+``pix_nw_valid`` .. ``pix_se_valid``   in    1      clk      beat valid, one per quadrant stream
+``pix_nw_sof`` .. ``pix_se_sof``       in    1      clk      first beat of a frame
+``pix_nw_data`` .. ``pix_se_data``     in    32     clk      four pixel counts (section 2.2 of the specification)
 ``trig_valid``                         out   1      clk      one cycle per trigger word
 ``trig_word``                          out   32     clk      trigger word
 ``apb_paddr``                          in    12     pclk     byte address, bits [1:0] ignored
@@ -66,33 +66,33 @@ The register map is given in the following table. Offsets are byte
 addresses. Reset values are those after ``rst_n``. Fields not listed read
 zero and ignore writes.
 
-=========================  =======  ====  ==========================================================
-Register                   Offset   Type  Fields
-=========================  =======  ====  ==========================================================
-``ID``                     0x000    RO    [31:8] 0x4B5401, [7:0] ``CAND_DEPTH``
-``CTRL``                   0x004    RW    [0] ``run`` (0), [1] ``snap_hold`` (0)
-``STATUS``                 0x008    RO    [0] ``init_done``, [1] ``running``, [2] ``idle``,
-                                          [3] ``commit_pending``, [8] ``frame_error``, [9] ``stray``
-``STATUS_CLEAR``           0x00C    WO    [8] clears ``frame_error``, [9] clears ``stray``
-``COMMIT``                 0x010    WO    [0] 1 marks the pending configuration
-``GLOBAL``                 0x014    RW    [3:0] ``track_len`` (5), [6:4] ``bg_shift`` (4), pending set
-``FRAME_COUNT``            0x018    RO    [31:0] trigger words sent
-``ERROR_COUNT``            0x01C    RO    [15:0] dropped frames, saturating
-``STATE_ADDR``             0x020    RW    [7:0] word address, [9:8] quadrant ``q``
-``STATE_WDATA0``           0x024    RW    [31:0] state word bits [31:0]
-``STATE_WDATA1``           0x028    RW    [31:0] state word bits [63:32]
-``STATE_CMD``              0x02C    WO    1 writes the word, 2 reads the word
-``STATE_RDATA0``           0x030    RO    [31:0] bits [31:0] of the last word read
-``STATE_RDATA1``           0x034    RO    [31:0] bits [63:32] of the last word read
-``SNAP_FRAME``             0x040    RO    [31:0] frame number of the snapshot
-``PMT_CFG[n]``             0x100    RW    [7:0] gain ``G`` (64), [15:8] offset ``O`` (32), pending set,
-                           + 4 n          ``n`` = 0 to 35 (module photomultiplier)
-``SNAP_CAND[q][i]``        0x200    RO    [31:16] ``X``, [15:10] module row, [9:4] module column,
-                           + 0x40 q       [3:0] ``P``; ``i`` = 0 to ``CAND_DEPTH`` - 1
+=========================  ==========  ====  ==========================================================
+Register                   Offset      Type  Fields
+=========================  ==========  ====  ==========================================================
+``ID``                     0x000       RO    [31:8] 0x4B5401, [7:0] ``CAND_DEPTH``
+``CTRL``                   0x004       RW    [0] ``run`` (0), [1] ``snap_hold`` (0)
+``STATUS``                 0x008       RO    [0] ``init_done``, [1] ``running``, [2] ``idle``,
+                                             [3] ``commit_pending``, [8] ``frame_error``, [9] ``stray``
+``STATUS_CLEAR``           0x00C       WO    [8] clears ``frame_error``, [9] clears ``stray``
+``COMMIT``                 0x010       WO    [0] 1 marks the pending configuration
+``GLOBAL``                 0x014       RW    [3:0] ``track_len`` (5), [6:4] ``bg_shift`` (4), pending set
+``FRAME_COUNT``            0x018       RO    [31:0] trigger words sent
+``ERROR_COUNT``            0x01C       RO    [15:0] dropped frames, saturating
+``STATE_ADDR``             0x020       RW    [7:0] word address, [9:8] quadrant ``q``
+``STATE_WDATA0``           0x024       RW    [31:0] state word bits [31:0]
+``STATE_WDATA1``           0x028       RW    [31:0] state word bits [63:32]
+``STATE_CMD``              0x02C       WO    1 writes the word, 2 reads the word
+``STATE_RDATA0``           0x030       RO    [31:0] bits [31:0] of the last word read
+``STATE_RDATA1``           0x034       RO    [31:0] bits [63:32] of the last word read
+``SNAP_FRAME``             0x040       RO    [31:0] frame number of the snapshot
+``PMT_CFG[n]``             0x100       RW    [7:0] gain ``G`` (64), [15:8] offset ``O`` (32), pending set,
+                           + 4 n             ``n`` = 0 to 35 (module photomultiplier)
+``SNAP_CAND[q][i]``        0x200       RO    [31:16] ``X``, [15:10] module row, [9:4] module column,
+                           + 0x40 q          [3:0] ``P``; ``i`` = 0 to ``CAND_DEPTH`` - 1
                            + 4 i
-``SNAP_SUM[q]``            0x220    RO    [9:0] hits, [16] track bit
+``SNAP_SUM[q]``            0x220       RO    [9:0] hits, [16] track bit
                            + 0x40 q
-=========================  =======  ====  ==========================================================
+=========================  ==========  ====  ==========================================================
 
 Snapshot entries beyond ``CAND_DEPTH`` - 1 and the offsets between
 ``SNAP_SUM[q]`` and the next quadrant's block decode no register.

@@ -10,11 +10,12 @@ Kylite-TRG runs
 1 Partition trg_quadrant
 ========================
 
-Every run is at full size on 4 cores. Setup slack is the functional mode's
-at the slow corner (ss, 1.60 V, 100 C) with 5% derates and 375 ps of setup
-uncertainty. Hold is the fast corner's before any hold repair, which the
-flow does after the clock tree. Overflow is that of a global route of the
-placed database. The runs are given in the following table.
+Every run is at full size. Setup slack is the functional mode's at the
+slow corner (ss, 1.60 V, 100 C) with 5% derates and 375 ps of setup
+uncertainty. Hold is the fast corner's, at placement before any hold
+repair, which the flow does after the clock tree. Overflow is that of
+global routing, on the placed database up to q6. The runs are given in
+the following table.
 
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 Run     Stage        WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)       Record
@@ -27,13 +28,25 @@ q5      placement    +2.223      0.000       -0.066      0         --     191,38
 q5      clock tree   +0.487      0.000       +0.100      --        --     216,413 (51.2%)  ``quadrant_cts_1``
 q6      placement    +2.272      0.000       -0.282      0         --     191,584 (43.8%)  ``quadrant_cts_1``
 q6      clock tree   +0.705      0.000       +0.099      --        --     215,998 (49.4%)  ``quadrant_cts_1``
+q7      clock tree   +0.725      0.000       +0.073      --        --     214,909 (49.2%)  ``quadrant_cts_2``
+q7      global rte   +0.543      0.000       +0.101      0         --     214,961 (49.2%)  ``quadrant_route_1``
+q7      detail rte   --          --          --          0         0      215,567 (49.3%)  ``quadrant_route_1``
+q8      placement    +2.366      0.000       -0.089      --        --     182,910 (41.9%)  ``quadrant_route_2``
+q8      clock tree   +0.692      0.000       +0.066      --        --     205,618 (47.1%)  ``quadrant_route_2``
+q8      global rte   +0.394      0.000       +0.100      0         --     205,959 (47.1%)  ``quadrant_route_2``
+q8      routed       +0.547      0.000       +0.077      0         0      209,545 (48.0%)  ``quadrant_route_2``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
-A dash marks a figure that the run did not measure. No run has been
-routed, so no DRC count exists yet. The clock tree rows time the tree with
-propagated clocks after the flow's repair, and their hold is after hold
-repair. Run q2 used the stock synthesis script, and the others the flow's.
-Run q6 is the current floorplan (661.02 x 666.40 um).
+A dash marks a figure that the run did not measure. The clock tree rows
+time the tree with propagated clocks after the flow's repair, and their
+hold is after hold repair. The global route rows are timed with the global
+router's parasitics, and the routed row with the flow's own extraction,
+both with the slow and fast corners in one session. The DRC column of the
+routed rows counts the detailed router's markers, and the sign-off run of
+q8 is in its record. Run q2 used the stock synthesis script, and the
+others the flow's. Runs q6 to q8 use the current floorplan (661.02 x
+666.40 um), and q7 and q8 ran on 6 cores. Runs q1 to q7 are at a candidate
+depth of 4 and q8 at 2.
 
 The candidate depth was set from the first synthesis at three depths, in
 run ``quadrant_synth_depth``: 17,559, 18,616 and 22,301 cells at depths 2, 4
@@ -57,8 +70,17 @@ t3      placement    +1.111      0.000       +0.085      --        --     222,09
 t4      placement    -3.977      -52.472     -7.265      --        --     241,179      ``top_place_4``
 t5      placement    -0.569      -9.367      +0.091      --        --     265,888      ``top_place_5``
 t6      placement    +0.241      0.000       +0.081      --        --     262,016      ``top_place_6``
+t7      placement    -1.646      -22.351     --          --        --     297,123      ``top_place_7``
+t7      clock tree   -1.668      -206.3      -0.453      --        --     314,620      ``top_cts_2``
+t7      global rte   --          --          --          31,824    --     --           ``top_route_1``
+t8      global rte   -3.117      -1,989      -0.266      35,560    --     --           ``top_route_2``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
-Runs t1 to t6 were made at a candidate depth of 4. Hold of t5 and t6 is
-read with the fast corner alone in the session. The stock clock tree of
-the top was tried once (``top_cts_1``) and not kept.
+Runs t1 to t6 were made at a candidate depth of 4, and t7 and t8 at 2,
+with the top's own registers scanned. Hold of t5 and t6 is read with the
+fast corner alone in the session. The global routes of t7 and t8 did not
+converge and were stopped, and their overflow is a lower bound from the
+router's last congestion report. Run t8 is a die widened by 230 um, made
+from the command line and not kept, and its setup slack is after its
+clock tree. The stock clock tree of the top was tried once
+(``top_cts_1``) and not kept.

@@ -3,9 +3,9 @@
    quadrant_cts_1.rst                First clock tree and the outline
    ----------------------------------------------------------------------
 
-=============================================
+==============================================
 Run quadrant_cts_1: tree, hold and the outline
-=============================================
+==============================================
 
 1 Cause
 =======

@@ -36,7 +36,7 @@ Figure                             Value
 =================================  ====================
 Setup WNS, func, slow (ns)         +1.295
 Setup WNS, shift and capture (ns)  +38.795
-Hold WNS, fast, before repair (ns) -0.112
+Hold WNS, fast, unrepaired (ns)    -0.112
 Global route overflow              0
 Cell area                          189,509 um2 (44.9%)
 =================================  ====================

@@ -39,7 +39,7 @@ Synthesised cells                  12,200           18,590
 Synthesised area (um2)             143,327          151,235
 Setup WNS, func, slow (ns)         -1.128           +1.295
 Setup TNS, func, slow (ns)         -12.534          0.000
-Hold WNS, fast, before repair (ns) -0.137           -0.112
+Hold WNS, fast, unrepaired (ns)    -0.137           -0.112
 Placed cell area (um2)             183,460 (43.4%)  189,509 (44.9%)
 =================================  ===============  ===============
 

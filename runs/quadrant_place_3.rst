@@ -61,7 +61,7 @@ Rows                               239              238              239
 Die height (um)                    650.08           651.44           655.52
 Floorplan check                    13 of 13         12 of 13         13 of 13
 Setup WNS, func, slow (ns)         +2.384           +2.182           +2.223
-Hold WNS, fast, before repair (ns) -0.092           -0.176           -0.066
+Hold WNS, fast, unrepaired (ns)    -0.092           -0.176           -0.066
 Global route overflow              0                not run          0
 Cell area (um2)                    192,279 (45.5%)  192,482 (46%)    191,380 (45.3%)
 =================================  ===============  ===============  ===============

@@ -80,9 +80,9 @@ traffic needs about 2.5 times its capacity.
 4 Next
 ======
 
-Two fixes were identified and neither was run. The vertical channel can
-be widened to about 350 um, which moves the east arm and the notch and
-changes the die. The traffic can be cut in the RTL, by reading back each
+Two fixes were identified. The vertical channel can be widened to about
+350 um, which moves the east arm and the notch and changes the die, and
+run top_route_2 tried it. The traffic can be cut in the RTL, by reading back each
 configuration bank's pending set through a 16-bit multiplexer inside the
 bank, so that the 576 read-back wires become 64. Detailed routing, fill
 and the GDS were not run, because the global route did not converge and
