@@ -60,6 +60,12 @@ check holds the placed database to 42.9% within 2 points. Placement
 repair, the tree, hold repair and routing repair then have 7.1 points
 before the 50% of the freeze.
 
+The outline was sized at a candidate depth of 4. At the depth of 2 that
+the first synthesis chose, the partition has 17,559 cells (145,392 um2)
+and 3,818 flops, and it fills 41.9% of the core at placement and 48% when
+routed. The outline is kept, because the top's floorplan and the pin
+positions of all four placements rest on it.
+
 1.2 Pins
 --------
 
@@ -159,7 +165,10 @@ Every flop is replaced by its scan twin when the floorplan is made, so that
 the first placement sees the scan area and the ``scan_en`` net. After global
 placement the flops are stitched into the four chains of ``scan_in[3:0]``
 and ``scan_out[3:0]``, in serpentine order over bands of 30 um, and the
-chains differ in length by one flop at most. The partition holds one clock,
+chains differ in length by one flop at most (955, 955, 955 and 953 flops
+at a candidate depth of 2). The flow buffers the ports before the chains
+exist, so the stitcher places a ``buf_4`` beside each scan input and
+output pin. The partition holds one clock,
 so every chain stays in one domain, and it holds no synchroniser, so no
 chain can end on a first stage.
 

@@ -193,6 +193,12 @@ sources.VSS = [
   ["met4", 624.22, 571.20], ["met4", 624.22, 598.40], ["met4", 624.22, 625.60], ["met4", 624.22, 652.80]
 ]
 
+# ---- Structure ---------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["st_rd_data[14]", "st_rd_data[30]", "st_rd_data[46]", "st_rd_data[62]"]
+reason = "the hit flag of each patch is written back for APB reads of the state memory, and the partition never reads the stored one"
+
 # ---- Scan --------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -68,9 +68,17 @@ proc scan_swap_flops {enable_port} {
 # ==================================================================
 # Stitch
 # ==================================================================
+# Port buffers take the port's name without brackets, since an instance
+# name with brackets is read back from SPEF as a bus bit
+proc port_buffer_name {port} {
+  return "[string map {[ _ ] {}} $port]_buffer"
+}
+
 # The net that a scan input drives inside the block, past its port
-# buffer if it has one
-proc scan_source_net {port} {
+# buffer. The flow buffers ports before the chains exist, so a scan input
+# that nothing read until now gets its buffer here, beside its pin.
+proc scan_source_net {port {buffer_master sky130_fd_sc_hd__buf_4}} {
+  set block [ord::get_db_block]
   set net [net_of_port $port]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -79,7 +87,18 @@ proc scan_source_net {port} {
       return [[$inst findITerm X] getNet]
     }
   }
-  return $net
+  if {[llength $loads]} {
+    return $net
+  }
+  set name [port_buffer_name $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  set inner [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # The input pin that carries a scan output's tie-off. The way back
@@ -102,7 +121,7 @@ proc scan_output_pin {port {buffer_master sky130_fd_sc_hd__buf_4}} {
     if {[string match *conb* [[$inst getMaster] getName]]} {
       $driver disconnect
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] \
-        "scan_port_buffer_[$net getName]"]
+        [port_buffer_name $port]]
       [$buffer findITerm X] connect $net
       set pin [lindex [[$block findBTerm $port] getBPins] 0]
       $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]

@@ -49,6 +49,13 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL  = flow/trg_quadrant/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/trg_quadrant/legalise.tcl
 
+# ---- Repair ------------------------------------------------------
+# Detailed routes and antenna diodes add load after the last repair, so
+# repair aims 30% inside the slew limit and 20% inside the capacitance
+# limit.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
+
 # ---- Clock tree --------------------------------------------------
 # Buffers every 100 um on the tree's long branches, and clock wires
 # estimated on met4, where the router puts the trunks

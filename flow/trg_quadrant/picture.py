@@ -8,8 +8,8 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Metal and its fill only, since the cells' inner layers turn the whole
-# block grey at this scale
+# Routing metal and pins only, since the cells' inner layers and the fill
+# turn the whole block grey at this scale
 shown = {(68, 20), (69, 20), (70, 20), (71, 20), (68, 16), (69, 16), (70, 16), (71, 16)}
 layers = view.begin_layers()
 while not layers.at_end():

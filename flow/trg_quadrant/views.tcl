@@ -27,59 +27,60 @@ if {$::env(VIEW_TREE)} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name trg_quadrant_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 
-if {$::env(VIEW_LEF) eq ""} {
-  return
-}
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+# ---- Abstract ----------------------------------------------------
+# Written once, in the slow session
+if {$::env(VIEW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 
-# ---- Antenna figures ---------------------------------------------
-# The abstract states no gate or diffusion area, so the top's antenna
-# check would see nothing beyond the pins. Each input gets the gate
-# area of the cells that it drives, each output the diffusion area of
-# its driver.
-# The kit's cell LEF gives the figures of each cell pin
-set figures [dict create]
-set channel [open $::env(VIEW_CELL_LEF)]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> cell_pin]} continue
-  if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9.]+)} $line -> kind value]} {
-    dict set figures $macro/$cell_pin $kind $value
-  }
-}
-close $channel
-
-set areas [dict create]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
-  set total 0.0
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] != ($kind eq "ANTENNADIFFAREA")} continue
-    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-    if {[dict exists $figures $key $kind]} {
-      set total [expr {$total + [dict get $figures $key $kind]}]
+  # The abstract states no gate or diffusion area, so the top's antenna
+  # check would see nothing beyond the pins. Each input gets the gate
+  # area of the cells that it drives and each output the diffusion area
+  # of its driver, as the kit's cell LEF gives them.
+  set figures [dict create]
+  set channel [open $::env(VIEW_CELL_LEF)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> cell_pin]} continue
+    if {[regexp {^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9.]+)} $line -> kind value]} {
+      dict set figures $macro/$cell_pin $kind $value
     }
   }
-  if {$total > 0} {
-    dict set areas [$bterm getName] "$kind [format %.4f $total] ;"
-  }
-}
+  close $channel
 
-set channel [open $::env(VIEW_LEF)]
-set lines [split [read $channel] \n]
-close $channel
-set pin ""
-set written {}
-foreach line $lines {
-  lappend written $line
-  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-    set pin $name
-  } elseif {[regexp {^(\s*)DIRECTION } $line -> indent] && [dict exists $areas $pin]} {
-    lappend written "$indent[dict get $areas $pin]"
+  # Antenna figures by port
+  set areas [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
+    set total 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] != ($kind eq "ANTENNADIFFAREA")} continue
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $figures $key $kind]} {
+        set total [expr {$total + [dict get $figures $key $kind]}]
+      }
+    }
+    if {$total > 0} {
+      dict set areas [$bterm getName] "$kind [format %.4f $total] ;"
+    }
   }
+
+  # Each figure after its pin's direction
+  set channel [open $::env(VIEW_LEF)]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pin ""
+  set written {}
+  foreach line $lines {
+    lappend written $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^(\s*)DIRECTION } $line -> indent] && [dict exists $areas $pin]} {
+      lappend written "$indent[dict get $areas $pin]"
+    }
+  }
+  set channel [open $::env(VIEW_LEF) w]
+  puts -nonewline $channel [join $written \n]
+  close $channel
+  puts "views: antenna areas on [dict size $areas] pins"
 }
-set channel [open $::env(VIEW_LEF) w]
-puts -nonewline $channel [join $written \n]
-close $channel
-puts "views: antenna areas on [dict size $areas] pins"
