@@ -47,7 +47,8 @@ QUADRANT_FLOORPLAN_FILES := flow/trg_quadrant/floorplan.tcl flow/trg_quadrant/sc
                             flow/trg_quadrant/pdn.tcl flow/trg_quadrant/pdn_pins.tcl \
                             flow/common/pins.tcl flow/common/scan.tcl
 QUADRANT_PLACE_FILES     := flow/trg_quadrant/scan_stitch.tcl flow/trg_quadrant/legalise.tcl
-QUADRANT_CTS_FILES       := flow/trg_quadrant/clock_pre.tcl flow/trg_quadrant/cts.tcl
+QUADRANT_CTS_FILES       := flow/trg_quadrant/clock_pre.tcl flow/trg_quadrant/cts.tcl \
+                            flow/trg_quadrant/clock_leaves.tcl
 QUADRANT_ROUTE_FILES     := flow/trg_quadrant/route_pre.tcl flow/trg_quadrant/route_post.tcl
 
 # stage, files, earlier stamp, results that it makes void
@@ -162,24 +163,22 @@ finish-quadrant: route-quadrant $(QUADRANT_LYT) $(QUADRANT_FILL)
 # session of its own, and the routed netlist, all from the database
 # that the GDS was streamed from. The names are those that the top
 # reads.
-QUADRANT_CORNERS := slow typ fast
+QUADRANT_CORNERS  := slow typ fast
+QUADRANT_VIEW_SDC := constraints/trg_quadrant/func.sdc
 
 quadrant_views = \
   for corner in $(QUADRANT_CORNERS); do \
-    lef=$$([ $$corner = slow ] && echo $(QUADRANT_RESULTS)/trg_quadrant.lef); \
     case $$corner in \
-      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)" ;; \
-      typ)  libs="$(call quadrant_setting,TYP_LIB_FILES)" ;; \
-      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)" ;; \
+      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)"; lef=$(QUADRANT_RESULTS)/trg_quadrant.lef ;; \
+      typ)  libs="$(call quadrant_setting,TYP_LIB_FILES)"; lef= ;; \
+      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)"; lef= ;; \
     esac; \
     VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_ODB=$(1) VIEW_SPEF="$(2)" VIEW_TREE=$(3) \
-    VIEW_SDC=$(SDC_FUNC) VIEW_LIB=$(QUADRANT_RESULTS)/trg_quadrant_$$corner.lib VIEW_LEF=$$lef \
+    VIEW_SDC=$(QUADRANT_VIEW_SDC) VIEW_LIB=$(QUADRANT_RESULTS)/trg_quadrant_$$corner.lib VIEW_LEF=$$lef \
     VIEW_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
       $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/trg_quadrant/views.tcl \
       > $(QUADRANT_BUILD)/logs/views_$$corner.log || exit 1; \
   done
-
-SDC_FUNC := constraints/trg_quadrant/func.sdc
 
 views-quadrant: finish-quadrant
 	$(call quadrant_views,$(QUADRANT_RESULTS)/6_final.odb,$(QUADRANT_RESULTS)/6_final.spef,1)

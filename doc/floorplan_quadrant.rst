@@ -149,14 +149,19 @@ tree's root has a sharp edge. The tree builder then makes one tree for
 the 47 clock gates (``sdlclkp_4``) and one for the free registers, and
 balances the registers behind each gate against the free ones. Its
 branches are estimated on met4 and buffered every 100 um, so that the
-estimate holds once the router has put them on met3 and met4.
+estimate holds once the router has put them on met3 and met4. The
+registers behind one gate can lie at three edges of the block (the line
+buffer's input and exchange registers), so after the tree every leaf net
+whose registers spread over 250 um or more gets a second ``clkbuf_16``
+under the same parent, beside its far half. The clock pin slew must stay
+within 150 ps at the typical corner.
 
 Port budgets count from the mean clock arrival at the registers, so
 every register on a port path must lie near that mean at every corner.
 The limit is 0.3 ns, the larger of 2% of the period and 300 ps. A gate's
 clock pin arrives before its registers by the gate and its two buffer
-levels (about 1.2 ns at the slow corner), which the enable paths into
-the gates absorb with more than 6 ns of slack.
+levels (about 1.2 ns at the slow corner). The enable paths into the gates
+start at registers inside the partition and absorb that early edge.
 
 1.5 Scan
 --------
@@ -226,27 +231,34 @@ registers (``scan_en`` to the 3,861 scan enables), both within the
 1.7 Results
 -----------
 
-The current outline was placed at full size with the RTL of 18,616 cells
-and then taken once through the clock tree and hold repair (run q6). The
-figures are given in the following table. Setup slack is at the slow
-corner with 5% derates and 375 ps of setup uncertainty, and hold is at the
-fast corner.
+The partition was built at a candidate depth of 2 from synthesis to GDS
+and signed off on its routed database (run q10 of the run records), where
+every check that applies passed. The figures are given in the following
+table. Timing is from the sign-off's
+own extraction with 5% derates, setup at the slow corner with 375 ps of
+uncertainty and hold at the fast corner.
 
-=====================================  =========================
+=====================================  ===============================
 Figure                                 Value
-=====================================  =========================
-Utilisation placed, target 42.9%       43.8%
-Utilisation after the tree and hold    49.4%
-Setup WNS placed, func                 +2.272 ns
-Setup WNS placed, shift and capture    +40.172 ns
-Setup WNS after the tree, func         +0.705 ns
-Hold WNS after hold repair             +0.099 ns
-Global route overflow, placed          0
-=====================================  =========================
+=====================================  ===============================
+Utilisation placed, target 42.9%       41.9%
+Utilisation routed                     47.8% (201,422 um2 of cells)
+Setup WNS, func                        +0.675 ns
+Setup WNS, shift and capture           +38.18 ns
+Hold WNS                               +0.084 ns
+Mean clock arrival, slow and fast      2.576 ns and 0.967 ns
+Port register offset, limit 0.3 ns     0.254 ns
+Clock pin slew at typical, limit 150   123 ps
+Global route overflow                  0
+Router violations and DRC markers      0 and 0
+Static drop, limit 1.0%                0.015% (0.28 mV)
+Power, workload at typical             15.9 mW
+=====================================  ===============================
 
-Routing, DRC and the drop have not been run. After the tree the timer
-shows up to 1.99 ns of setup skew between free registers and the clock
-pins of clock gates, so the tree is not balanced yet.
+The drop is that of the partition alone, fed at the crossings of its
+straps with the top's met5. The worst setup and hold paths are port paths
+(``pix_abort`` into the state write enable, and ``pix_valid`` into the
+line buffer), so they are set by the budgets of section 1.6.
 
 1.8 Views for the top
 ---------------------

@@ -35,18 +35,24 @@ q8      placement    +2.366      0.000       -0.089      --        --     182,91
 q8      clock tree   +0.692      0.000       +0.066      --        --     205,618 (47.1%)  ``quadrant_route_2``
 q8      global rte   +0.394      0.000       +0.100      0         --     205,959 (47.1%)  ``quadrant_route_2``
 q8      routed       +0.547      0.000       +0.077      0         0      209,545 (48.0%)  ``quadrant_route_2``
+q9      placement    +2.348      0.000       -0.087      --        --     182,993 (41.9%)  ``quadrant_route_2``
+q9      clock tree   +0.893      0.000       +0.071      --        --     205,140 (47.0%)  ``quadrant_route_2``
+q10     clock tree   +0.893      0.000       +0.063      --        --     205,201 (47.0%)  ``quadrant_route_3``
+q10     global rte   +0.625      0.000       +0.101      0         --     205,562 (47.0%)  ``quadrant_route_3``
+q10     routed       +0.763      0.000       +0.080      0         0      208,625 (47.8%)  ``quadrant_route_3``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
 time the tree with propagated clocks after the flow's repair, and their
 hold is after hold repair. The global route rows are timed with the global
-router's parasitics, and the routed row with the flow's own extraction,
+router's parasitics, and the routed rows with the flow's own extraction,
 both with the slow and fast corners in one session. The DRC column of the
-routed rows counts the detailed router's markers, and the sign-off run of
-q8 is in its record. Run q2 used the stock synthesis script, and the
-others the flow's. Runs q6 to q8 use the current floorplan (661.02 x
-666.40 um), and q7 and q8 ran on 6 cores. Runs q1 to q7 are at a candidate
-depth of 4 and q8 at 2.
+routed rows counts the detailed router's markers, and the sign-off runs of
+q8 and q10 are in their records. Run q2 used the stock synthesis script,
+and the others the flow's. Runs q6 to q10 use the current floorplan
+(661.02 x 666.40 um), and q7 to q10 ran on 5 or 6 cores. Runs q1 to q7 are
+at a candidate depth of 4 and q8 to q10 at 2. Run q9 was stopped at global
+routing, and q10 continued from its placed database.
 
 The candidate depth was set from the first synthesis at three depths, in
 run ``quadrant_synth_depth``: 17,559, 18,616 and 22,301 cells at depths 2, 4

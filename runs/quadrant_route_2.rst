@@ -92,5 +92,22 @@ slew limit and 20% inside the capacitance limit (``SLEW_MARGIN``,
 stored hit flags are listed under ``[[allow]]``. The partition was then
 built again from synthesis (run q9).
 
-The clock pin slew and the port register offset passed with 0.3 ps and
-28 ps to spare, so the next build can miss either of them.
+The clock pin slew passed with 0.3 ps to spare. In the next build (q9)
+the estimate after the tree already gave 138.6 ps at the typical corner,
+on the line buffer's row registers at the south edge. The registers
+behind that clock gate lie at three edges of the block, and one leaf net
+of its tree reached seven of them over 226 x 258 um:
+
+.. code-block:: text
+
+   4    0.064    0.082    0.169    1.326 ^ clkbuf_0_u_line_buffer.pix_clk/X
+   7    0.125    0.138    0.227    1.553 ^ clkbuf_2_2_0_u_line_buffer.pix_clk/X
+                 0.139    0.008    1.561 ^ u_line_buffer.xv_out_pix[19]$_SDFF_PP0_/CLK
+
+After the tree, each leaf net whose registers spread over 250 um or more
+(width and height together) now gets a sibling ``clkbuf_16`` under the same
+parent, beside its far half, so that no register gains a level. In q9 two
+leaves were split, the worst register clock pin fell below 120 ps in the
+estimate, and the mean arrival and the port register offsets did not
+move. Run q9 was stopped at global routing and the partition was built
+again from the tree (run q10).

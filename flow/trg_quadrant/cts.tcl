@@ -26,6 +26,9 @@ $entry setLocation [expr {[$pin_box xMin] - 5000}] [[$block getCoreArea] yMin]
 $entry setPlacementStatus PLACED
 global_connect
 
+# ---- Wide clock leaves -------------------------------------------
+source flow/trg_quadrant/clock_leaves.tcl
+
 # ---- Budgets and repair ------------------------------------------
 # Port budgets count from the mean clock arrival at the registers, so
 # the constraints are read again once the tree exists, and only then
