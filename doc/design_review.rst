@@ -10,11 +10,12 @@ Kylite-TRG design review
 1 Findings
 ==========
 
-The plan was read against the requirements by reviewers who had no part in
-it, with concrete cases worked through its budgets, floorplan, clocking and
-hazards. A second reading of the plan added the cases S1 to S6. Each
-finding, the fix that the specification now carries and the test or run
-that covers it are given in the following table. The bench runs are those
+The plan was read against the requirements with concrete cases worked
+through its budgets, floorplan, clocking and hazards (R1 to R12). A second
+reading of the plan added the cases S1 to S6, and the first layout runs of
+the top added L1 and L2. Each finding, the fix that the specification now
+carries and the test or run that covers it are given in the following
+table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
 
 =====  ============  ==========================================  ==========================================  ==================================
@@ -22,7 +23,7 @@ ID     Severity      Failing case                                Fix            
 =====  ============  ==========================================  ==========================================  ==================================
 R1     latency       Row 23 leaves 7 words, not 6; draining      Lanes take a word in every cycle from an    ``workload``, ``burst``, ``gaps``;
                      them in the next frame's beats waits for    8-word queue; exchange outputs straight     ``FIGURE latency_cycles`` and
-                     the next ``sof``; separate exchange         from the input register; budget of 22       ``frame_cycles``
+                     the next ``sof``; separate exchange         from the input register; budget of 23       ``frame_cycles``
                      registers cost one more edge                cycles
 R2     reset         An APB write in flight when ``rst_n``       Four-phase handshake; each side reset by    ``resets_core``, ``resets_apb``,
                      falls hangs PREADY or is performed late;    both resets; minimum lengths from the       ``resets_both``
@@ -61,6 +62,16 @@ S4     function      A commit changes the configuration for      Configuration c
 S5     function      Lists read over APB are torn                ``snap_hold`` holds all four lists and      ``snapshot``
                                                                  the frame number
 S6     function      Restart and words after a framing error     Early ``sof`` opens no frame; one invalid   ``errors``
-                     are undefined                               word per dropped frame, 22 cycles after
+                     are undefined                               word per dropped frame, 23 cycles after
                                                                  the offending beat
-=====  ============  ==========================================  ==========================================  ==================================
+=====  ============  ==========================================  =====================================L1     timing        The first merge of the north pair runs      The strongest entry of each list is         ``workload``, ``errors``; top
+                     from the partitions' candidate pins to      registered beside the pair, one cycle of    placement with scan
+                     summary registers placed near their         the latency reserve
+                     readers: 25 levels and 7 ns of repeaters,
+                     -1.646 ns placed (run top_place_7)
+L2     floorplan     The register file reads 151 bits of each    Each bank selects the word and registers    ``config``; global route of the
+                     configuration bank, so 302 wires from the   it, so 16 wires per bank return; a          top
+                     NW and NE banks run to the south-east and   ``PMT_CFG`` read waits two more ``clk``
+                     overload the vertical channel (run          cycles, as a snapshot read does
+                     top_route_1)
+=====  ==================================

@@ -34,7 +34,7 @@ Core clock ``clk``             80 MHz (12.5 ns), ss, 1.60 V, 100 C
 APB clock ``pclk``             25 MHz (40 ns), asynchronous to ``clk``
 Scan shift and capture         20 MHz (50 ns) on both clocks
 Frame                          144 beats of 4 pixels per quadrant, 200 cycles
-Latency                        22 cycles, limit 24 (section 7)
+Latency                        23 cycles, limit 24 (section 7)
 Candidates per quadrant        ``CAND_DEPTH`` = 2 (section 10)
 State memory                   8 x ``sky130_sram_1kbyte_1rw1r_32x256_8``
 =============================  ============================================
@@ -232,7 +232,7 @@ ingress ARMED.
 When a frame is dropped the top drives ``pix_abort`` to the four partitions
 in the same cycle, sets the sticky status bit ``frame_error``, counts the
 frame in ``ERROR_COUNT`` and sends one trigger word with ``frame_valid``
-clear 22 cycles after the cycle in which the offending beat was at the west
+clear 23 cycles after the cycle in which the offending beat was at the west
 pins. The dropped frame produces no candidate list and no snapshot.
 
 The abort affects only the open frame. A frame that has received its 144
@@ -330,13 +330,17 @@ Queue drain of the last 7 words                       7       11
 Lane pipeline, stages 1 to 6                          5       16
 Write-back and sorter insertion                       1       17
 Candidate output register                             1       18
-First merge                                           1       19
-Transport register                                    1       20
-Final merge                                           1       21
-Trigger output register                               1       22
+Candidate register beside the first merge             1       19
+First merge                                           1       20
+Transport register                                    1       21
+Final merge                                           1       22
+Trigger output register                               1       23
 ====================================================  ======  ==========
 
-The limit is 24 cycles, so 2 cycles remain in reserve.
+The limit is 24 cycles, so 1 cycle remains in reserve. The candidate
+register beside the first merge took the other reserve cycle, because the
+candidate pins of a pair face each other across the channel, far from the
+summary's readers in the south-east of the die.
 
 7.2 Partition timing
 --------------------

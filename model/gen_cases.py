@@ -199,10 +199,10 @@ def check_invariants(outcome, stim):
         assert fields(frame)['frame'] == index & 3
         if frame.processed:
             assert len(frame.cycles) == model.BEATS and frame.written == list(range(model.BEATS))
-            assert frame.word_cycle - frame.end == 22, f'latency of frame {index}'
+            assert frame.word_cycle - frame.end == 23, f'latency of frame {index}'
             assert fields(frame)['frame_valid'] == 1
         else:
-            assert frame.word_cycle == frame.end + 22
+            assert frame.word_cycle == frame.end + 23
             assert frame.word == (index & 3) << 28
 
 

@@ -201,9 +201,9 @@ def frame_lines(start, cycles, value=16, sof_at=0):
 def test_latency_back_to_back_and_with_gaps():
     stim = frame_lines(5, 144) + frame_lines(0, 144)
     outcome = model.Trigger().simulate([(CTRL, 1)], stim, [], [])
-    assert [cycle for cycle, _ in outcome.words] == [148 + 22, 292 + 22]
+    assert [cycle for cycle, _ in outcome.words] == [148 + 23, 292 + 23]
 
-    # Gaps in the last row still give 22, because words 138 to 141 wait
+    # Gaps in the last row still give 23, because words 138 to 141 wait
     # behind word 137, which only the last beat makes ready
     stim = frame_lines(5, 138)
     for _ in range(6):
@@ -212,7 +212,7 @@ def test_latency_back_to_back_and_with_gaps():
     outcome = model.Trigger().simulate([(CTRL, 1)], stim, [], [])
     last = len(stim) - 1
     assert outcome.frames[0].entries[137:] == [last + 5 + step for step in range(7)]
-    assert outcome.words[0][0] == last + 22
+    assert outcome.words[0][0] == last + 23
 
 
 def test_dropped_frame_written_words():
@@ -224,7 +224,7 @@ def test_dropped_frame_written_words():
     frame = outcome.frames[0]
     assert not frame.processed and frame.written == list(range(35))
     assert frame.entries[34] == 45 and frame.entries[35] == 46
-    assert outcome.words == [(72, 0)]
+    assert outcome.words == [(73, 0)]
     for quadrant in model.QUADRANTS:
         assert all(outcome.memory[quadrant][word] for word in range(35))
         assert not any(outcome.memory[quadrant][35:])
@@ -239,7 +239,7 @@ def test_priming_after_early_sof():
         outcome = model.Trigger().simulate([(CTRL, 1)], stim, [], [])
         processed = [frame for frame in outcome.frames if frame.processed]
         assert bool(processed) == opened
-        assert outcome.words[0] == (60 + 22, 0)
+        assert outcome.words[0] == (60 + 23, 0)
         if opened:
             assert processed[0].fresh and processed[0].number == 1
 
@@ -295,12 +295,12 @@ def test_generated_cases():
             if kind == 2:
                 assert value == data, folder.name
 
-        # One word per frame, in frame order, 22 cycles after a complete frame
+        # One word per frame, in frame order, 23 cycles after a complete frame
         closes = closed_frames(stim)
         for index, (cycle, word) in enumerate(expect):
             assert word >> 28 & 3 == index & 3
             if word >> 30 & 1:
-                assert cycle - 22 in closes, (folder.name, cycle)
+                assert cycle - 23 in closes, (folder.name, cycle)
         assert [cycle for cycle, _ in expect] == sorted({cycle for cycle, _ in expect})
         assert expect[-1][0] < len(stim)
 

@@ -449,18 +449,18 @@ module kylite_trg
   logic [15:0]          pmt_wdata;
   logic                 global_write;
   logic [6:0]           global_wdata;
-  logic [35:0][15:0]    pmt_pending;
+  logic [35:0]          pmt_read;
   logic [3:0][8:0]      bank_write;
-  logic [3:0][8:0][7:0] pending_gain;
-  logic [3:0][8:0][7:0] pending_offset;
+  logic [3:0][8:0]      bank_read;
+  logic [3:0][15:0]     bank_read_data;
   logic [3:0][3:0]      pending_track_len;
   logic [3:0][2:0]      pending_bg_shift;
 
   // Module photomultiplier n to local index p of its quadrant
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_pmt_quadrant
     for (genvar local_pmt = 0; local_pmt < 9; local_pmt++) begin : g_pmt
-      assign bank_write[quadrant][local_pmt]                = pmt_write[module_pmt(quadrant, local_pmt)];
-      assign pmt_pending[module_pmt(quadrant, local_pmt)] = {pending_offset[quadrant][local_pmt], pending_gain[quadrant][local_pmt]};
+      assign bank_write[quadrant][local_pmt] = pmt_write[module_pmt(quadrant, local_pmt)];
+      assign bank_read[quadrant][local_pmt]  = pmt_read[module_pmt(quadrant, local_pmt)];
     end
   end
 
@@ -473,8 +473,8 @@ module kylite_trg
     .global_write      (global_write),
     .global_wdata      (global_wdata),
     .apply             (commit_apply),
-    .pending_gain      (pending_gain[NW]),
-    .pending_offset    (pending_offset[NW]),
+    .pmt_read          (bank_read[NW]),
+    .read_data         (bank_read_data[NW]),
     .pending_track_len (pending_track_len[NW]),
     .pending_bg_shift  (pending_bg_shift[NW]),
     .cfg_gain          (cfg_gain[NW]),
@@ -492,8 +492,8 @@ module kylite_trg
     .global_write      (global_write),
     .global_wdata      (global_wdata),
     .apply             (commit_apply),
-    .pending_gain      (pending_gain[NE]),
-    .pending_offset    (pending_offset[NE]),
+    .pmt_read          (bank_read[NE]),
+    .read_data         (bank_read_data[NE]),
     .pending_track_len (pending_track_len[NE]),
     .pending_bg_shift  (pending_bg_shift[NE]),
     .cfg_gain          (cfg_gain[NE]),
@@ -511,8 +511,8 @@ module kylite_trg
     .global_write      (global_write),
     .global_wdata      (global_wdata),
     .apply             (commit_apply),
-    .pending_gain      (pending_gain[SW]),
-    .pending_offset    (pending_offset[SW]),
+    .pmt_read          (bank_read[SW]),
+    .read_data         (bank_read_data[SW]),
     .pending_track_len (pending_track_len[SW]),
     .pending_bg_shift  (pending_bg_shift[SW]),
     .cfg_gain          (cfg_gain[SW]),
@@ -530,8 +530,8 @@ module kylite_trg
     .global_write      (global_write),
     .global_wdata      (global_wdata),
     .apply             (commit_apply),
-    .pending_gain      (pending_gain[SE]),
-    .pending_offset    (pending_offset[SE]),
+    .pmt_read          (bank_read[SE]),
+    .read_data         (bank_read_data[SE]),
     .pending_track_len (pending_track_len[SE]),
     .pending_bg_shift  (pending_bg_shift[SE]),
     .cfg_gain          (cfg_gain[SE]),
@@ -725,7 +725,8 @@ module kylite_trg
     .pmt_wdata         (pmt_wdata),
     .global_write      (global_write),
     .global_wdata      (global_wdata),
-    .pmt_pending       (pmt_pending),
+    .pmt_read          (pmt_read),
+    .pmt_read_data     (bank_read_data),
     .global_pending    ({pending_bg_shift[NW], pending_track_len[NW]}),
     .state_wr_en       (state_wr_en),
     .state_rd_en       (state_rd_en),

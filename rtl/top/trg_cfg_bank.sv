@@ -13,9 +13,9 @@ module trg_cfg_bank (
   input  logic [6:0]      global_wdata,
   input  logic            apply,
 
-  // Pending set for read-back
-  output logic [8:0][7:0] pending_gain,
-  output logic [8:0][7:0] pending_offset,
+  // Read-back of the pending set
+  input  logic [8:0]      pmt_read,
+  output logic [15:0]     read_data,
   output logic [3:0]      pending_track_len,
   output logic [2:0]      pending_bg_shift,
 
@@ -34,6 +34,9 @@ module trg_cfg_bank (
   // ----------------------------------------------------------------
   // Pending set
   // ----------------------------------------------------------------
+  logic [8:0][7:0] pending_gain;
+  logic [8:0][7:0] pending_offset;
+
   // Every gate also opens while reset is asserted. A simulator that sees
   // rst_n low from time zero has no falling edge to start the reset, so
   // these registers are reset by a clock edge instead.
@@ -70,6 +73,30 @@ module trg_cfg_bank (
     end else if (global_write) begin
       pending_track_len <= global_wdata[3:0];
       pending_bg_shift  <= global_wdata[6:4];
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Read-back register
+  // ----------------------------------------------------------------
+  // The word is selected here, so that only 16 wires per bank run to the
+  // register file.
+  logic [15:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int pmt = 0; pmt < 9; pmt++) begin
+      if (pmt_read[pmt]) begin
+        read_word = read_word | {pending_offset[pmt], pending_gain[pmt]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_word;
     end
   end
 

@@ -35,10 +35,10 @@ module trg_ingress
 
   localparam int RETIRE_WAIT = 32;
 
-  // Eighteen stages put the word of a dropped frame on the south pins 22
+  // Nineteen stages put the word of a dropped frame on the south pins 23
   // cycles after the offending beat was on the west pins, behind the
   // transport, final merge and output registers of the merge.
-  localparam int DROP_STAGES = 18;
+  localparam int DROP_STAGES = 19;
 
   typedef enum logic [1:0] {
     STOPPED = 2'd0,

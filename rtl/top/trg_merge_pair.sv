@@ -54,35 +54,61 @@ module trg_merge_pair
   endfunction
 
   // ----------------------------------------------------------------
-  // First merge
+  // Candidate registers
   // ----------------------------------------------------------------
+  // The strongest entry of each list is registered beside the partition
+  // pins, because the pins of a pair lie far from the summary's readers.
+  logic                 done_q;
+  logic                 snap_q;
   logic [CAND_BITS-1:0] west_best;
   logic [CAND_BITS-1:0] east_best;
+  logic [9:0]           west_hits_q;
+  logic [9:0]           east_hits_q;
+  logic                 track_q;
+  logic                 hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= 1'b0;
+      done_q <= 1'b0;
+      snap_q <= 1'b0;
+    end else begin
+      hold_q <= snap_hold;
+      done_q <= west_done;
+      snap_q <= west_done && !hold_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    west_best   <= west_list[CAND_BITS-1:0];
+    east_best   <= east_list[CAND_BITS-1:0];
+    west_hits_q <= west_hits;
+    east_hits_q <= east_hits;
+    track_q     <= west_track || east_track;
+  end
+
+  // ----------------------------------------------------------------
+  // First merge
+  // ----------------------------------------------------------------
   logic                 east_wins;
   logic [CAND_BITS-1:0] best;
   logic [11:0]          best_position;
   logic                 best_empty;
   logic [10:0]          hits_total;
 
-  assign west_best     = west_list[CAND_BITS-1:0];
-  assign east_best     = east_list[CAND_BITS-1:0];
   assign east_wins     = east_best[29:14] > west_best[29:14];
   assign best          = east_wins ? east_best : west_best;
   assign best_position = module_position(best[13:4], east_wins);
   assign best_empty    = (best[29:14] == 16'd0);
-  assign hits_total    = 11'(west_hits) + 11'(east_hits);
-
-  logic hold_q;
+  assign hits_total    = 11'(west_hits_q) + 11'(east_hits_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_q    <= 1'b0;
       sum_valid <= 1'b0;
       sum_snap  <= 1'b0;
     end else begin
-      hold_q    <= snap_hold;
-      sum_valid <= west_done;
-      sum_snap  <= west_done && !hold_q;
+      sum_valid <= done_q;
+      sum_snap  <= snap_q;
     end
   end
 
@@ -93,7 +119,7 @@ module trg_merge_pair
     sum_column <= best_empty ? 6'd0 : best_position[5:0];
     sum_pers   <= best_empty ? 4'd0 : best[3:0];
     sum_hits   <= (hits_total > 11'd15) ? 4'd15 : hits_total[3:0];
-    sum_track  <= west_track || east_track;
+    sum_track  <= track_q;
   end
 
   // The four partitions finish a frame in the same cycle

@@ -41,7 +41,8 @@ module trg_regfile
   output logic [15:0]       pmt_wdata,
   output logic              global_write,
   output logic [6:0]        global_wdata,
-  input  logic [35:0][15:0] pmt_pending,
+  output logic [35:0]       pmt_read,
+  input  logic [3:0][15:0]  pmt_read_data,
   input  logic [6:0]        global_pending,
 
   // State memories
@@ -86,8 +87,8 @@ module trg_regfile
   typedef enum logic [1:0] {
     ACCESS_IDLE       = 2'd0,
     ACCESS_STATE_READ = 2'd1,
-    ACCESS_SNAP_INDEX = 2'd2,
-    ACCESS_SNAP_READ  = 2'd3
+    ACCESS_READ_INDEX = 2'd2,
+    ACCESS_READ_DATA  = 2'd3
   } access_state_t;
 
   // ----------------------------------------------------------------
@@ -194,8 +195,7 @@ module trg_regfile
 
       default: begin
         if (is_pmt) begin
-          writable  = 1'b1;
-          read_data = {16'd0, pmt_pending[pmt_index]};
+          writable = 1'b1;
         end else begin
           known = is_snap && snap_known;
         end
@@ -217,23 +217,26 @@ module trg_regfile
   access_state_t access_state;
   logic          accept;
   logic          wait_state;
-  logic          wait_snap;
+  logic          wait_index;
+  logic [15:0]   pmt_word;
   logic          respond;
   logic [31:0]   response;
   logic          response_clk;
 
   assign accept     = reg_valid && (access_state == ACCESS_IDLE);
   assign wait_state = is_state_cmd && state_cmd_read;
-  assign wait_snap  = is_snap && !reg_write;
+  assign wait_index = (is_snap || is_pmt) && !reg_write;
+  assign pmt_word   = pmt_read_data[0] | pmt_read_data[1] | pmt_read_data[2] | pmt_read_data[3];
   assign reg_busy   = (access_state != ACCESS_IDLE);
 
-  // State reads wait for the SRAM and snapshot reads for the pair registers
+  // State reads wait for the SRAM, and snapshot and photomultiplier reads
+  // for the read registers beside the pairs and banks
   always_comb begin
     respond  = 1'b0;
     response = '0;
     case (access_state)
       ACCESS_IDLE: begin
-        respond = accept && (error || (!wait_state && !wait_snap));
+        respond = accept && (error || (!wait_state && !wait_index));
         if (!reg_write && !error) begin
           response = read_data;
         end
@@ -243,9 +246,13 @@ module trg_regfile
         respond = state_rd_valid;
       end
 
-      ACCESS_SNAP_READ: begin
-        respond  = 1'b1;
-        response = snap_quadrant[1] ? snap_south_data : snap_north_data;
+      ACCESS_READ_DATA: begin
+        respond = 1'b1;
+        if (pmt_read != '0) begin
+          response = {16'd0, pmt_word};
+        end else begin
+          response = snap_quadrant[1] ? snap_south_data : snap_north_data;
+        end
       end
 
       default: begin
@@ -269,8 +276,8 @@ module trg_regfile
         ACCESS_IDLE: begin
           if (accept && !error && wait_state) begin
             access_state <= ACCESS_STATE_READ;
-          end else if (accept && !error && wait_snap) begin
-            access_state <= ACCESS_SNAP_INDEX;
+          end else if (accept && !error && wait_index) begin
+            access_state <= ACCESS_READ_INDEX;
           end
         end
 
@@ -280,8 +287,8 @@ module trg_regfile
           end
         end
 
-        ACCESS_SNAP_INDEX: begin
-          access_state <= ACCESS_SNAP_READ;
+        ACCESS_READ_INDEX: begin
+          access_state <= ACCESS_READ_DATA;
         end
 
         default: begin
@@ -372,16 +379,20 @@ module trg_regfile
     end
   end
 
-  // Snapshot index, loaded on every access
+  // Read indices, loaded on every access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_east  <= 1'b0;
       snap_sum   <= 1'b0;
       snap_entry <= '0;
+      pmt_read   <= '0;
     end else if (accept) begin
       snap_east  <= snap_quadrant[0];
       snap_sum   <= snap_offset[3];
       snap_entry <= snap_offset[2:0];
+      for (int pmt = 0; pmt < PMT_COUNT; pmt++) begin
+        pmt_read[pmt] <= is_pmt && !reg_write && (pmt_index == 6'(pmt));
+      end
     end
   end
 
