@@ -130,6 +130,10 @@ Two errors in one frame                         one dropped frame, one invalid t
 ``presetn`` during an APB transfer              no response; the write may have been performed once
 ==============================================  ==============================================================
 
+Each reset, alone or together with the other, must be asserted for at
+least 3 cycles of ``pclk`` (120 ns), the length derived in section 8 of
+the specification.
+
 5 Partition ports
 =================
 

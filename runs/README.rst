@@ -80,10 +80,12 @@ t7      placement    -1.646      -22.351     --          --        --     297,12
 t7      clock tree   -1.668      -206.3      -0.453      --        --     314,620      ``top_cts_2``
 t7      global rte   --          --          --          31,824    --     --           ``top_route_1``
 t8      global rte   -3.117      -1,989      -0.266      35,560    --     --           ``top_route_2``
+t9      placement    +2.033      0.000       --          --        --     239,576      ``top_place_8``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
-Runs t1 to t6 were made at a candidate depth of 4, and t7 and t8 at 2,
-with the top's own registers scanned. Hold of t5 and t6 is read with the
+Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
+with the top's own registers scanned. Run t9 has the candidate register
+beside each first merge and the read-back selected inside each bank. Hold of t5 and t6 is read with the
 fast corner alone in the session. The global routes of t7 and t8 did not
 converge and were stopped, and their overflow is a lower bound from the
 router's last congestion report. Run t8 is a die widened by 230 um, made
