@@ -210,6 +210,7 @@ clean-quadrant:
 # Top level kylite_trg
 # ==================================================================
 -include flow/kylite_trg/top.mk
+-include flow/checks.mk
 
 # ==================================================================
 # Every level

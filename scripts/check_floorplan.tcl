@@ -10,6 +10,11 @@
 set utilisation_target 42.9
 set utilisation_margin 2.0
 
+# A routed database is the frozen layout, which may not pass 50%. More
+# than 5 points under it means an outline larger than needed.
+set freeze_max 50.0
+set freeze_min 45.0
+
 # Outline square within 1%. The core is flush with the die on the
 # west and east, and one row inside it on the south and north, where
 # the outer rails would otherwise leave the outline.
@@ -122,8 +127,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilisation [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-result [expr {abs($utilisation - $utilisation_target) <= $utilisation_margin}] utilisation \
-  [format "%.1f%% placed, planned %.1f%% +- %.1f" $utilisation $utilisation_target $utilisation_margin]
+
+# Routed when most signal nets carry wires
+set signal_nets 0
+set wired_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  incr signal_nets
+  if {[$net getWire] ne "NULL"} { incr wired_nets }
+}
+if {2 * $wired_nets > $signal_nets} {
+  result [expr {$utilisation >= $freeze_min && $utilisation <= $freeze_max}] utilisation \
+    [format "%.1f%% routed, %.1f%% to %.1f%% at freeze" $utilisation $freeze_min $freeze_max]
+} else {
+  result [expr {abs($utilisation - $utilisation_target) <= $utilisation_margin}] utilisation \
+    [format "%.1f%% placed, planned %.1f%% +- %.1f" $utilisation $utilisation_target $utilisation_margin]
+}
 
 set macros 0
 foreach inst [$block getInsts] {
@@ -226,6 +245,30 @@ foreach net [$block getNets] {
         lappend high "[$net getName] [$layer getName]"
       }
     }
+  }
+}
+
+# Routed signal wires and metal fill
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      if {[[odb::dbWirePathShape_shape_get $shape] isVia]} continue
+      set layer [[odb::dbWirePathShape_layer_get $shape] getName]
+      if {$layer ni $signal_layers} {
+        lappend high "[$net getName] $layer"
+      }
+    }
+  }
+}
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] ni $signal_layers} {
+    lappend high "fill [[$fill getTechLayer] getName]"
   }
 }
 result [expr {![llength $high]}] top_layer "nothing above [lindex $signal_layers end][faults found [lsort -unique $high]]"

@@ -94,8 +94,9 @@ for net in block.getNets():
         for box in swire.getWires():
             if overlap(um(box), notch):
                 shapes += 1
+    # dbWire.getBBox returns an optional that the Python binding cannot open
     wire = net.getWire()
-    if wire and overlap(um(wire.getBBox()), notch):
+    if wire:
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -203,6 +204,15 @@ for net in block.getNets():
         continue
     for swire in net.getSWires():
         signal_met5 += sum(1 for box in swire.getWires() if box.getTechLayer() and box.getTechLayer().getName() == "met5")
+    if net.getWire():
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                if not segment.shape.isVia() and segment.layer.getName() == "met5":
+                    signal_met5 += 1
 report(signal_met5 == 0, "layers/met5", f"{signal_met5} signal shapes on met5")
 for supply in ("VDD", "VSS"):
     net = block.findNet(supply)

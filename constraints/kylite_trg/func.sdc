@@ -76,6 +76,11 @@ set_input_delay  {*}$clk_outside -min 0.0 [get_ports scan_in*]
 if {[info exists ::env(TOP_IN_FLOW)]} {
   set_input_delay {*}$clk_outside -max 5.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+  # Flow only: the enables fan out over the whole die and settle within
+  # the shift mode's 50 ns period, where sign-off times them. Their hold
+  # paths stay in, so that repair sees them.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 set_output_delay {*}$clk_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]

@@ -211,10 +211,6 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# The first merge after cand_list is short by about 2 ns whatever the
-# repair does, and a full pass over every endpoint took over ten
-# minutes without gain, so only the worst tenth is repaired here.
-set ::env(TNS_END_PERCENT) 10
 repair_timing_helper
 
 global_connect

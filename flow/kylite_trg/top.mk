@@ -58,7 +58,8 @@ $(TOP_VIEW_DIR)/trg_quadrant%: $(QUAD_VIEWS)/trg_quadrant% top-always
 .PHONY: top-always
 top-always:
 
-TOP_QUAD_VIEWS = $(TOP_VIEW_DIR)/trg_quadrant.lef $(TOP_VIEW_DIR)/trg_quadrant_slow.lib $(TOP_VIEW_DIR)/trg_quadrant_fast.lib
+TOP_QUAD_VIEWS = $(TOP_VIEW_DIR)/trg_quadrant.lef $(TOP_VIEW_DIR)/trg_quadrant_slow.lib $(TOP_VIEW_DIR)/trg_quadrant_fast.lib \
+	$(TOP_VIEW_DIR)/trg_quadrant_typ.lib
 
 # The partition's ports, written from its RTL, make it a black box in the
 # top's synthesis, so that the top's netlist needs none of its views.
