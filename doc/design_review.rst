@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the first layout runs of
-the top added L1 and L2. Each finding, the fix that the specification now
+the top added L1 to L3. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -64,7 +64,7 @@ S5     function      Lists read over APB are torn                ``snap_hold`` h
 S6     function      Restart and words after a framing error     Early ``sof`` opens no frame; one invalid   ``errors``
                      are undefined                               word per dropped frame, 23 cycles after
                                                                  the offending beat
-=====  ============  ==========================================  =====================================L1     timing        The first merge of the north pair runs      The strongest entry of each list is         ``workload``, ``errors``; top
+L1     timing        The first merge of the north pair runs      The strongest entry of each list is         ``workload``, ``errors``; top
                      from the partitions' candidate pins to      registered beside the pair, one cycle of    placement with scan
                      summary registers placed near their         the latency reserve
                      readers: 25 levels and 7 ns of repeaters,
@@ -74,4 +74,12 @@ L2     floorplan     The register file reads 151 bits of each    Each bank selec
                      NW and NE banks run to the south-east and   ``PMT_CFG`` read waits two more ``clk``
                      overload the vertical channel (run          cycles, as a snapshot read does
                      top_route_1)
-=====  ==================================
+L3     floorplan     Global routes of the top spilled hundreds   The four state memories return APB reads    ``state_access``; global route of
+                     of nets over the partitions, the SRAMs and  through one registered 64-bit chain (SW,    the top
+                     the notch: the west strip and the 117 um    NW, NE, SE); the die is 150 um wider, the
+                     vertical channel were full, and the four    west strip 150 um and the vertical channel
+                     64-bit state read buses to the register     about 237 um; repair buffers are kept out
+                     file and the configuration read-back were   of the cluster channels
+                     the largest groups (runs top_route_1,
+                     top_route_2)
+=====  ============  ==========================================  ==========================================  ==================================

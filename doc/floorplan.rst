@@ -10,10 +10,10 @@ Kylite-TRG floorplan
 1 Die
 =====
 
-The top level ``kylite_trg`` is an L-shaped block of 2670 x 2555 um in
+The top level ``kylite_trg`` is an L-shaped block of 2820 x 2555 um in
 sky130hd. The chip's high-voltage control and housekeeping ADC take the
 north-east notch, 890 x 1022 um (a third of the width and 40% of the
-height), which lies above y = 1533 um and east of x = 1780 um. The flow
+height), which lies above y = 1533 um and east of x = 1880 um. The flow
 sees a rectangular die, so the notch carries a hard placement blockage and
 a routing obstruction on li1 and met1 to met5, and no row reaches into it.
 The core is inset by 22 sites (10.12 um) and four rows (10.88 um) at the
@@ -33,21 +33,21 @@ current partition abstract of 661.02 x 666.40 um.
 =================  ==============================  ====================================================
 Region             Extent (x, y)                   Contents
 =================  ==============================  ====================================================
-West strip         10 to 130, 10 to 2543           Ingress registers beside the pixel pins, NW and SW
+West strip         10 to 160, 10 to 2543           Ingress registers beside the pixel pins, NW and SW
                                                    state buses running north
 South strip        10 to 2660, 10 to 150           SW and SE ingress, configuration banks, candidate
                                                    runs and first merge, test and clock pins
-Cluster            130 to 1491, 150 to 1523        Four partitions with 40 um plain channels
-North band         130 to 1780, 1523 to 1628       NW and NE configuration banks, NW plus NE first merge,
+Cluster            160 to 1522, 150 to 1523        Four partitions with 40 um plain channels
+North band         160 to 1880, 1523 to 1628       NW and NE configuration banks, NW plus NE first merge,
                                                    routing band for the north-edge nets of NW and NE
-North arm          110 to 1169, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
+North arm          140 to 1199, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
                                                    register bands
-Vertical channel   1491 to 1608, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
-East arm           1588 to 2648, 617 to 1533       SE pair (lower) and NE pair (upper) with their
+Vertical channel   1522 to 1758, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
+East arm           1738 to 2798, 617 to 1533       SE pair (lower) and NE pair (upper) with their
                                                    register bands
-South-east area    1608 to 2660, 10 to 617         Final merge, APB, register file, trigger output
+South-east area    1758 to 2810, 10 to 617         Final merge, APB, register file, trigger output
                                                    registers next to the south pins
-Notch              1780 to 2670, 1533 to 2555      Blocked for placement and every routing layer
+Notch              1880 to 2820, 1533 to 2555      Blocked for placement and every routing layer
 =================  ==============================  ====================================================
 
 3 Main sizes
@@ -78,13 +78,13 @@ following table.
 Item                                                  Width (um)
 ====================================================  ==========
 Core inset                                            10.12
-West strip                                            119.60
+West strip                                            149.96
 Cluster, two planned partitions and one channel       1378.16
-Vertical channel, at least                            100.28
+Vertical channel, at least                            236.44
 East arm, one pair                                    1019.36
 Outer halo and driver room of the east pair           32.20
-Core inset                                            10.28
-Die                                                   2670.00
+Core inset                                            10.32
+Die                                                   2820.00
 ====================================================  ==========
 
 The height follows from the west column of the L, as given in the
@@ -103,22 +103,28 @@ Die                                                   2555.00
 ====================================================  ===========
 
 With the current abstract the cluster is 1361.60 x 1372.24 um, the
-vertical channel 116.84 um and the north band 105.32 um. The west strip
-carries the NW and SW state buses (146 wires each) north past the
-cluster. Its 120 um hold 260 met2 and 130 met4 tracks, of which the buses
-take 292 where both run side by side. The vertical channel is too
-narrow. The cluster blocks met1 to met4, so every net between the north
-of the die and its south-east runs along the west strip or the vertical
-channel, and the NE and SE state buses need a vertical run in the channel
-from the partitions' east pins to the SRAMs' data edges. That is about
-730 vertical tracks, mostly the register file's read-back of the NW and
-NE configuration banks, against about 290 that the 117 um channel offers
-on met2 and met4 after derating, and the first global route did not
-converge (run top_route_1). A die 230 um wider, with a 347 um channel,
-removed the channel's overflow but left overflow over the partitions
-themselves (run top_route_2), which is not yet explained, so the die is
-kept until that is. Narrowing the read-back inside each bank would cut
-the channel's load without moving the east arm. The notch's lower edge at 1533 um clears the cluster, and the east arm's
+vertical channel 236.44 um and the north band 105.32 um. The cluster
+blocks met1 to met4, so every net between the north of the die and its
+south-east runs along the west strip, the vertical channel, the gap of an
+SRAM pair or the east margin. The west strip carries the NW and SW state
+buses (146 wires each) north past the cluster, and the vertical channel
+the NE and SE state buses from the partitions' east pins to the SRAMs'
+data edges together with the nets between the north band and the
+south-east area.
+
+The first die, 2670 um wide with a 120 um west strip and a 117 um
+vertical channel, did not route. Its global routes spilled several
+hundred nets over the partitions, the SRAMs and the notch, because the
+west strip and the vertical channel were full: about 230 and 246 wires
+crossed them at y = 1189 um, each against about 235 and 245 tracks after
+derating (runs top_route_1 and top_route_2). The largest groups were the
+four 64-bit state read buses to the register file and the configuration
+read-back. Both now return through one narrow path (design review, L2
+and L3), and the die is 150 um wider: 30 um for the west strip and 120 um
+for the vertical channel. The notch keeps its height and a third of the
+new width.
+
+The notch's lower edge at 1533 um clears the cluster, and the east arm's
 upper register band ends there. The east arm's pairs are placed from the
 notch downwards, which leaves the south-east area for the final merge and
 the APB logic.

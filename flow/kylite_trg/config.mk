@@ -54,21 +54,21 @@ export CORNERS = slow fast
 # ======================================================================
 # Floorplan
 # ======================================================================
-export DIE_AREA  = 0 0 2670 2555
-export CORE_AREA = 10.12 10.88 2659.72 2543.20
+export DIE_AREA  = 0 0 2820 2555
+export CORE_AREA = 10.12 10.88 2809.68 2543.20
 
 # Regions, in um from the core's edges (derived in the floorplan note)
-export TOP_WEST_STRIP    = 120
+export TOP_WEST_STRIP    = 150
 export TOP_SOUTH_STRIP   = 140
 export TOP_CHANNEL       = 40
-export TOP_EAST_CHANNEL  = 100
+export TOP_EAST_CHANNEL  = 200
 export TOP_REGISTER_BAND = 30
 export TOP_SRAM_GAP      = 60
 export TOP_SRAM_HALO     = 20
 export TOP_EAST_MARGIN   = 32
 
 # North-east notch for the high-voltage control and housekeeping ADC
-export TOP_NOTCH = 1780 1533 2670 2555
+export TOP_NOTCH = 1880 1533 2820 2555
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
@@ -107,6 +107,10 @@ export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
+
+# Repair after global routing would put buffers back into the partition
+# channels, so the routed database is repaired by ECO instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The flow's own antenna repair has no ratio margin, so the hook repairs
 # instead.

@@ -216,4 +216,5 @@ repair_timing_helper
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+source [file join [file dirname [info script]] clear_channels.tcl]
 check_placement -verbose

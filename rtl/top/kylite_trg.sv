@@ -360,9 +360,13 @@ module kylite_trg
   logic [3:0]       state_rd_en;
   logic [7:0]       state_addr;
   logic [63:0]      state_wdata;
-  logic [3:0]       state_rd_valid;
-  logic [3:0][63:0] state_rd_data;
+  logic [4:0]       chain_valid;
+  logic [4:0][63:0] chain_data;
   logic [3:0]       quad_init_done;
+
+  // Read chain through the arms: SW, NW, NE, SE, then the register file
+  assign chain_valid[0] = 1'b0;
+  assign chain_data[0]  = '0;
 
   trg_state_mem u_state_nw (
     .clk          (clk),
@@ -378,8 +382,10 @@ module kylite_trg
     .apb_wr_en    (state_wr_en[NW]),
     .apb_addr     (state_addr),
     .apb_wdata    (state_wdata),
-    .apb_rd_valid (state_rd_valid[NW]),
-    .apb_rd_data  (state_rd_data[NW]),
+    .chain_valid_in  (chain_valid[1]),
+    .chain_data_in   (chain_data[1]),
+    .chain_valid_out (chain_valid[2]),
+    .chain_data_out  (chain_data[2]),
     .init_done    (quad_init_done[NW])
   );
 
@@ -397,8 +403,10 @@ module kylite_trg
     .apb_wr_en    (state_wr_en[NE]),
     .apb_addr     (state_addr),
     .apb_wdata    (state_wdata),
-    .apb_rd_valid (state_rd_valid[NE]),
-    .apb_rd_data  (state_rd_data[NE]),
+    .chain_valid_in  (chain_valid[2]),
+    .chain_data_in   (chain_data[2]),
+    .chain_valid_out (chain_valid[3]),
+    .chain_data_out  (chain_data[3]),
     .init_done    (quad_init_done[NE])
   );
 
@@ -416,8 +424,10 @@ module kylite_trg
     .apb_wr_en    (state_wr_en[SW]),
     .apb_addr     (state_addr),
     .apb_wdata    (state_wdata),
-    .apb_rd_valid (state_rd_valid[SW]),
-    .apb_rd_data  (state_rd_data[SW]),
+    .chain_valid_in  (chain_valid[0]),
+    .chain_data_in   (chain_data[0]),
+    .chain_valid_out (chain_valid[1]),
+    .chain_data_out  (chain_data[1]),
     .init_done    (quad_init_done[SW])
   );
 
@@ -435,8 +445,10 @@ module kylite_trg
     .apb_wr_en    (state_wr_en[SE]),
     .apb_addr     (state_addr),
     .apb_wdata    (state_wdata),
-    .apb_rd_valid (state_rd_valid[SE]),
-    .apb_rd_data  (state_rd_data[SE]),
+    .chain_valid_in  (chain_valid[3]),
+    .chain_data_in   (chain_data[3]),
+    .chain_valid_out (chain_valid[4]),
+    .chain_data_out  (chain_data[4]),
     .init_done    (quad_init_done[SE])
   );
 
@@ -732,8 +744,8 @@ module kylite_trg
     .state_rd_en       (state_rd_en),
     .state_addr        (state_addr),
     .state_wdata       (state_wdata),
-    .state_rd_valid    (|state_rd_valid),
-    .state_rd_data     (state_rd_data[NW] | state_rd_data[NE] | state_rd_data[SW] | state_rd_data[SE]),
+    .state_rd_valid    (chain_valid[4]),
+    .state_rd_data     (chain_data[4]),
     .snap_east         (snap_east),
     .snap_sum          (snap_sum),
     .snap_entry        (snap_entry),

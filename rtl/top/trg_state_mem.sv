@@ -21,8 +21,10 @@ module trg_state_mem
   input  logic        apb_wr_en,
   input  logic [7:0]  apb_addr,
   input  logic [63:0] apb_wdata,
-  output logic        apb_rd_valid,
-  output logic [63:0] apb_rd_data,
+  input  logic        chain_valid_in,
+  input  logic [63:0] chain_data_in,
+  output logic        chain_valid_out,
+  output logic [63:0] chain_data_out,
 
   output logic        init_done
 );
@@ -188,6 +190,7 @@ module trg_state_mem
   logic        read_sram;
   logic        apb_read_pins;
   logic        apb_read_sram;
+  logic        apb_rd_valid;
   logic        read_clk;
   logic [63:0] read_data_q;
 
@@ -217,7 +220,22 @@ module trg_state_mem
     read_data_q <= dout1;
   end
 
-  assign st_rd_data  = read_data_q;
-  assign apb_rd_data = read_data_q & {64{apb_rd_valid}};
+  assign st_rd_data = read_data_q;
+
+  // ----------------------------------------------------------------
+  // Register file read chain
+  // ----------------------------------------------------------------
+  // The four pairs pass the read data on from one to the next, each
+  // through a register, so that one 64-bit bus runs to the register file
+  // instead of four. Only the pair that was read adds its word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_valid_out <= 1'b0;
+      chain_data_out  <= '0;
+    end else begin
+      chain_valid_out <= chain_valid_in || apb_rd_valid;
+      chain_data_out  <= chain_data_in | (read_data_q & {64{apb_rd_valid}});
+    end
+  end
 
 endmodule
