@@ -215,5 +215,21 @@ clean-quadrant:
 # ==================================================================
 # Every level
 # ==================================================================
-.PHONY: signoff
+# From a clean checkout: the partition to its views and sign-off, the top
+# on those views to GDS and sign-off, then the own checks on both routed
+# levels, each with its damaged input. It runs outside CI.
+OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
+             flat-timing flat-timing-bad measure-targets measure-targets-bad \
+             check-floorplan-quadrant-routed check-floorplan-quadrant-routed-bad \
+             check-floorplan-top-routed check-floorplan-top-routed-bad
+
+.PHONY: signoff own-checks
 signoff: signoff-quadrant
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+
+own-checks:
+	@failed=0; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target > build/own_$$target.log 2>&1 \
+	    && echo "PASS $$target" || { echo "FAIL $$target (build/own_$$target.log)"; failed=1; }; \
+	done; exit $$failed

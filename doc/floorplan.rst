@@ -10,10 +10,10 @@ Kylite-TRG floorplan
 1 Die
 =====
 
-The top level ``kylite_trg`` is an L-shaped block of 2820 x 2555 um in
+The top level ``kylite_trg`` is an L-shaped block of 2820 x 2615 um in
 sky130hd. The chip's high-voltage control and housekeeping ADC take the
-north-east notch, 890 x 1022 um (a third of the width and 40% of the
-height), which lies above y = 1533 um and east of x = 1880 um. The flow
+north-east notch, 940 x 1046 um (a third of the width and 40% of the
+height), which lies above y = 1569 um and east of x = 1880 um. The flow
 sees a rectangular die, so the notch carries a hard placement blockage and
 a routing obstruction on li1 and met1 to met5, and no row reaches into it.
 The core is inset by 22 sites (10.12 um) and four rows (10.88 um) at the
@@ -33,21 +33,21 @@ current partition abstract of 661.02 x 666.40 um.
 =================  ==============================  ====================================================
 Region             Extent (x, y)                   Contents
 =================  ==============================  ====================================================
-West strip         10 to 160, 10 to 2543           Ingress registers beside the pixel pins, NW and SW
+West strip         10 to 160, 10 to 2603           Ingress registers beside the pixel pins, NW and SW
                                                    state buses running north
 South strip        10 to 2660, 10 to 150           SW and SE ingress, configuration banks, candidate
                                                    runs and first merge, test and clock pins
 Cluster            160 to 1522, 150 to 1523        Four partitions with 40 um plain channels
-North band         160 to 1880, 1523 to 1628       NW and NE configuration banks, NW plus NE first merge,
+North band         160 to 1880, 1523 to 1688       NW and NE configuration banks, NW plus NE first merge,
                                                    routing band for the north-edge nets of NW and NE
-North arm          140 to 1199, 1628 to 2543       NW pair (lower) and SW pair (upper) with their
+North arm          140 to 1199, 1688 to 2603       NW pair (lower) and SW pair (upper) with their
                                                    register bands
-Vertical channel   1522 to 1758, 150 to 1533       clk trunk, NW plus NE summary, NE and SE state buses
-East arm           1738 to 2798, 617 to 1533       SE pair (lower) and NE pair (upper) with their
+Vertical channel   1522 to 1758, 150 to 1569       clk trunk, NW plus NE summary, NE and SE state buses
+East arm           1738 to 2798, 653 to 1569       SE pair (lower) and NE pair (upper) with their
                                                    register bands
-South-east area    1758 to 2810, 10 to 617         Final merge, APB, register file, trigger output
+South-east area    1758 to 2810, 10 to 653         Final merge, APB, register file, trigger output
                                                    registers next to the south pins
-Notch              1880 to 2820, 1533 to 2555      Blocked for placement and every routing layer
+Notch              1880 to 2820, 1569 to 2615      Blocked for placement and every routing layer
 =================  ==============================  ====================================================
 
 3 Main sizes
@@ -80,7 +80,7 @@ Item                                                  Width (um)
 Core inset                                            10.12
 West strip                                            149.96
 Cluster, two planned partitions and one channel       1378.16
-Vertical channel, at least                            236.44
+Vertical channel                                      219.88
 East arm, one pair                                    1019.36
 Outer halo and driver room of the east pair           32.20
 Core inset                                            10.32
@@ -96,14 +96,14 @@ Item                                                  Height (um)
 Core inset                                            10.88
 South strip                                           139.40
 Cluster, two planned partitions and one channel       1377.68
-North band, at least                                  99.88
+North band                                            159.72
 North arm, two pairs and four register bands          915.36
-Core inset                                            11.80
-Die                                                   2555.00
+Core inset                                            11.96
+Die                                                   2615.00
 ====================================================  ===========
 
 With the current abstract the cluster is 1361.60 x 1372.24 um, the
-vertical channel 236.44 um and the north band 105.32 um. The cluster
+vertical channel 236.44 um and the north band 165.16 um. The cluster
 blocks met1 to met4, so every net between the north of the die and its
 south-east runs along the west strip, the vertical channel, the gap of an
 SRAM pair or the east margin. The west strip carries the NW and SW state
@@ -121,10 +121,14 @@ derating (runs top_route_1 and top_route_2). The largest groups were the
 four 64-bit state read buses to the register file and the configuration
 read-back. Both now return through one narrow path (design review, L2
 and L3), and the die is 150 um wider: 30 um for the west strip and 120 um
-for the vertical channel. The notch keeps its height and a third of the
-new width.
+for the vertical channel. The global route of that die left about 7,000
+overflowing gcell edges, mostly two-pin nets from the north band to the
+vertical channel or the west strip routed over the NW partition and the
+NE partition, because the 105 um north band was full (run top_route_3).
+The die is therefore also 60 um taller, which widens the north band to
+165 um. The notch keeps a third of the width and 40% of the height.
 
-The notch's lower edge at 1533 um clears the cluster, and the east arm's
+The notch's lower edge at 1569 um clears the cluster, and the east arm's
 upper register band ends there. The east arm's pairs are placed from the
 notch downwards, which leaves the south-east area for the final merge and
 the APB logic.
@@ -141,10 +145,10 @@ the centre of the cluster.
 =============  ===========  ======================
 Instance       Orientation  Lower-left corner
 =============  ===========  ======================
-``u_quad_nw``  R0           (129.72, 856.12)
-``u_quad_ne``  MY           (830.30, 856.12)
-``u_quad_sw``  MX           (129.72, 150.28)
-``u_quad_se``  R180         (830.30, 150.28)
+``u_quad_nw``  R0           (160.08, 856.12)
+``u_quad_ne``  MY           (860.66, 856.12)
+``u_quad_sw``  MX           (160.08, 150.28)
+``u_quad_se``  R180         (860.66, 150.28)
 =============  ===========  ======================
 
 The two channels carry soft placement blockages, so that only repeaters
@@ -166,10 +170,10 @@ table.
 =========  ==================  =====================  =====================
 Quadrant   Arm                 Low half (R0)          High half (MY)
 =========  ==================  =====================  =====================
-NW         North, lower        (129.72, 1657.84)      (669.30, 1657.84)
-SW         North, upper        (129.72, 2115.48)      (669.30, 2115.48)
-SE         East, lower         (1608.16, 647.36)      (2147.74, 647.36)
-NE         East, upper         (1608.16, 1105.00)     (2147.74, 1105.00)
+NW         North, lower        (160.08, 1717.68)      (699.66, 1717.68)
+SW         North, upper        (160.08, 2175.32)      (699.66, 2175.32)
+SE         East, lower         (1758.12, 683.40)      (2297.70, 683.40)
+NE         East, upper         (1758.12, 1141.04)     (2297.70, 1141.04)
 =========  ==================  =====================  =====================
 
 The outer address edges and the gap carry 20 um soft halos, while the
@@ -199,11 +203,11 @@ Ports                                      Edge   Position (um)
 =========================================  =====  ========================
 ``pix_se_*``, ``pix_sw_*``                 West   y = 19 to 139
 ``pix_nw_*``, ``pix_ne_*``                 West   y = 1528 to 1614
-``scan_en``, ``test_mode``, ``scan_*``     South  x = 170 to 370
-``rst_n``, ``clk``                         South  x = 1538, 1550
-``trig_valid``, ``trig_word``              South  x = 1648 to 1908
-``pclk``, ``presetn``                      South  x = 1968, 1980
-``apb_*``                                  South  x = 2008 to 2568
+``scan_en``, ``test_mode``, ``scan_*``     South  x = 200 to 400
+``rst_n``, ``clk``                         South  x = 1628, 1640
+``trig_valid``, ``trig_word``              South  x = 1798 to 2058
+``pclk``, ``presetn``                      South  x = 2118, 2130
+``apb_*``                                  South  x = 2158 to 2718
 =========================================  =====  ========================
 
 ``clk`` enters at the middle of the vertical channel, where the trunk

@@ -171,3 +171,10 @@ picture-top:
 		openroad -exit -no_init -no_splash flow/kylite_trg/picture.tcl > $(TOP_BUILD)/logs/picture.log
 	klayout -zz -r flow/kylite_trg/picture.py -rd layout=$(TOP_BUILD)/reports/placed.def \
 		-rd png=$(TOP_BUILD)/reports/placed.png -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_PICTURE_LEFS)))
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+.PHONY: signoff-top
+signoff-top: finish-top
+	signoff run signoff/kylite_trg.toml -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
