@@ -112,10 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
 # channels, so the routed database is repaired by ECO instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The flow's own antenna repair has no ratio margin, so the hook repairs
-# instead.
-export SKIP_ANTENNA_REPAIR   = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
+# Antennas are repaired on the detailed routes, which the global route's
+# overflow makes the only reliable estimate.
+export SKIP_ANTENNA_REPAIR          = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ======================================================================
 # Finishing

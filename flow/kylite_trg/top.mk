@@ -106,8 +106,11 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_ORFS) cts
 
+# Global route by the top's own stage, then the flow's detailed route
 route-top: cts-top
-	$(TOP_ORFS) route
+	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $(TOP_BUILD)/results/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The stock layer map streams fill to the metal's own layer with
 # datatype 28. A copy maps it to the kit's fill layers.
