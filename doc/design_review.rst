@@ -83,3 +83,42 @@ L3     floorplan     Global routes of the top spilled hundreds   The four state 
                      the largest groups (runs top_route_1,
                      top_route_2)
 =====  ============  ==========================================  ==========================================  ==================================
+
+2 Results
+=========
+
+The result of each test or run named in the table above is given in the
+following table. Bench results are those of the twelve runs of the
+top-level testbench at the commit of this table, all of which pass.
+
+=====  ====================================================================================
+ID     Result
+=====  ====================================================================================
+R1     ``workload``, ``burst`` and ``gaps`` pass; worst latency 23 cycles, 200 cycles per
+       frame
+R2     ``resets_core``, ``resets_apb`` and ``resets_both`` pass
+R3     ``state_access`` passes; the same-address assertion never fires in any run
+R4     ``errors`` passes
+R5     ``config`` passes
+R6     ``mask`` passes
+R7     ``flash_track`` passes
+R8     ``snapshot`` passes
+R9     open: the SRAM pin slew is 0.0377 ns at placement (run top_place_6); the routed
+       top's ``electrical`` check is listed in the pending items
+R10    ``resets_core`` and ``state_access`` pass
+R11    the partition is 661.02 x 666.40 um at 47.8% when routed (run q10); the floorplan
+       checks pass on the placed levels in continuous integration
+R12    no ``xh`` or ``xv`` exchange net appears in the final congestion report of run t11;
+       the diagonal exchange nets (``xd_pix``, ``xd_pers``) overflow at the cluster centre
+       (run top_route_3)
+S1     ``state_access`` and ``errors`` pass
+S2     ``errors`` passes
+S3     ``mask`` passes
+S4     ``config`` passes
+S5     ``snapshot`` passes
+S6     ``errors`` passes
+L1     placed top at +2.033 ns with scan (run top_place_8)
+L2     ``config`` passes; the read-back group left the channel (run top_route_3)
+L3     ``state_access`` passes; global-route overflow fell from 50,988 to 668 (runs
+       top_route_1 and top_route_3)
+=====  ====================================================================================

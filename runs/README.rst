@@ -81,11 +81,20 @@ t7      clock tree   -1.668      -206.3      -0.453      --        --     314,62
 t7      global rte   --          --          --          31,824    --     --           ``top_route_1``
 t8      global rte   -3.117      -1,989      -0.266      35,560    --     --           ``top_route_2``
 t9      placement    +2.033      0.000       --          --        --     239,576      ``top_place_8``
+t10     placement    +1.957      0.000       --          --        --     258,260      ``top_route_3``
+t10     clock tree   met         0.000       +0.050      --        --     --           ``top_route_3``
+t10     global rte   --          --          --          7,121     --     --           ``top_route_3``
+t11     placement    +1.031      0.000       --          --        --     273,774      ``top_route_3``
+t11     clock tree   met         0.000       +0.050      --        --     --           ``top_route_3``
+t11     global rte   --          --          --          668       --     --           ``top_route_3``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
 with the top's own registers scanned. Run t9 has the candidate register
-beside each first merge and the read-back selected inside each bank. Hold of t5 and t6 is read with the
+beside each first merge and the read-back selected inside each bank. Run
+t10 adds the state read chain, a die of 2820 x 2555 um and the cleared
+cluster channels, and t11 a die of 2820 x 2615 um. Their clock-tree rows
+give the repair's figures after the tree, with placement parasitics. Hold of t5 and t6 is read with the
 fast corner alone in the session. The global routes of t7 and t8 did not
 converge and were stopped, and their overflow is a lower bound from the
 router's last congestion report. Run t8 is a die widened by 230 um, made

@@ -69,8 +69,28 @@ straight over ``u_quad_ne``. The legal path runs along the north band,
 whose 105 um carry the NW and NE ingress, configuration banks and first
 merge, and the NW pair's data band. The north band is now the bottleneck.
 
-4 Next
-======
+4 Run t11: a taller die
+=======================
 
-A die 60 um taller widens the north band to 165 um and moves the notch up
-by 36 um, keeping 40% of the height (run t11).
+A die 60 um taller (2820 x 2615 um) widens the north band to 165 um and
+moves the notch up by 36 um, keeping 40% of the height. Placement gave
++1.031 ns, and the tree met setup with 453 hold buffers. The stock global
+route stage ended with 668 overflowing gcell edges:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            749825        248954           33.20%             2 /  0 / 156
+    met2            639865        261958           40.94%             0 /  3 / 229
+    met3            476777         92730           19.45%            12 /  0 / 223
+    met4            294684         45580           15.47%             0 /  2 / 60
+
+The rest lies in two spots: the west strip just above the NW partition's
+north-west corner (y = 1450 to 1550 um), where the NW and SW state buses
+turn north past the NW and NE ingress, and the cluster centre, where the
+diagonal exchange nets (``xd_pix``, ``xd_pers``) of both pairs cross the
+clock trunk's last buffer. The stock stage stops on any overflow, and its
+incremental pass after power recovery stops again even with
+``-allow_congestion``, so the top now runs its own global route stage,
+which writes the guides with the overflow and leaves it to the detailed
+router.
