@@ -76,11 +76,11 @@ L2     floorplan     The register file reads 151 bits of each    Each bank selec
                      top_route_1)
 L3     floorplan     Global routes of the top spilled hundreds   The four state memories return APB reads    ``state_access``; global route of
                      of nets over the partitions, the SRAMs and  through one registered 64-bit chain (SW,    the top
-                     the notch: the west strip and the 117 um    NW, NE, SE); the die is 150 um wider, the
-                     vertical channel were full, and the four    west strip 150 um and the vertical channel
-                     64-bit state read buses to the register     about 237 um; repair buffers are kept out
-                     file and the configuration read-back were   of the cluster channels
-                     the largest groups (runs top_route_1,
+                     the notch: the west strip and the 117 um    NW, NE, SE); the die is 2870 x 2615 um,
+                     vertical channel were full, and the four    with a 200 um west strip, a 236 um
+                     64-bit state read buses to the register     vertical channel and a 165 um north band;
+                     file and the configuration read-back were   repair buffers are kept out of the cluster
+                     the largest groups (runs top_route_1,       channels
                      top_route_2)
 =====  ============  ==========================================  ==========================================  ==================================
 

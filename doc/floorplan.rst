@@ -10,10 +10,10 @@ Kylite-TRG floorplan
 1 Die
 =====
 
-The top level ``kylite_trg`` is an L-shaped block of 2820 x 2615 um in
+The top level ``kylite_trg`` is an L-shaped block of 2870 x 2615 um in
 sky130hd. The chip's high-voltage control and housekeeping ADC take the
-north-east notch, 940 x 1046 um (a third of the width and 40% of the
-height), which lies above y = 1569 um and east of x = 1880 um. The flow
+north-east notch, 956 x 1046 um (a third of the width and 40% of the
+height), which lies above y = 1569 um and east of x = 1914 um. The flow
 sees a rectangular die, so the notch carries a hard placement blockage and
 a routing obstruction on li1 and met1 to met5, and no row reaches into it.
 The core is inset by 22 sites (10.12 um) and four rows (10.88 um) at the
@@ -33,21 +33,21 @@ current partition abstract of 661.02 x 666.40 um.
 =================  ==============================  ====================================================
 Region             Extent (x, y)                   Contents
 =================  ==============================  ====================================================
-West strip         10 to 160, 10 to 2603           Ingress registers beside the pixel pins, NW and SW
+West strip         10 to 210, 10 to 2603           Ingress registers beside the pixel pins, NW and SW
                                                    state buses running north
 South strip        10 to 2660, 10 to 150           SW and SE ingress, configuration banks, candidate
                                                    runs and first merge, test and clock pins
-Cluster            160 to 1522, 150 to 1523        Four partitions with 40 um plain channels
-North band         160 to 1880, 1523 to 1688       NW and NE configuration banks, NW plus NE first merge,
+Cluster            210 to 1571, 150 to 1523        Four partitions with 40 um plain channels
+North band         210 to 1914, 1523 to 1688       NW and NE configuration banks, NW plus NE first merge,
                                                    routing band for the north-edge nets of NW and NE
-North arm          140 to 1199, 1688 to 2603       NW pair (lower) and SW pair (upper) with their
+North arm          190 to 1249, 1688 to 2603       NW pair (lower) and SW pair (upper) with their
                                                    register bands
-Vertical channel   1522 to 1758, 150 to 1569       clk trunk, NW plus NE summary, NE and SE state buses
-East arm           1738 to 2798, 653 to 1569       SE pair (lower) and NE pair (upper) with their
+Vertical channel   1571 to 1808, 150 to 1569       clk trunk, NW plus NE summary, NE and SE state buses
+East arm           1788 to 2847, 653 to 1569       SE pair (lower) and NE pair (upper) with their
                                                    register bands
-South-east area    1758 to 2810, 10 to 653         Final merge, APB, register file, trigger output
+South-east area    1808 to 2859, 10 to 653         Final merge, APB, register file, trigger output
                                                    registers next to the south pins
-Notch              1880 to 2820, 1569 to 2615      Blocked for placement and every routing layer
+Notch              1914 to 2870, 1569 to 2615      Blocked for placement and every routing layer
 =================  ==============================  ====================================================
 
 3 Main sizes
@@ -78,13 +78,13 @@ following table.
 Item                                                  Width (um)
 ====================================================  ==========
 Core inset                                            10.12
-West strip                                            149.96
+West strip                                            199.64
 Cluster, two planned partitions and one channel       1378.16
 Vertical channel                                      219.88
 East arm, one pair                                    1019.36
 Outer halo and driver room of the east pair           32.20
-Core inset                                            10.32
-Die                                                   2820.00
+Core inset                                            10.64
+Die                                                   2870.00
 ====================================================  ==========
 
 The height follows from the west column of the L, as given in the
@@ -120,13 +120,18 @@ crossed them at y = 1189 um, each against about 235 and 245 tracks after
 derating (runs top_route_1 and top_route_2). The largest groups were the
 four 64-bit state read buses to the register file and the configuration
 read-back. Both now return through one narrow path (design review, L2
-and L3), and the die is 150 um wider: 30 um for the west strip and 120 um
-for the vertical channel. The global route of that die left about 7,000
+and L3), and the die was made 150 um wider: 30 um for the west strip and
+120 um for the vertical channel. The global route of that die left about 7,000
 overflowing gcell edges, mostly two-pin nets from the north band to the
 vertical channel or the west strip routed over the NW partition and the
 NE partition, because the 105 um north band was full (run top_route_3).
 The die is therefore also 60 um taller, which widens the north band to
-165 um. The notch keeps a third of the width and 40% of the height.
+165 um. That die's global route left 668 overflowing edges, and its
+detailed route kept about 100 shorts over the NW partition's north-west
+corner, where the NW and SW state buses turn north past the NW and NE
+ingress (run top_route_4). The west strip is therefore 200 um, and the
+die 50 um wider again. The notch keeps a third of the width and 40% of the
+height.
 
 The notch's lower edge at 1569 um clears the cluster, and the east arm's
 upper register band ends there. The east arm's pairs are placed from the
@@ -145,10 +150,10 @@ the centre of the cluster.
 =============  ===========  ======================
 Instance       Orientation  Lower-left corner
 =============  ===========  ======================
-``u_quad_nw``  R0           (160.08, 856.12)
-``u_quad_ne``  MY           (860.66, 856.12)
-``u_quad_sw``  MX           (160.08, 150.28)
-``u_quad_se``  R180         (860.66, 150.28)
+``u_quad_nw``  R0           (209.76, 856.12)
+``u_quad_ne``  MY           (910.34, 856.12)
+``u_quad_sw``  MX           (209.76, 150.28)
+``u_quad_se``  R180         (910.34, 150.28)
 =============  ===========  ======================
 
 The two channels carry soft placement blockages, so that only repeaters
@@ -170,10 +175,10 @@ table.
 =========  ==================  =====================  =====================
 Quadrant   Arm                 Low half (R0)          High half (MY)
 =========  ==================  =====================  =====================
-NW         North, lower        (160.08, 1717.68)      (699.66, 1717.68)
-SW         North, upper        (160.08, 2175.32)      (699.66, 2175.32)
-SE         East, lower         (1758.12, 683.40)      (2297.70, 683.40)
-NE         East, upper         (1758.12, 1141.04)     (2297.70, 1141.04)
+NW         North, lower        (209.76, 1717.68)      (749.34, 1717.68)
+SW         North, upper        (209.76, 2175.32)      (749.34, 2175.32)
+SE         East, lower         (1807.80, 683.40)      (2347.38, 683.40)
+NE         East, upper         (1807.80, 1141.04)     (2347.38, 1141.04)
 =========  ==================  =====================  =====================
 
 The outer address edges and the gap carry 20 um soft halos, while the
@@ -203,11 +208,11 @@ Ports                                      Edge   Position (um)
 =========================================  =====  ========================
 ``pix_se_*``, ``pix_sw_*``                 West   y = 19 to 139
 ``pix_nw_*``, ``pix_ne_*``                 West   y = 1528 to 1614
-``scan_en``, ``test_mode``, ``scan_*``     South  x = 200 to 400
-``rst_n``, ``clk``                         South  x = 1628, 1640
-``trig_valid``, ``trig_word``              South  x = 1798 to 2058
-``pclk``, ``presetn``                      South  x = 2118, 2130
-``apb_*``                                  South  x = 2158 to 2718
+``scan_en``, ``test_mode``, ``scan_*``     South  x = 250 to 450
+``rst_n``, ``clk``                         South  x = 1678, 1690
+``trig_valid``, ``trig_word``              South  x = 1848 to 2108
+``pclk``, ``presetn``                      South  x = 2168, 2180
+``apb_*``                                  South  x = 2208 to 2768
 =========================================  =====  ========================
 
 ``clk`` enters at the middle of the vertical channel, where the trunk

@@ -11,7 +11,7 @@ Kylite-TRG integration notes
 =======
 
 ``kylite_trg`` is delivered as one hard block on an L-shaped outline of
-2820 x 2615 um. The north-east notch of 940 x 1046 um (x >= 1880 um,
+2870 x 2615 um. The north-east notch of 956 x 1046 um (x >= 1914 um,
 y >= 1569 um) is kept free of cells and of wiring on every layer for the
 chip's high-voltage control and housekeeping ADC. The block routes met1 to
 met5, and met5 carries power only. The floorplan note gives the regions and

@@ -86,8 +86,8 @@ sources.VDD = [
   ["met5", 11.12, 38.08], ["met5", 11.12, 255.68], ["met5", 11.12, 473.28], ["met5", 11.12, 690.88],
   ["met5", 11.12, 908.48], ["met5", 11.12, 1126.08], ["met5", 11.12, 1343.68], ["met5", 11.12, 1561.28],
   ["met5", 11.12, 1778.88], ["met5", 11.12, 1996.48], ["met5", 11.12, 2214.08], ["met5", 11.12, 2431.68],
-  ["met5", 2808.68, 38.08], ["met5", 2808.68, 255.68], ["met5", 2808.68, 473.28], ["met5", 2808.68, 690.88],
-  ["met5", 2808.68, 908.48], ["met5", 2808.68, 1126.08], ["met5", 2808.68, 1343.68], ["met5", 2808.68, 1561.28],
+  ["met5", 2858.36, 38.08], ["met5", 2858.36, 255.68], ["met5", 2858.36, 473.28], ["met5", 2858.36, 690.88],
+  ["met5", 2858.36, 908.48], ["met5", 2858.36, 1126.08], ["met5", 2858.36, 1343.68], ["met5", 2858.36, 1561.28],
   ["met4", 37.26, 14.86], ["met4", 254.38, 14.86], ["met4", 471.50, 14.86], ["met4", 688.62, 14.86],
   ["met4", 905.74, 14.86], ["met4", 1122.86, 14.86], ["met4", 1339.98, 14.86], ["met4", 1557.10, 14.86],
   ["met4", 1774.22, 14.86], ["met4", 1991.34, 14.86], ["met4", 2208.46, 14.86], ["met4", 2425.58, 14.86],
@@ -99,14 +99,14 @@ sources.VSS = [
   ["met5", 11.12, 24.48], ["met5", 11.12, 242.08], ["met5", 11.12, 459.68], ["met5", 11.12, 677.28],
   ["met5", 11.12, 894.88], ["met5", 11.12, 1112.48], ["met5", 11.12, 1330.08], ["met5", 11.12, 1547.68],
   ["met5", 11.12, 1765.28], ["met5", 11.12, 1982.88], ["met5", 11.12, 2200.48], ["met5", 11.12, 2418.08],
-  ["met5", 2808.68, 24.48], ["met5", 2808.68, 242.08], ["met5", 2808.68, 459.68], ["met5", 2808.68, 677.28],
-  ["met5", 2808.68, 894.88], ["met5", 2808.68, 1112.48], ["met5", 2808.68, 1330.08], ["met5", 2808.68, 1547.68],
+  ["met5", 2858.36, 24.48], ["met5", 2858.36, 242.08], ["met5", 2858.36, 459.68], ["met5", 2858.36, 677.28],
+  ["met5", 2858.36, 894.88], ["met5", 2858.36, 1112.48], ["met5", 2858.36, 1330.08], ["met5", 2858.36, 1547.68],
   ["met4", 23.69, 12.14], ["met4", 240.81, 12.14], ["met4", 457.93, 12.14], ["met4", 675.05, 12.14],
   ["met4", 892.17, 12.14], ["met4", 1109.29, 12.14], ["met4", 1326.41, 12.14], ["met4", 1543.53, 12.14],
   ["met4", 1760.65, 12.14], ["met4", 1977.77, 12.14], ["met4", 2194.89, 12.14], ["met4", 2412.01, 12.14],
-  ["met4", 2629.13, 12.14], ["met4", 23.69, 2599.06], ["met4", 240.81, 2599.06], ["met4", 457.93, 2599.06],
-  ["met4", 675.05, 2599.06], ["met4", 892.17, 2599.06], ["met4", 1109.29, 2599.06], ["met4", 1326.41, 2599.06],
-  ["met4", 1543.53, 2599.06], ["met4", 1760.65, 2599.06]
+  ["met4", 2629.13, 12.14], ["met4", 2846.25, 12.14], ["met4", 23.69, 2599.06], ["met4", 240.81, 2599.06],
+  ["met4", 457.93, 2599.06], ["met4", 675.05, 2599.06], ["met4", 892.17, 2599.06], ["met4", 1109.29, 2599.06],
+  ["met4", 1326.41, 2599.06], ["met4", 1543.53, 2599.06], ["met4", 1760.65, 2599.06]
 ]
 
 # ---- Crossings ---------------------------------------------------

@@ -54,11 +54,11 @@ export CORNERS = slow fast
 # ======================================================================
 # Floorplan
 # ======================================================================
-export DIE_AREA  = 0 0 2820 2615
-export CORE_AREA = 10.12 10.88 2809.68 2603.04
+export DIE_AREA  = 0 0 2870 2615
+export CORE_AREA = 10.12 10.88 2859.36 2603.04
 
 # Regions, in um from the core's edges (derived in the floorplan note)
-export TOP_WEST_STRIP    = 150
+export TOP_WEST_STRIP    = 200
 export TOP_SOUTH_STRIP   = 140
 export TOP_CHANNEL       = 40
 export TOP_EAST_CHANNEL  = 200
@@ -68,7 +68,7 @@ export TOP_SRAM_HALO     = 20
 export TOP_EAST_MARGIN   = 32
 
 # North-east notch for the high-voltage control and housekeeping ADC
-export TOP_NOTCH = 1880 1569 2820 2615
+export TOP_NOTCH = 1914 1569 2870 2615
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
