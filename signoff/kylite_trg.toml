@@ -4,6 +4,10 @@
 include = "signoff/kylite_trg.limits.toml"
 design  = "designs/kylite_trg.json"
 
+# Four partitions and eight SRAMs flattened for the decks take longer than
+# a block's time-outs allow.
+patience = 3
+
 # The top's build folder, its copy of the partition's abstract and the
 # partition's GDS; -D points a run at another build.
 [vars]

@@ -116,6 +116,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # overflow makes the only reliable estimate.
 export SKIP_ANTENNA_REPAIR          = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW)/detail_route_pre.tcl
 
 # ======================================================================
 # Finishing
