@@ -462,3 +462,15 @@ flow gave more than the planned 15,000 cells at every depth (run record
 ``quadrant_synth_depth``), so ``CAND_DEPTH`` is set to 2, the depth nearest
 the plan. Only the snapshot registers show the second entry, since the
 trigger word carries the strongest candidate alone.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 06a7c30, the state read chain of design
+review finding L3. A later RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded with it in the design
+review. One such reason is already known: the partition's assertion
+``prime_done_a`` has no reset guard and fires from a random start in the
+top's gate-level runs on its synthesised netlist (run record
+top_signoff_1). It changes no logic and is left until the partition is
+signed off again.

@@ -87,13 +87,21 @@ t10     global rte   --          --          --          7,121     --     --    
 t11     placement    +1.031      0.000       --          --        --     273,774      ``top_route_3``
 t11     clock tree   met         0.000       +0.050      --        --     --           ``top_route_3``
 t11     global rte   --          --          --          668       --     --           ``top_route_3``
+t11     detail rte   --          --          --          --        58     --           ``top_route_4``
+t12     placement    +1.048      0.000       --          --        --     260,781      ``top_route_4``
+t12     clock tree   met         0.000       +0.050      --        --     --           ``top_route_4``
+t12     global rte   --          --          --          299       --     --           ``top_route_4``
+t12     detail rte   --          --          --          --        0      --           ``top_route_4``
+t12     sign-off     -5.527      -383.2      -0.880      --        --     --           ``top_signoff_1``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
 with the top's own registers scanned. Run t9 has the candidate register
 beside each first merge and the read-back selected inside each bank. Run
 t10 adds the state read chain, a die of 2820 x 2555 um and the cleared
-cluster channels, and t11 a die of 2820 x 2615 um. Their clock-tree rows
+cluster channels, t11 a die of 2820 x 2615 um and t12 a die of 2870 x
+2615 um with a 200 um west strip. Run t11's detailed route was stopped
+at iteration 45. Their clock-tree rows
 give the repair's figures after the tree, with placement parasitics. Hold of t5 and t6 is read with the
 fast corner alone in the session. The global routes of t7 and t8 did not
 converge and were stopped, and their overflow is a lower bound from the

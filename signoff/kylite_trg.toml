@@ -11,9 +11,10 @@ patience = 3
 # The top's build folder, its copy of the partition's abstract and the
 # partition's GDS; -D points a run at another build.
 [vars]
-top_build  = "build/kylite_trg"
-quad_views = "build/kylite_trg/views"
-quad_gds   = "build/trg_quadrant/results/6_final.gds"
+top_build    = "build/kylite_trg"
+quad_views   = "build/kylite_trg/views"
+quad_gds     = "build/trg_quadrant/results/6_final.gds"
+quad_netlist = "build/trg_quadrant/results/trg_quadrant.v"
 
 [files]
 synth = "$top_build/results/1_2_yosys.v"
@@ -77,6 +78,10 @@ name = "trg_quadrant"
 lef  = "$quad_views/trg_quadrant.lef"
 gds  = "$quad_gds"
 lib  = { slow = "$quad_views/trg_quadrant_slow.lib", typical = "$quad_views/trg_quadrant_typ.lib", fast = "$quad_views/trg_quadrant_fast.lib" }
+
+# Gate-level runs take the partition's routed netlist, so that both levels
+# are simulated as built and from the same random start.
+netlist = "$quad_netlist"
 
 # ---- Power -------------------------------------------------------
 # The chip's supply pads sit every 217.6 um, one for every eighth strap
@@ -146,6 +151,12 @@ scheme = "other"
 from   = ["scan_lockup_pclk"]
 modes  = ["shift"]
 reason = "scan shift from the last clk register of chain 5 into the pclk registers, through a lockup latch that holds the bit while clk is high; the tester pulses both clocks together"
+
+# ---- Unread ports ------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits [1:0] are ignored, as the interface states"
 
 # ---- Scan --------------------------------------------------------
 [[allow]]
