@@ -20,9 +20,19 @@ on the same layout.
 2 Sign-off
 ==========
 
-The checks that failed on the layout itself are given in the following
-table. Every other check of the run passed, apart from the pending rows
-that the earlier state of the top had left and which no longer failed.
+The run took 38 minutes, most of it the DRC deck. Routing (no open or
+short), DRC (0 violations, with the partitions and SRAMs as black boxes),
+LVS, the static drop (0.52%, 9.3 mV, at 145.6 mW with 4 mW per SRAM),
+the grid, the macros, equivalence, the RTL match, crossings, the
+constraint checks, the bench, coverage (99.8% of lines, 99.5% of
+branches) and mutants passed. Structure passed in a second run limited
+to it, once the two unread APB address bits were listed with their
+reason. The checks that failed on the layout itself are given in the
+following table. The rest of the run's failures were pending rows left
+from the earlier state of the top, which no longer failed, and two items
+of the project: ``levels``, because the partition's own run predates the
+top RTL that its bench reads, and ``record``, because the top has no row
+in the run table of sign-off figures.
 
 ==============  ==========================================================================
 Check           Finding
