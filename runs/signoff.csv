@@ -1,6 +1,6 @@
 name,figure,value
 trg_quadrant,bench_frame_cycles,200
-trg_quadrant,bench_latency_cycles,22
+trg_quadrant,bench_latency_cycles,23
 trg_quadrant,cell_area_um2,201422
 trg_quadrant,core_area_um2,436908
 trg_quadrant,die_area_um2,440504
