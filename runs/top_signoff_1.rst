@@ -30,9 +30,12 @@ to it, once the two unread APB address bits were listed with their
 reason. The checks that failed on the layout itself are given in the
 following table. The rest of the run's failures were pending rows left
 from the earlier state of the top, which no longer failed, and two items
-of the project: ``levels``, because the partition's own run predates the
+of the project: ``levels``, because the partition's own run predated the
 top RTL that its bench reads, and ``record``, because the top has no row
-in the run table of sign-off figures.
+in the run table of sign-off figures. The partition's sign-off was then
+repeated on the same layout and the frozen RTL: SIGNOFF PASS, 28 checks,
+once its recorded latency was renewed from 22 to 23 cycles, so ``levels``
+no longer holds the top back.
 
 ==============  ==========================================================================
 Check           Finding
