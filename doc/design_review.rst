@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the first layout runs of
-the top added L1 to L3. Each finding, the fix that the specification now
+the top added L1 to L4. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -82,6 +82,10 @@ L3     floorplan     Global routes of the top spilled hundreds   The four state 
                      file and the configuration read-back were   repair buffers are kept out of the cluster
                      the largest groups (runs top_route_1,       channels
                      top_route_2)
+L4     verification  Gate-level runs of the top start from       Every assertion of the partition is         sign-off ``gatesim`` of both
+                     random register states, and the             disabled while ``rst_n`` is low             levels
+                     partition's assertion ``prime_done_a``
+                     fires before reset (run top_signoff_1)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

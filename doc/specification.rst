@@ -469,8 +469,10 @@ trigger word carries the strongest candidate alone.
 The RTL is frozen at commit 06a7c30, the state read chain of design
 review finding L3. A later RTL change needs a reason from a report, a
 review finding or a failing test, and is recorded with it in the design
-review. One such reason is already known: the partition's assertion
-``prime_done_a`` has no reset guard and fires from a random start in the
-top's gate-level runs on its synthesised netlist (run record
-top_signoff_1). It changes no logic and is left until the partition is
-signed off again.
+review. One change has been made since, for a failing test (design
+review L4): the partition's assertion ``prime_done_a`` had no reset
+guard and fired from a random start in the top's gate-level runs on its
+synthesised netlist (run record top_signoff_1), so every assertion of
+the partition is now disabled while ``rst_n`` is low. It changes no
+logic, and the partition signed off again on it (run record
+quadrant_signoff_1).

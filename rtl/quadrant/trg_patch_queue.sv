@@ -227,13 +227,14 @@ module trg_patch_queue (
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
+  // Held only out of reset: gate-level runs start from random states.
   // Entry free when written, bypass never needed elsewhere
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
-    entry_free_a : assert property (@(posedge clk)
+    entry_free_a : assert property (@(posedge clk) disable iff (!rst_n)
       !entry_write[entry] || !entry_valid[entry] || stored[entry]);
 
     if (entry != ENTRY_MAIN) begin : g_late
-      entry_late_a : assert property (@(posedge clk)
+      entry_late_a : assert property (@(posedge clk) disable iff (!rst_n)
         !(entry_write[entry] && next_select[entry]));
     end
   end

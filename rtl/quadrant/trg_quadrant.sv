@@ -314,8 +314,9 @@ module trg_quadrant #(
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
+  // Held only out of reset: gate-level runs start from random states.
   // The state memory never sees a read and a write of one word together
-  state_address_a : assert property (@(posedge clk)
+  state_address_a : assert property (@(posedge clk) disable iff (!rst_n)
     !(st_rd_en && st_wr_en && st_rd_addr == st_wr_addr));
 
 endmodule

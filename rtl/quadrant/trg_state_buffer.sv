@@ -419,18 +419,19 @@ module trg_state_buffer (
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
-  fifo_room_a : assert property (@(posedge clk)
+  // Held only out of reset: gate-level runs start from random states.
+  fifo_room_a : assert property (@(posedge clk) disable iff (!rst_n)
     !(write && !pop && count == 5'(DEPTH)));
 
-  fifo_head_a : assert property (@(posedge clk)
+  fifo_head_a : assert property (@(posedge clk) disable iff (!rst_n)
     !head_valid || count != 5'd0);
 
   // The row below is in the FIFO whenever a word needs it
-  fifo_below_a : assert property (@(posedge clk)
+  fifo_below_a : assert property (@(posedge clk) disable iff (!rst_n)
     !head_valid || head_row == LAST_ROW ||
     count >= ((head_col == LAST_GROUP) ? 5'(READ_LEAD - 1) : 5'(READ_LEAD)));
 
-  prime_done_a : assert property (@(posedge clk)
+  prime_done_a : assert property (@(posedge clk) disable iff (!rst_n)
     !(beat_valid && prime_left != 4'd0));
 
   // No beat before the first restart, nor within PRIME_WAIT edges of one
@@ -446,7 +447,7 @@ module trg_state_buffer (
     end
   end
 
-  prime_wait_a : assert property (@(posedge clk)
+  prime_wait_a : assert property (@(posedge clk) disable iff (!rst_n)
     !beat_valid || since_restart >= 4'(PRIME_WAIT));
 
 endmodule
