@@ -221,7 +221,7 @@ clean-quadrant:
 OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
              flat-timing flat-timing-bad measure-targets measure-targets-bad \
              check-floorplan-quadrant-routed check-floorplan-quadrant-routed-bad \
-             check-floorplan-top-routed check-floorplan-top-routed-bad
+             check-floorplan-top-routed check-floorplan-top-routed-bad bench-extra
 
 .PHONY: signoff own-checks
 signoff: signoff-quadrant
@@ -232,4 +232,46 @@ own-checks:
 	@failed=0; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target > build/own_$$target.log 2>&1 \
 	    && echo "PASS $$target" || { echo "FAIL $$target (build/own_$$target.log)"; failed=1; }; \
+	done; exit $$failed
+
+# ==================================================================
+# Directed bench runs beyond the sign-off list
+# ==================================================================
+# The build takes sign-off's bench options with the kit's cell and SRAM
+# models, and a run passes as a sign-off run does.
+EXTRA_BUILD := build/bench_extra
+EXTRA_TESTS := restart_close
+EXTRA_FILES := $(shell python3 -c 'import json; design = json.load(open("designs/kylite_trg.json")); \
+  print(" ".join(design["files"] + design["bench"]["files"]))')
+EXTRA_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+EXTRA_SRAM  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+# The kit's SRAM model prints every access, so a copy is made quiet
+$(EXTRA_BUILD)/sram.v: $(EXTRA_SRAM)
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+$(EXTRA_BUILD)/obj/bench: $(EXTRA_BUILD)/sram.v $(EXTRA_FILES) designs/kylite_trg.json
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(EXTRA_BUILD)/obj \
+	  --cc --main --exe --prefix Vbench --top-module kylite_trg_tb -o bench \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -Irtl/common -Irtl/top -Irtl/quadrant -Itb -I. \
+	  $(EXTRA_CELLS)/primitives.v $(EXTRA_CELLS)/sky130_fd_sc_hd.v $(EXTRA_BUILD)/sram.v $(EXTRA_FILES) \
+	  > $(EXTRA_BUILD)/build.log 2>&1
+	$(MAKE) -s -C $(EXTRA_BUILD)/obj -f Vbench.mk -j $(NUM_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(EXTRA_BUILD)/compile.log 2>&1
+
+.PHONY: bench-extra
+bench-extra: $(EXTRA_BUILD)/obj/bench
+	@failed=0; for test in $(EXTRA_TESTS); do \
+	  log=$(EXTRA_BUILD)/$$test.log; \
+	  prlimit --fsize=50000000 --core=0 --stack=1000000000 $(EXTRA_BUILD)/obj/bench \
+	    +verilator+seed+1 +test=$$test +period_ns=12.5 > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q '^%Error\|BENCH FAIL' $$log; then \
+	    echo "PASS $$test"; \
+	  else \
+	    echo "FAIL $$test ($$log)"; grep '^ERROR\|^%Error\|BENCH FAIL' $$log | sed 's/^/  /'; failed=1; \
+	  fi; \
 	done; exit $$failed

@@ -113,6 +113,8 @@ State access over APB while not idle            PSLVERR; memory and ``STATE_RDAT
 State access during the initialisation pass     PSLVERR
 ``run`` set while the memories are idle         restart, then the first frame reads the memory as written
 ``run`` cleared in mid-frame                    the frame completes; ``idle`` follows 32 cycles after it closes
+``run`` set after a close, before ``idle``      the closed frame completes and writes back its state, and the
+                                                restart applies to the next frame
 ``COMMIT`` written in mid-frame                 the open frame keeps its set; the next frame that opens
                                                 uses the new set
 ``COMMIT`` written twice before a frame opens   one copy, of the pending set as it then stands

@@ -54,7 +54,7 @@ module kylite_trg_tb;
   localparam int STATUS_IDLE      = 2;
   localparam int STATUS_COMMIT    = 3;
 
-  typedef enum int {MODE_QUIET, MODE_REPLAY, MODE_FREE} trig_mode_t;
+  typedef enum int {MODE_QUIET, MODE_REPLAY, MODE_FREE, MODE_DIRECT} trig_mode_t;
 
   // ----------------------------------------------------------------
   // Pins and design
@@ -178,6 +178,10 @@ module kylite_trg_tb;
   bit  apb_busy = 1'b0;
   int  apb_setups = 0;
   realtime apb_setup_time = 0;
+
+  // Directed frames, pixels by quadrant and local row and column
+  logic [7:0]  frame_pixel [4][24][24];
+  logic [31:0] direct_words [$];
 
   // Latency from the pins
   bit     frame_open = 1'b0;
@@ -668,6 +672,9 @@ module kylite_trg_tb;
     if (rst_n && trig_mode == MODE_QUIET && trig_valid === 1'b1)
       fail($sformatf("trig_valid high with trig_word %h outside a case replay", trig_word));
 
+    if (rst_n && trig_mode == MODE_DIRECT && trig_valid === 1'b1)
+      direct_words.push_back(trig_word);
+
     if (rst_n && trig_mode == MODE_REPLAY && stim_cycle >= 0) begin
       if (expect_next < expect_count && int'(expect_mem[expect_next][63:32]) == stim_cycle) begin
         if (trig_valid !== 1'b1) begin
@@ -743,6 +750,11 @@ module kylite_trg_tb;
     power_on();
     setup_case();
     replay_case();
+    case (test_name)
+      "mask":  directed_mask_writeback();
+      "burst": directed_south_persistence();
+      default: ;
+    endcase
     if (test_name == "workload") begin
       if (words_seen < 2)
         fail("workload: fewer than two trigger words, no frame rate");
@@ -751,6 +763,190 @@ module kylite_trg_tb;
       else
         $display("FIGURE frame_cycles %0.2f", real'(last_word_cycle - first_word_cycle) / real'(words_seen - 1));
     end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Directed frames
+  // ----------------------------------------------------------------
+  function automatic logic [31:0] trigger_word(input bit fire, input bit frame_valid, input int frame,
+                                               input int hits, input int persistence, input int row,
+                                               input int column, input int excess);
+    return {fire, frame_valid, 2'(frame), 4'(hits), 4'(persistence), 6'(row), 6'(column), 8'(excess)};
+  endfunction
+
+  task automatic clear_pixels();
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int row = 0; row < 24; row++)
+        for (int column = 0; column < 24; column++)
+          frame_pixel[quadrant][row][column] = 8'd0;
+  endtask
+
+  task automatic drive_beat(input int beat);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    pix_valid = 4'hF;
+    pix_sof   = (beat == 0) ? 4'hF : 4'h0;
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int lane = 0; lane < 4; lane++)
+        pix_data[quadrant][8*lane +: 8] = frame_pixel[quadrant][beat / 6][4 * (beat % 6) + lane];
+  endtask
+
+  // One frame back to back, in local order
+  task automatic drive_frame();
+    for (int beat = 0; beat < 144; beat++)
+      drive_beat(beat);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    drive_idle();
+  endtask
+
+  task automatic start_direct(input string name);
+    power_on();
+    case_name = name;
+    poll_status(STATUS_INIT_DONE, "init_done");
+    trig_mode = MODE_DIRECT;
+    direct_words.delete();
+    clear_pixels();
+  endtask
+
+  task automatic start_run();
+    apb_write(ADDR_CTRL, 32'd1);
+    poll_status(STATUS_RUNNING, "running");
+    clk_cycles(16);
+  endtask
+
+  task automatic check_word(input logic [31:0] expected, input string what);
+    logic [31:0] word;
+    for (int cycle = 0; cycle < 60 && direct_words.size() == 0; cycle++)
+      @(posedge clk);
+    if (direct_words.size() == 0) begin
+      fail($sformatf("%s: no trigger word, expected %h", what, expected));
+      return;
+    end
+    word = direct_words.pop_front();
+    if (word !== expected)
+      fail($sformatf("%s: trig_word %h, expected %h (difference %h)", what, word, expected, word ^ expected));
+  endtask
+
+  task automatic finish_direct();
+    clk_cycles(60);
+    if (direct_words.size() != 0)
+      fail($sformatf("%0d unexpected trigger words, first %h", direct_words.size(), direct_words[0]));
+    trig_mode = MODE_QUIET;
+  endtask
+
+  task automatic state_write(input int quadrant, input int word_addr, input logic [63:0] value);
+    apb_write(ADDR_STATE_ADDR, {22'd0, 2'(quadrant), 8'(word_addr)});
+    apb_write(ADDR_STATE_WDATA0, value[31:0]);
+    apb_write(ADDR_STATE_WDATA1, value[63:32]);
+    apb_write(ADDR_STATE_CMD, 32'd1);
+  endtask
+
+  task automatic state_read_check(input int quadrant, input int word_addr, input logic [63:0] expected,
+                                  input string what);
+    logic [31:0] low, high;
+    apb_write(ADDR_STATE_ADDR, {22'd0, 2'(quadrant), 8'(word_addr)});
+    apb_write(ADDR_STATE_CMD, 32'd2);
+    apb_read(ADDR_STATE_RDATA0, low);
+    apb_read(ADDR_STATE_RDATA1, high);
+    if ({high, low} !== expected)
+      fail($sformatf("%s: quadrant %0d word %0d reads %h_%h, expected %h_%h", what, quadrant, word_addr,
+                     high, low, expected[63:32], expected[31:0]));
+  endtask
+
+  // Mask bits survive the write-back. Sixteen consecutive words pass
+  // through every entry of the partition's word buffer.
+  task automatic directed_mask_writeback();
+    logic [63:0] masked;
+    masked = 64'h0000_0000_0000_8000;
+    start_direct("mask write-back");
+    poll_status(STATUS_IDLE, "idle");
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int word_addr = 16; word_addr < 32; word_addr++)
+        state_write(quadrant, word_addr, masked);
+    start_run();
+
+    fork
+      drive_frame();
+      begin
+        clk_cycles(20);
+        apb_write(ADDR_CTRL, 32'd0);
+      end
+    join
+    check_word(trigger_word(0, 1, 0, 0, 0, 0, 0, 0), "dark frame");
+    poll_status(STATUS_IDLE, "idle");
+
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int word_addr = 15; word_addr <= 32; word_addr++)
+        state_read_check(quadrant, word_addr, (word_addr == 15 || word_addr == 32) ? 64'd0 : masked,
+                         "state after a dark frame");
+    finish_direct();
+  endtask
+
+  // Persistence from row 24 at column 4k - 1. SW (22,2) lights SW
+  // (21..23, 1..3) alone, then NW (23,4) takes M from SW (23,3).
+  task automatic directed_south_persistence();
+    start_direct("south persistence");
+    start_run();
+
+    frame_pixel[2][22][2] = 8'd100;
+    drive_frame();
+    check_word(trigger_word(0, 1, 0, 9, 1, 26, 1, 100), "spot at SW (22,2)");
+
+    clear_pixels();
+    frame_pixel[0][23][4] = 8'd100;
+    frame_pixel[0][23][5] = 8'd100;
+    frame_pixel[2][23][4] = 8'd100;
+    drive_frame();
+    check_word(trigger_word(0, 1, 1, 15, 2, 23, 4, 255), "spot at NW (23,4) after SW (22,2)");
+    finish_direct();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Restart before idle
+  // ----------------------------------------------------------------
+  // Restart soon after a close, before STATUS.idle is set. Beat 143
+  // waits for the setup phase of the CTRL write that sets run again.
+  // NW (23,22) lights the nine patches around module (23,22), six of
+  // them in NW and three in SW.
+  task automatic test_restart_close();
+    bit last_due;
+    int setups;
+    start_direct("restart after a close");
+    start_run();
+    frame_pixel[0][23][22] = 8'd100;
+
+    last_due = 1'b0;
+    fork
+      begin
+        for (int beat = 0; beat < 143; beat++)
+          drive_beat(beat);
+        last_due = 1'b1;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        drive_idle();
+        wait (apb_setups != setups);
+        drive_beat(143);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        drive_idle();
+      end
+      begin
+        clk_cycles(20);
+        apb_write(ADDR_CTRL, 32'd0);
+        wait (last_due);
+        setups = apb_setups;
+        apb_write(ADDR_CTRL, 32'd1);
+      end
+    join
+    check_word(trigger_word(0, 1, 0, 9, 1, 22, 21, 100), "frame closed before the restart");
+
+    // B' = 400 >> 4 = 25, so X = 375 in the next frame
+    poll_status(STATUS_RUNNING, "running");
+    clk_cycles(16);
+    drive_frame();
+    check_word(trigger_word(0, 1, 1, 9, 1, 22, 21, 93), "frame after the restart, on the write-back");
+    finish_direct();
   endtask
 
   // ----------------------------------------------------------------
@@ -1264,6 +1460,10 @@ module kylite_trg_tb;
         load_case("resets");
         watchdog_limit = 800_000.0 + 12.0 * stim_count * clk_period;
         test_resets_both();
+      end
+      "restart_close": begin
+        watchdog_limit = 200_000.0;
+        test_restart_close();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -28,11 +28,15 @@ set y_high [lsort -integer -unique $y_high]
 set column_channel [list [lindex $x_high 0] [lindex $y_low 0] [lindex $x_low end] [lindex $y_high end]]
 set row_channel [list [lindex $x_low 0] [lindex $y_high 0] [lindex $x_high end] [lindex $y_low end]]
 
-# Clock buffers and inverters hold their places
+# Clock buffers and inverters hold their places, except the cells that
+# an ECO has just added or resized (::eco_cells), which must be
+# legalised.
+set free [expr {[info exists ::eco_cells] ? $::eco_cells : [dict create]}]
 set held {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sky130_fd_sc_hd__clk* $master]} continue
+  if {[dict exists $free [$inst getName]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus FIRM
   lappend held $inst

@@ -111,12 +111,45 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
 # Repair after global routing would put buffers back into the partition
 # channels, so the routed database is repaired by ECO instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 
 # Antennas are repaired on the detailed routes, which the global route's
-# overflow makes the only reliable estimate.
+# overflow makes the only reliable estimate, and after the ECO, whose
+# buffers shorten the long nets: the flow's own detailed route leaves
+# them, and eco_route.tcl repairs them.
 export SKIP_ANTENNA_REPAIR          = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export PRE_DETAIL_ROUTE_TCL         = $(TOP_FLOW)/detail_route_pre.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ======================================================================
+# ECO on the routed database (eco.tcl, eco_route.tcl)
+# ======================================================================
+# The rounds' own settings are in top.mk. Clock pins over 0.17 ns of
+# slew at the slow corner get a buffer of their own, because the long
+# leaves' slew at slow is 1.13 to 1.6 times that at typical, where the
+# clock slew limit is 0.15 ns (run t12). Clock buffer inputs over
+# ECO_CLOCK_NET_SLEW get a repeater. The clk port registers more than
+# 0.3 ns ahead of their mean get a clkbuf_4, inside sign-off's 0.5 ns.
+# Slew and capacitance are repaired 20% inside the limits. In the first
+# round, setup is repaired with 0.2 ns and hold with 0.3 ns to spare,
+# because the global route reads the routed top's hold 0.26 to 0.38 ns
+# better than extraction does (run t12). Antenna diodes on the detailed
+# wires are sized for 10% beyond the rule, and on the global routes for
+# 30%.
+export ECO_ROUND                 ?= 1
+export ECO_INPUT                 ?= 5_2_route.odb
+export ECO_PARASITICS            ?= global_route
+export ECO_BALANCE               ?= 99
+export ECO_CLOCK_SLEW             = 0.17
+export ECO_CLOCK_NET_SLEW        ?= 99
+export ECO_PORT_SPREAD            = 0.3
+export ECO_SLEW_MARGIN            = 20
+export ECO_CAP_MARGIN             = 20
+export ECO_SETUP_MARGIN          ?= 0.2
+export ECO_HOLD_MARGIN           ?= 0.3
+export ECO_ANTENNA_GRT_ITERATIONS ?= 0
+export ECO_ANTENNA_GRT_MARGIN     = 30
+export ECO_ANTENNA_ROUNDS        ?= 0
+export ECO_ANTENNA_MARGIN         = 10
 
 # ======================================================================
 # Finishing

@@ -106,11 +106,63 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_ORFS) cts
 
-# Global route by the top's own stage, then the flow's detailed route
+# Global route by the top's own stage, then the flow's detailed route.
+# The run target pipes the log through tee, so each stage is judged by
+# the database that it writes.
 route-top: cts-top
+	rm -f $(TOP_BUILD)/results/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $(TOP_BUILD)/results/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
+
+# The ECO on the detailed route runs in two rounds. The first reads the
+# global route's parasitics and repairs the detoured nets and the clock
+# pins on branch nets and long leaves; the second reads the parasitics
+# extracted from the first's detailed route, balances the top's tree
+# against the partitions, buffers the long clock nets, repairs what is
+# left, and repairs antennas. Each stage saves its result, so that a
+# round starts again with eco-top-round ECO_ROUND=N without rebuilding
+# the route: the clock edits (5_4_ecoN_clock.tcl), the repaired database
+# with its incremental global route (5_4_ecoN.odb), the detailed route
+# (5_5_ecoN_routed.odb) and the filler cells (5_3_fillcell.odb, which the
+# flow copies to 5_route.odb).
+TOP_ECO_CORES := 8
+TOP_ECO_ORFS   = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) $(TOP_ECO_ROUND$(ECO_ROUND))
+TOP_RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_2_route.odb ECO_PARASITICS=global_route \
+	ECO_BALANCE=99 ECO_CLOCK_NET_SLEW=99 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.3 \
+	ECO_ANTENNA_GRT_ITERATIONS=0 ECO_ANTENNA_ROUNDS=0
+TOP_ECO_ROUND2 = ECO_ROUND=2 ECO_INPUT=5_5_eco1_routed.odb ECO_PARASITICS=extraction \
+	ECO_BALANCE=0.3 ECO_CLOCK_NET_SLEW=0.7 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	ECO_ANTENNA_GRT_ITERATIONS=5 ECO_ANTENNA_ROUNDS=1
+
+.PHONY: eco-top eco-top-round
+eco-top: route-top
+	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=1
+	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=2
+	$(TOP_ORFS) do-5_route do-5_route.sdc
+
+eco-top-round:
+	test -n "$(TOP_ECO_ROUND$(ECO_ROUND))"
+	rm -f $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_clock.tcl $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND).odb \
+	  $(TOP_BUILD)/results/5_5_eco$(ECO_ROUND)_routed.odb $(TOP_BUILD)/results/5_3_fillcell.odb
+	if echo "$(TOP_ECO_ROUND$(ECO_ROUND))" | grep -q extraction; then \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)_slow \
+	    ECO_EXTRACT_RULES=$(TOP_RCX_RULES).max.calibre \
+	    ECO_EXTRACT_SPEF=$(abspath $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_slow.spef) && \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)_fast \
+	    ECO_EXTRACT_RULES=$(TOP_RCX_RULES).min.calibre \
+	    ECO_EXTRACT_SPEF=$(abspath $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_fast.spef) && \
+	  test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_slow.spef && \
+	  test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_fast.spef; \
+	fi
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)_clock
+	test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_clock.tcl
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)
+	test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND).odb
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(ECO_ROUND)_route
+	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 
 # The stock layer map streams fill to the metal's own layer with
 # datatype 28. A copy maps it to the kit's fill layers.
@@ -122,8 +174,16 @@ $(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	    -e 's#<base-path>./platforms/sky130hd/</base-path>#<base-path>$(FLOW_HOME)/platforms/sky130hd/</base-path>#' $< > $@
 	grep -q "met1.FILL : 36/28" $@
 
-finish-top: route-top $(TOP_LYT)
-	$(TOP_ORFS) KLAYOUT_TECH_FILE=$(abspath $(TOP_LYT)) finish
+# Metal fill, final report and the GDS merged with the SRAM and
+# partition GDS, by the flow's own steps so that no earlier stage is
+# rebuilt by file dates
+.PHONY: finish-top-stages
+finish-top: eco-top $(TOP_LYT)
+	$(MAKE) --no-print-directory finish-top-stages
+
+finish-top-stages: $(TOP_LYT)
+	$(TOP_ORFS) KLAYOUT_TECH_FILE=$(abspath $(TOP_LYT)) do-finish do-klayout_tech do-klayout do-gds-merged
+	cp $(TOP_BUILD)/results/6_1_merged.gds $(TOP_BUILD)/results/6_final.gds
 
 # ======================================================================
 # Checks

@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------
+# eco.tcl                         Timing and clock ECO on the routed top
+# ----------------------------------------------------------------------
+# Reads the detailed route (ECO_INPUT, the flow's 5_2_route.odb or an
+# earlier ECO's 5_5_eco_routed.odb) and repairs it in place: the
+# clock edits that eco_clock.tcl found are made, long nets are buffered,
+# and setup and hold are repaired with the global route's parasitics, and only the new and resized cells are
+# legalised. The nets whose pins changed get new guides from an
+# incremental global route, and eco_route.tcl routes the top on them. The global route's parasitics read the detours that the
+# detailed route followed, which placement estimates cannot see.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Cells and nets before the edits
+# ======================================================================
+# A net's signature lists its pins with their cells' masters and
+# places. A net whose signature changes loses its wire.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PORT [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# ======================================================================
+# Clock edits
+# ======================================================================
+# The edits are made inside an incremental global route, which routes
+# their nets again from the database's guides.
+proc eco_move {inst_name pin_name net_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
+}
+proc eco_bypass {args} {
+  set block [ord::get_db_block]
+  foreach inst_name $args {
+    set inst [$block findInst $inst_name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+proc eco_buffer {net_name name x y pins {master sky130_fd_sc_hd__clkbuf_8}} {
+  # One name a call, since get_pins loses the escapes of bracketed
+  # names given as a list
+  set loads {}
+  foreach pin $pins {
+    set load [get_pins $pin]
+    if {$load eq ""} { error "eco: no pin $pin" }
+    lappend loads $load
+  }
+  insert_buffer -net $net_name -load_pins $loads -buffer_cell $master \
+    -buffer_name $name -net_name ${name}_net -location [list $x $y]
+}
+
+# The first round reads the global route's parasitics, which stand only
+# once the edits are made. A later round reads the routed input's
+# extracted parasitics first, for every net that the edits leave alone,
+# and the resizer estimates the nets that it changes.
+if {![grt::have_routes]} { error "eco: the routed database holds no global route guides" }
+set ::clock_tree_built 1
+if {$::env(ECO_PARASITICS) eq "extraction"} {
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_fast.spef
+  source $::env(TOP_SDC_FILE)
+}
+
+global_route -start_incremental
+source $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_clock.tcl
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
+
+if {$::env(ECO_PARASITICS) ne "extraction"} {
+  estimate_parasitics -global_routing
+  source $::env(TOP_SDC_FILE)
+  estimate_parasitics -global_routing
+}
+
+proc eco_report {stage} {
+  puts "eco: ---- $stage ----"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach kind {slew capacitance} {
+    puts "eco: $stage: [sta::max_${kind}_violation_count] $kind violations"
+  }
+}
+eco_report "routed"
+
+# ======================================================================
+# Repair
+# ======================================================================
+# The slew margin leaves room for the antenna diodes that eco_route.tcl
+# adds. Setup is repaired to the sign-off figure and hold with 0.1 ns
+# to spare, for the detailed route's coupling.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+eco_report "repair_design"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+eco_report "repair_timing -setup"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report "repair_timing -hold"
+
+# ======================================================================
+# Legalisation of the new and resized cells
+# ======================================================================
+global_route -start_incremental
+set locked {}
+set ::eco_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+    dict set ::eco_cells $name 1
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] cells held, [dict size $::eco_cells] new or resized cells to legalise"
+source [file join [file dirname [info script]] clear_channels.tcl]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Wires of the changed nets
+# ======================================================================
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed changed nets destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND).rpt
+estimate_parasitics -global_routing
+eco_report "incremental global route"
+
+write_guides $::env(RESULTS_DIR)/route_eco$::env(ECO_ROUND).guide
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND).odb

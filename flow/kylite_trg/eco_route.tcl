@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl                   Detailed route, antennas and fill after the ECO
+# ----------------------------------------------------------------------
+# Routes the top again on the guides that eco.tcl left, with antenna
+# diodes placed on the global routes first and rounds of diodes and
+# rerouting on the detailed wires after, then places the filler cells.
+# The result takes the place of the flow's 5_3_fillcell.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design 5_4_eco$::env(ECO_ROUND).odb 5_1_grt.sdc
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco$::env(ECO_ROUND)_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5]
+
+proc route_round {label} {
+  puts "eco_route: detailed route, $label"
+  detailed_route {*}$::route_args
+  if {![design_is_routed]} { error "eco_route: unrouted nets after $label" }
+}
+
+# The detailed router stops on pins of untouched nets whose old wires
+# leave it no access point (DRT-1231), so every signal wire is taken up
+# and the whole top is routed again on the guides, which keep the
+# global route of every net.
+if {![grt::have_routes]} { error "eco_route: the database holds no global route guides" }
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
+}
+puts "eco_route: wires of $destroyed nets taken up"
+
+# ======================================================================
+# Antennas
+# ======================================================================
+# Diodes on the global routes, sized with a ratio margin, spare most of
+# the rounds on detailed wires, each of which costs a detailed route.
+if {$::env(ECO_ANTENNA_GRT_ITERATIONS) > 0} {
+  repair_antennas -iterations $::env(ECO_ANTENNA_GRT_ITERATIONS) -ratio_margin $::env(ECO_ANTENNA_GRT_MARGIN)
+  check_placement
+}
+
+route_round "every net"
+write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_route.odb
+
+set round 0
+set failing [check_antennas]
+puts "eco_route: $failing nets break the antenna rule after the ECO route"
+while {$failing && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  check_placement
+  route_round "antenna round $round"
+  set failing [check_antennas]
+  puts "eco_route: $failing nets break the antenna rule after round $round"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas.log
+write_db $::env(RESULTS_DIR)/5_5_eco$::env(ECO_ROUND)_routed.odb
+
+# ======================================================================
+# Fill
+# ======================================================================
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
