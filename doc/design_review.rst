@@ -125,4 +125,41 @@ L1     placed top at +2.033 ns with scan (run top_place_8)
 L2     ``config`` passes; the read-back group left the channel (run top_route_3)
 L3     ``state_access`` passes; global-route overflow fell from 50,988 to 668 (runs
        top_route_1 and top_route_3)
+L4     the partition's ``gatesim`` passes its 24 runs (run record quadrant_signoff_1)
 =====  ====================================================================================
+
+3 Surviving mutants
+===================
+
+The bench was extended until the mutants that sign-off left alive in
+the partition were either caught or shown to change nothing that the
+specification lets the bench observe. A directed frame after the ``mask``
+case now reads back the mask bits of words 16 to 31 of every quadrant,
+and one after the ``burst`` case checks a persistence of 2 that only the
+south neighbour's persistence can give. Both killed a survivor. The
+mutants that still survive are given in the following table with the
+reasoning that finds no observable difference. They were read from the
+RTL and the specification and not proved by a formal tool.
+
+========  ============================================  ==========================================================
+Mutant    Fault                                         Why no test sees it
+========  ============================================  ==========================================================
+1         ``trg_patch_queue`` line 130, bit 44 of       The faulty path loads an entry of column groups 0 to 4
+          ``stored_sum`` stuck at 0                     after its word is already stored. Such a word always enters
+                                                        stage 1 in the edge where it becomes ready, so the path is
+                                                        never taken. A temporary counter in the bench, not kept,
+                                                        saw it taken 0 times in all 12 runs.
+92        ``trg_line_buffer`` line 141, ``~abort_q``    A restart then also drops the last frame's tag, which
+          stuck at 1                                    nothing holds any longer, so the bookkeeping ends the same
+97        ``trg_state_buffer`` line 193, ``write_ptr``  The pointer matters only for a state read, reads start only
+          never reset                                   at a restart, and the restart loads it from reset registers
+101       ``trg_line_buffer`` line 119, ``valid_q &     As for mutant 92; the closed frame has left the partition
+          sof_q`` stuck at 1                            whenever ``run`` is set while the memories are idle
+107       ``trg_patch_queue`` line 205, ``head_valid``  It takes ``load`` at every edge, and ``load`` comes only from
+          never reset                                   reset registers, so it is 0 before reset ends
+112       ``trg_line_buffer`` line 261, ``corner_pix``  ``corner_pix`` is read only in the cycle after the last
+          load condition stuck at 1                     beat, and the extra loads repeat the same shared pixel
+95 (top)  ``trg_state_buffer`` line 345,                As for mutant 112, with ``corner_pers`` read only while word
+          ``stage2_valid`` stuck at 1 in the            143 is in stage 3
+          ``corner_pers`` load
+========  ============================================  ==========================================================

@@ -34,7 +34,19 @@ The run took 12 minutes and ended in a pass:
             setup_slack_ns=0.6753 hold_slack_ns=0.084303 timed_endpoints=28807 ...
    SIGNOFF PASS trg_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
-The mutant check passed with eight survivors named in its notes, the same
-kind as before: stuck-at faults on a FIFO mask bit, a partial sum bit and
-a persistence bit of the state buffer, and control faults on the line
-buffer's framing and on registers without reset.
+The mutant check passed with eight survivors named in its notes:
+stuck-at faults on a FIFO mask bit, a partial sum bit and a persistence
+bit of the state buffer, and control faults on the line buffer's framing
+and on registers without reset. The bench then gained two directed
+frames (design review, section 3), and the whole sign-off was run again
+on the same layout. It passed once more, with the mask and persistence
+mutants caught:
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  75 % (at least 70), 15 of 20 caught (3 others proved equivalent)
+   SIGNOFF PASS trg_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The six survivors left are given with their reasons in the design
+review, section 3.
