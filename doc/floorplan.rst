@@ -324,3 +324,37 @@ SRAM drivers           Every address and mask pin driven by a ``clkinv_16``
 SRAM driver chains     Every address pin with its own register and ``inv_16``,
                        each within 20 um of the cell that it drives
 =====================  ========================================================
+
+11 Routing and closure
+======================
+
+The top is routed by its own global-route stage, which keeps the few
+hundred overflowing gcell edges that remain around the cluster centre and
+the north-west corner for the detailed router to clear, and then by the
+flow's detailed route without antenna repair. Timing, electrical, clock
+and antenna misses of the routed top are then repaired by an ECO on the
+routed database, in two rounds, each a scripted stage that saves its
+database.
+
+The first round reads the global route's parasitics. It moves the
+register clock pins that the tree builder hung on the nets between its
+levels to the nearest leaf, gives the far clock pins of the long leaves a
+``clkbuf_8`` of their own and the clk port registers more than 0.3 ns
+ahead of their mean a ``clkbuf_4``, and repairs slew, capacitance, setup
+and hold. Only the new and resized cells are legalised, with the cluster
+channels blocked. The nets that changed are routed globally again, and the
+whole top is routed again in detail on the guides, because the detailed
+router would stop on pins of untouched nets whose old wires leave no
+access point.
+
+The global route's parasitics read the routed top's hold 0.26 to 0.38 ns
+better and its longest nets' slew up to twice as good as extraction does.
+The second round therefore reads the parasitics extracted from the first
+round's detailed route with the kit's maximum and minimum OpenRCX rules.
+It takes out the delay cell ahead of the top root where the routed top's
+registers stand more than 0.3 ns after the partitions' registers, and
+drives the root through a ``clkbuf_16`` halfway along the entry net, puts
+a ``clkbuf_16`` repeater ahead of every group of clock buffers whose input
+slew is over 0.7 ns at the slow corner, repairs what is left, and routes
+the top globally and in detail again, with antenna diodes placed on the
+global routes and one round on the detailed wires.

@@ -132,12 +132,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Slew and capacitance are repaired 20% inside the limits. In the first
 # round, setup is repaired with 0.2 ns and hold with 0.3 ns to spare,
 # because the global route reads the routed top's hold 0.26 to 0.38 ns
-# better than extraction does (run t12). Antenna diodes on the detailed
-# wires are sized for 10% beyond the rule, and on the global routes for
-# 30%.
+# better than extraction does (run t12). Antenna diodes are sized for
+# 10% beyond the rule.
 export ECO_ROUND                 ?= 1
 export ECO_INPUT                 ?= 5_2_route.odb
 export ECO_PARASITICS            ?= global_route
+export ECO_GLOBAL_ROUTE          ?= incremental
 export ECO_BALANCE               ?= 99
 export ECO_CLOCK_SLEW             = 0.17
 export ECO_CLOCK_NET_SLEW        ?= 99
@@ -146,8 +146,6 @@ export ECO_SLEW_MARGIN            = 20
 export ECO_CAP_MARGIN             = 20
 export ECO_SETUP_MARGIN          ?= 0.2
 export ECO_HOLD_MARGIN           ?= 0.3
-export ECO_ANTENNA_GRT_ITERATIONS ?= 0
-export ECO_ANTENNA_GRT_MARGIN     = 30
 export ECO_ANTENNA_ROUNDS        ?= 0
 export ECO_ANTENNA_MARGIN         = 10
 

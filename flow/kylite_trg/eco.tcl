@@ -5,8 +5,7 @@
 # earlier ECO's 5_5_eco_routed.odb) and repairs it in place: the
 # clock edits that eco_clock.tcl found are made, long nets are buffered,
 # and setup and hold are repaired with the global route's parasitics, and only the new and resized cells are
-# legalised. The nets whose pins changed get new guides from an
-# incremental global route, and eco_route.tcl routes the top on them. The global route's parasitics read the detours that the
+# legalised. eco_route.tcl then routes the top again. The global route's parasitics read the detours that the
 # detailed route followed, which placement estimates cannot see.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -86,9 +85,12 @@ proc eco_buffer {net_name name x y pins {master sky130_fd_sc_hd__clkbuf_8}} {
 }
 
 # The first round reads the global route's parasitics, which stand only
-# once the edits are made. A later round reads the routed input's
+# once the edits are made, and routes the changed nets again by an
+# incremental global route. A later round reads the routed input's
 # extracted parasitics first, for every net that the edits leave alone,
-# and the resizer estimates the nets that it changes.
+# and the resizer estimates the nets that it changes. Its incremental
+# route of many new clock nets did not end within 20 minutes, so
+# eco_route.tcl routes that round's result globally from the start.
 if {![grt::have_routes]} { error "eco: the routed database holds no global route guides" }
 set ::clock_tree_built 1
 if {$::env(ECO_PARASITICS) eq "extraction"} {
@@ -97,9 +99,12 @@ if {$::env(ECO_PARASITICS) eq "extraction"} {
   source $::env(TOP_SDC_FILE)
 }
 
-global_route -start_incremental
+set incremental [expr {$::env(ECO_PARASITICS) ne "extraction"}]
+if {$incremental} { global_route -start_incremental }
 source $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_clock.tcl
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
+}
 
 if {$::env(ECO_PARASITICS) ne "extraction"} {
   estimate_parasitics -global_routing
@@ -136,7 +141,7 @@ eco_report "repair_timing -hold"
 # ======================================================================
 # Legalisation of the new and resized cells
 # ======================================================================
-global_route -start_incremental
+if {$incremental} { global_route -start_incremental }
 set locked {}
 set ::eco_cells [dict create]
 foreach inst [$block getInsts] {
@@ -173,9 +178,10 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $destroyed changed nets destroyed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND).rpt
-estimate_parasitics -global_routing
-eco_report "incremental global route"
-
-write_guides $::env(RESULTS_DIR)/route_eco$::env(ECO_ROUND).guide
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND).rpt
+  estimate_parasitics -global_routing
+  eco_report "incremental global route"
+  write_guides $::env(RESULTS_DIR)/route_eco$::env(ECO_ROUND).guide
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND).odb

@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------
 # eco_route.tcl                   Detailed route, antennas and fill after the ECO
 # ----------------------------------------------------------------------
-# Routes the top again on the guides that eco.tcl left, with antenna
-# diodes placed on the global routes first and rounds of diodes and
-# rerouting on the detailed wires after, then places the filler cells.
+# Routes the top again, repairs antennas in rounds of diodes and
+# rerouting on the detailed wires, then places the filler cells.
 # The result takes the place of the flow's 5_3_fillcell.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -24,9 +23,9 @@ proc route_round {label} {
 
 # The detailed router stops on pins of untouched nets whose old wires
 # leave it no access point (DRT-1231), so every signal wire is taken up
-# and the whole top is routed again on the guides, which keep the
-# global route of every net.
-if {![grt::have_routes]} { error "eco_route: the database holds no global route guides" }
+# and the whole top is routed again, on the guides of the incremental
+# global route or on a new global route with the top's own settings
+# (global_route.tcl).
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -37,18 +36,21 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $destroyed nets taken up"
 
-# ======================================================================
-# Antennas
-# ======================================================================
-# Diodes on the global routes, sized with a ratio margin, spare most of
-# the rounds on detailed wires, each of which costs a detailed route.
-if {$::env(ECO_ANTENNA_GRT_ITERATIONS) > 0} {
-  repair_antennas -iterations $::env(ECO_ANTENNA_GRT_ITERATIONS) -ratio_margin $::env(ECO_ANTENNA_GRT_MARGIN)
-  check_placement
+if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
+  source [file join [file dirname [info script]] route_pre.tcl]
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND).rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+} elseif {![grt::have_routes]} {
+  error "eco_route: the database holds no global route guides"
 }
 
 route_round "every net"
 write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_route.odb
+
+# ======================================================================
+# Antennas
+# ======================================================================
 
 set round 0
 set failing [check_antennas]

@@ -120,9 +120,12 @@ route-top: cts-top
 # pins on branch nets and long leaves; the second reads the parasitics
 # extracted from the first's detailed route, balances the top's tree
 # against the partitions, buffers the long clock nets, repairs what is
-# left, and repairs antennas. Each stage saves its result, so that a
-# round starts again with eco-top-round ECO_ROUND=N without rebuilding
-# the route: the clock edits (5_4_ecoN_clock.tcl), the repaired database
+# left, and repairs antennas on the detailed wires. Antenna repair on
+# the global routes, and an incremental global route of the second
+# round's many new clock nets, did not end within 15 minutes, so that
+# round routes globally from the start. Each stage saves its result, so
+# that a round starts again with eco-top-round ECO_ROUND=N, or at its
+# route with eco-top-route ECO_ROUND=N, without rebuilding the route: the clock edits (5_4_ecoN_clock.tcl), the repaired database
 # with its incremental global route (5_4_ecoN.odb), the detailed route
 # (5_5_ecoN_routed.odb) and the filler cells (5_3_fillcell.odb, which the
 # flow copies to 5_route.odb).
@@ -132,12 +135,12 @@ TOP_RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_2_route.odb ECO_PARASITICS=global_route \
 	ECO_BALANCE=99 ECO_CLOCK_NET_SLEW=99 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.3 \
-	ECO_ANTENNA_GRT_ITERATIONS=0 ECO_ANTENNA_ROUNDS=0
+	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=incremental
 TOP_ECO_ROUND2 = ECO_ROUND=2 ECO_INPUT=5_5_eco1_routed.odb ECO_PARASITICS=extraction \
 	ECO_BALANCE=0.3 ECO_CLOCK_NET_SLEW=0.7 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
-	ECO_ANTENNA_GRT_ITERATIONS=5 ECO_ANTENNA_ROUNDS=1
+	ECO_ANTENNA_ROUNDS=1 ECO_GLOBAL_ROUTE=full
 
-.PHONY: eco-top eco-top-round
+.PHONY: eco-top eco-top-round eco-top-route
 eco-top: route-top
 	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=1
 	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=2
@@ -161,6 +164,10 @@ eco-top-round:
 	test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_clock.tcl
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)
 	test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND).odb
+	$(MAKE) --no-print-directory eco-top-route
+
+eco-top-route:
+	rm -f $(TOP_BUILD)/results/5_5_eco$(ECO_ROUND)_routed.odb $(TOP_BUILD)/results/5_3_fillcell.odb
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(ECO_ROUND)_route
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 
