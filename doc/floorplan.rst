@@ -331,30 +331,28 @@ SRAM driver chains     Every address pin with its own register and ``inv_16``,
 The top is routed by its own global-route stage, which keeps the few
 hundred overflowing gcell edges that remain around the cluster centre and
 the north-west corner for the detailed router to clear, and then by the
-flow's detailed route without antenna repair. Timing, electrical, clock
-and antenna misses of the routed top are then repaired by an ECO on the
-routed database, in two rounds, each a scripted stage that saves its
-database.
+flow's detailed route without antenna repair. Timing, electrical and
+clock misses of the routed top are then repaired by an ECO on the routed
+database, a scripted stage of the top flow that saves a database after
+each of its steps.
 
-The first round reads the global route's parasitics. It moves the
-register clock pins that the tree builder hung on the nets between its
-levels to the nearest leaf, gives the far clock pins of the long leaves a
-``clkbuf_8`` of their own and the clk port registers more than 0.3 ns
-ahead of their mean a ``clkbuf_4``, and repairs slew, capacitance, setup
-and hold. Only the new and resized cells are legalised, with the cluster
-channels blocked. The nets that changed are routed globally again, and the
-whole top is routed again in detail on the guides, because the detailed
-router would stop on pins of untouched nets whose old wires leave no
-access point.
+The ECO reads the global route's parasitics, which see the detours that
+the detailed route followed. It moves the register clock pins that the
+tree builder hung on the nets between its levels to the nearest leaf,
+gives the far clock pins of the long leaves a ``clkbuf_8`` of their own
+and the clk port registers more than 0.3 ns ahead of their mean a
+``clkbuf_4``, and repairs slew and capacitance 20% inside their limits,
+setup with 0.2 ns and hold with 0.3 ns to spare. Only the new and resized
+cells are legalised, with the cluster channels blocked. The nets that
+changed are routed globally again, and the whole top is then routed again
+in detail on the guides, because the detailed router stops on pins of
+untouched nets whose old wires leave no access point.
 
-The global route's parasitics read the routed top's hold 0.26 to 0.38 ns
-better and its longest nets' slew up to twice as good as extraction does.
-The second round therefore reads the parasitics extracted from the first
-round's detailed route with the kit's maximum and minimum OpenRCX rules.
-It takes out the delay cell ahead of the top root where the routed top's
-registers stand more than 0.3 ns after the partitions' registers, and
-drives the root through a ``clkbuf_16`` halfway along the entry net, puts
-a ``clkbuf_16`` repeater ahead of every group of clock buffers whose input
-slew is over 0.7 ns at the slow corner, repairs what is left, and routes
-the top globally and in detail again, with antenna diodes placed on the
-global routes and one round on the detailed wires.
+The margins follow from the routed top of run t12, where the global
+route's parasitics read hold 0.26 to 0.38 ns better, and the longest
+nets' slew up to half as large, as extraction does. A second round that
+reads extracted parasitics, takes out the delay cell ahead of the top
+root and buffers the long clock nets cleared every clock check, but its
+new global route detoured other nets across the die, so it is not part
+of the flow (run record top_eco_1). The routed top keeps the antenna
+misses of its detailed route.

@@ -132,7 +132,7 @@ scan-shift-bad:
 .PHONY: flat-timing flat-timing-dev flat-timing-bad
 
 flat-timing:
-	python3 scripts/flat_timing.py --out build/flat/final
+	python3 scripts/flat_timing.py --top-netlist $(TOP_BUILD)/results/6_final.v --out build/flat/final
 
 # A development run on a clock-tree database, with placement estimates
 flat-timing-dev:

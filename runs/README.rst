@@ -93,6 +93,9 @@ t12     clock tree   met         0.000       +0.050      --        --     --    
 t12     global rte   --          --          --          299       --     --           ``top_route_4``
 t12     detail rte   --          --          --          --        0      --           ``top_route_4``
 t12     sign-off     -5.527      -383.2      -0.880      --        --     --           ``top_signoff_1``
+t13     ECO, est.    +0.06       0.000       +0.29       --        --     --           ``top_eco_1``
+t13     detail rte   --          --          --          --        0      --           ``top_eco_1``
+t13     sign-off     -1.659      -23.21      +0.201      --        --     --           ``top_signoff_2``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -108,4 +111,7 @@ converge and were stopped, and their overflow is a lower bound from the
 router's last congestion report. Run t8 is a die widened by 230 um, made
 from the command line and not kept, and its setup slack is after its
 clock tree. The stock clock tree of the top was tried once
-(``top_cts_1``) and not kept.
+(``top_cts_1``) and not kept. Run t13 is the ECO on the detailed route of
+t12: its first row gives the ECO's own figures with the global route's
+parasitics after its incremental global route. A second and a third ECO
+round were made on it and not kept (``top_eco_1``).

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------
-# eco_route.tcl                   Detailed route, antennas and fill after the ECO
+# eco_route.tcl                   Detailed route after the ECO
 # ----------------------------------------------------------------------
-# Routes the top again, repairs antennas in rounds of diodes and
-# rerouting on the detailed wires, then places the filler cells.
-# The result takes the place of the flow's 5_3_fillcell.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_4_eco$::env(ECO_ROUND).odb 5_1_grt.sdc
@@ -47,31 +44,3 @@ if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
 
 route_round "every net"
 write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_route.odb
-
-# ======================================================================
-# Antennas
-# ======================================================================
-
-set round 0
-set failing [check_antennas]
-puts "eco_route: $failing nets break the antenna rule after the ECO route"
-while {$failing && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-  incr round
-  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-  check_placement
-  route_round "antenna round $round"
-  set failing [check_antennas]
-  puts "eco_route: $failing nets break the antenna rule after round $round"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas.log
-write_db $::env(RESULTS_DIR)/5_5_eco$::env(ECO_ROUND)_routed.odb
-
-# ======================================================================
-# Fill
-# ======================================================================
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

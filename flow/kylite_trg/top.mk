@@ -115,18 +115,23 @@ route-top: cts-top
 	test -s $(TOP_BUILD)/results/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route
 
-# The ECO on the detailed route runs in two rounds. The first reads the
-# global route's parasitics and repairs the detoured nets and the clock
-# pins on branch nets and long leaves; the second reads the parasitics
-# extracted from the first's detailed route, balances the top's tree
-# against the partitions, buffers the long clock nets, repairs what is
-# left, and repairs antennas on the detailed wires. Antenna repair on
-# the global routes, and an incremental global route of the second
-# round's many new clock nets, did not end within 15 minutes, so that
-# round routes globally from the start. Each stage saves its result, so
-# that a round starts again with eco-top-round ECO_ROUND=N, or at its
-# route with eco-top-route ECO_ROUND=N, without rebuilding the route: the clock edits (5_4_ecoN_clock.tcl), the repaired database
-# with its incremental global route (5_4_ecoN.odb), the detailed route
+# The ECO on the detailed route reads the global route's parasitics,
+# repairs the detoured nets, the hold of the candidate registers and the
+# clock pins on branch nets and long leaves, routes the changed nets
+# globally and the whole top in detail again, and places the filler
+# cells. A second round (ECO_ROUND=2) reads the parasitics extracted from
+# the first's detailed route, balances the top's tree against the
+# partitions and buffers the long clock nets. It cleared the clock checks
+# but its new global route detoured other nets, so it is not part of
+# eco-top (run record top_eco_1). Antenna repair on the global routes,
+# and an incremental global route of many new clock nets, did not end
+# within 15 minutes, so the second round routes globally from the start.
+# Each stage saves its result, so that a round starts again with
+# eco-top-round ECO_ROUND=N, at its route with eco-top-route ECO_ROUND=N
+# or at its antennas and fill with eco-top-antenna ECO_ROUND=N, without
+# rebuilding the route: the clock edits (5_4_ecoN_clock.tcl), the
+# repaired database with its incremental global route (5_4_ecoN.odb), the
+# detailed route (5_4_ecoN_route.odb), the antenna repair
 # (5_5_ecoN_routed.odb) and the filler cells (5_3_fillcell.odb, which the
 # flow copies to 5_route.odb).
 TOP_ECO_CORES := 8
@@ -138,12 +143,11 @@ TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_2_route.odb ECO_PARASITICS=global_route
 	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=incremental
 TOP_ECO_ROUND2 = ECO_ROUND=2 ECO_INPUT=5_5_eco1_routed.odb ECO_PARASITICS=extraction \
 	ECO_BALANCE=0.3 ECO_CLOCK_NET_SLEW=0.7 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
-	ECO_ANTENNA_ROUNDS=1 ECO_GLOBAL_ROUTE=full
+	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=full
 
-.PHONY: eco-top eco-top-round eco-top-route
+.PHONY: eco-top eco-top-round eco-top-route eco-top-antenna
 eco-top: route-top
 	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=1
-	$(MAKE) --no-print-directory eco-top-round ECO_ROUND=2
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 eco-top-round:
@@ -167,8 +171,14 @@ eco-top-round:
 	$(MAKE) --no-print-directory eco-top-route
 
 eco-top-route:
-	rm -f $(TOP_BUILD)/results/5_5_eco$(ECO_ROUND)_routed.odb $(TOP_BUILD)/results/5_3_fillcell.odb
+	rm -f $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_route.odb
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(ECO_ROUND)_route
+	test -s $(TOP_BUILD)/results/5_4_eco$(ECO_ROUND)_route.odb
+	$(MAKE) --no-print-directory eco-top-antenna
+
+eco-top-antenna:
+	rm -f $(TOP_BUILD)/results/5_5_eco$(ECO_ROUND)_routed.odb $(TOP_BUILD)/results/5_3_fillcell.odb
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_antenna.tcl RUN_LOG_NAME_STEM=5_5_eco$(ECO_ROUND)_antenna
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 
 # The stock layer map streams fill to the metal's own layer with
@@ -241,6 +251,14 @@ picture-top:
 		openroad -exit -no_init -no_splash flow/kylite_trg/picture.tcl > $(TOP_BUILD)/logs/picture.log
 	klayout -zz -r flow/kylite_trg/picture.py -rd layout=$(TOP_BUILD)/reports/placed.def \
 		-rd png=$(TOP_BUILD)/reports/placed.png -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_PICTURE_LEFS)))
+
+# PNG of the routed top's metal from its GDS
+.PHONY: picture-top-routed
+picture-top-routed:
+	mkdir -p doc/images
+	klayout -zz -rd gds=$(TOP_BUILD)/results/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp \
+	  -rd png=doc/images/kylite_trg_routed.png -r flow/trg_quadrant/picture.py
 
 # ======================================================================
 # Sign-off
