@@ -118,14 +118,14 @@ State access during the initialisation pass     PSLVERR
 ``COMMIT`` written in mid-frame                 the open frame keeps its set; the next frame that opens
                                                 uses the new set
 ``COMMIT`` written twice before a frame opens   one copy, of the pending set as it then stands
-``PMT_CFG`` written after ``COMMIT``,           the copy takes the value written last
-before the frame opens
+``PMT_CFG`` written after ``COMMIT``            if before the frame opens, the copy takes the value
+                                                written last
 Snapshot read with ``snap_hold`` clear          each register holds the latest completed frame; registers
                                                 read in different frames may differ
 Snapshot read with ``snap_hold`` set            every ``SNAP_*`` register holds the last frame completed
                                                 before ``snap_hold`` was set
-A frame dropped while the previous frame's      the previous frame completes and is sent normally
-words are in the pipeline
+A frame dropped while the previous frame's      the previous frame, whose words are still in the pipeline,
+                                                completes and is sent normally
 Two errors in one frame                         one dropped frame, one invalid trigger word
 ``rst_n`` during an APB transfer                the transfer ends with PSLVERR, or completes if it had been
                                                 acknowledged; it is never performed after release
