@@ -70,3 +70,9 @@ max    = 24
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 200
+
+# Outline at RTL freeze: the L of 2870 x 2615 um that the four partitions
+# at 50% utilisation, their channels, the SRAM arms and the notch give
+[[goal]]
+figure = "die_area_um2"
+max    = 7505050

@@ -26,3 +26,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer        = "met4"
 top_supply_layer = "met4"
+
+# Outline at RTL freeze: 50% utilisation of the frozen partition, whose
+# routed standard cells with taps take about 208,600 um2, plus the core
+# inset, which is about 649 x 649 um
+[[goal]]
+figure = "die_area_um2"
+max    = 421000

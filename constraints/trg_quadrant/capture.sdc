@@ -34,38 +34,11 @@ set_load 0.020 [all_outputs]
 # ==================================================================
 # Port budgets
 # ==================================================================
-# The functional budgets hold unchanged at the test period. The top
-# owns 6.25 ns beyond each pin, counted from the mean clock arrival at
-# the partition's registers, and minimum delays take no credit for the
-# outside path.
-set outside [at_mean_arrival clk]
-
-# Ingress
-set_input_delay  {*}$outside -max 6.25 [get_ports {pix_valid pix_sof pix_abort pix_data*}]
-set_input_delay  {*}$outside -min 0.00 [get_ports {pix_valid pix_sof pix_abort pix_data*}]
-
-# Configuration
-set_input_delay  {*}$outside -max 6.25 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0.00 [get_ports cfg_*]
-
-# Candidates
-set_output_delay {*}$outside -max 6.25 [get_ports cand_*]
-set_output_delay {*}$outside -min 0.00 [get_ports cand_*]
-
-# State memory
-set_input_delay  {*}$outside -max 6.25 [get_ports st_rd_data*]
-set_input_delay  {*}$outside -min 0.00 [get_ports st_rd_data*]
-set_output_delay {*}$outside -max 6.25 [get_ports {st_rd_en st_rd_addr* st_wr_*}]
-set_output_delay {*}$outside -min 0.00 [get_ports {st_rd_en st_rd_addr* st_wr_*}]
-
-# Horizontal, vertical and diagonal exchange
-set_input_delay  {*}$outside -max 6.25 [get_ports {xh_in_* xv_in_* xd_in_*}]
-set_input_delay  {*}$outside -min 0.00 [get_ports {xh_in_* xv_in_* xd_in_*}]
-set_output_delay {*}$outside -max 6.25 [get_ports {xh_out_* xv_out_* xd_out_*}]
-set_output_delay {*}$outside -min 0.00 [get_ports {xh_out_* xv_out_* xd_out_*}]
-
-# Reset and scan data
-set_input_delay  {*}$outside -max 6.25 [get_ports {rst_n scan_in*}]
-set_input_delay  {*}$outside -min 0.00 [get_ports {rst_n scan_in*}]
-set_output_delay {*}$outside -max 6.25 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.00 [get_ports scan_out*]
+# By group and mode, from budgets.tcl beside this file. A copy of this
+# file elsewhere (the flow's results) finds it from the project's root.
+set budget_file [file join [file dirname [info script]] budgets.tcl]
+if {![file exists $budget_file]} {
+  set budget_file constraints/trg_quadrant/budgets.tcl
+}
+source $budget_file
+quadrant_apply_budgets capture

@@ -102,14 +102,49 @@ foreach iterm $partition_pins { $iterm connect $net }
 puts "clock: trunk of [llength $points] buffers to ([format %.1f $centre_x], [format %.1f $centre_y])"
 
 # ======================================================================
-# Top register tree
+# Top register trunk
 # ======================================================================
-# The top's registers hang on their own root beside the entry buffer.
-# The tree builder makes the tree below it, and the delay that puts the
-# registers level with the partitions' internal registers is inserted
-# ahead of this root once the tree exists.
-set top_root [clock_buffer clk_top sky130_fd_sc_hd__clkbuf_16 [expr {$trunk_x + 4.0}] $entry_y $entry]
+# The top's registers spread over the whole die, and the tree builder
+# would drive its H-tree root from wherever the root buffer stands. A
+# trunk of its own, beside the partitions' trunk, takes the clock from
+# the entry buffer to the point of the cluster channel nearest the
+# registers' centroid, where clk_top roots the tree. The entry buffer
+# then drives two short nets only. The delay that puts the registers
+# level with the partitions' internal registers is inserted ahead of
+# clk_top once the tree exists.
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $register_pins {
+  lassign [centre [[$iterm getInst] getBBox]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set register_x [expr {$sum_x / [llength $register_pins]}]
+set register_y [expr {$sum_y / [llength $register_pins]}]
+set root_x [expr {min(max($register_x, $centre_x), $trunk_x)}]
+puts [format "clock: top registers' centroid at (%.1f, %.1f), root at (%.1f, %.1f)" \
+  $register_x $register_y $root_x $centre_y]
+
+set top_points {}
+set top_x [expr {$trunk_x + 8.0}]
+for {set index 1} {$index <= $rise_steps} {incr index} {
+  lappend top_points [list $top_x [expr {$entry_y + $rise * $index / double($rise_steps)}]]
+}
+set top_run [expr {$top_x - $root_x}]
+set top_run_steps [expr {int(ceil($top_run / $step))}]
+for {set index 1} {$index <= $top_run_steps} {incr index} {
+  lappend top_points [list [expr {$top_x - $top_run * $index / double($top_run_steps)}] [expr {$centre_y + 8.0}]]
+}
+
+set net $entry
+set index 0
+foreach point [lrange $top_points 0 end-1] {
+  incr index
+  set net [clock_buffer clk_top_trunk_$index sky130_fd_sc_hd__clkbuf_16 {*}$point $net]
+}
+set top_root [clock_buffer clk_top sky130_fd_sc_hd__clkbuf_16 {*}[lindex $top_points end] $net]
 foreach iterm $register_pins { $iterm connect $top_root }
+puts "clock: top trunk of [llength $top_points] buffers"
 
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -136,5 +171,5 @@ foreach iterm $pclk_sinks { $iterm connect $pclk_root }
 # builder splits the names at spaces and reads no Tcl list.
 global_connect
 set ::env(CTS_ARGS) [list -clk_nets [join [concat [$top_root getName] [$pclk_root getName] $gated_nets] " "] \
-  -sink_clustering_enable -distance_between_buffers 300]
+  -sink_clustering_enable -distance_between_buffers 300 -repair_clock_nets]
 puts "clock: tree builder on [expr {[llength $gated_nets] + 2}] nets"

@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------
 # detail_route_pre.tcl            Settings before detailed routing
 # ----------------------------------------------------------------------
-# The SRAM driver chains were kept from buffering by dont-touch nets.
-# Nothing is buffered after global routing, and the antenna repair must be
-# free to put a diode on them, so the marks come off here.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
-}
+# The antenna repair on the global routes lifted the SRAM chains' marks
+# to reach them with diodes and set them again. They are set once more
+# here, so that nothing after the route can buffer a chain.
+source [file join [file dirname [info script]] sram_chains.tcl]
+hold_sram_chains 1

@@ -129,6 +129,9 @@ eco_report "routed"
 # The slew margin leaves room for the antenna diodes that eco_route.tcl
 # adds. Setup is repaired to the sign-off figure and hold with 0.1 ns
 # to spare, for the detailed route's coupling.
+source [file join [file dirname [info script]] sram_chains.tcl]
+hold_sram_chains 1
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "repair_design"
 

@@ -46,32 +46,8 @@ foreach row [$block getRows] {
 # and each mask pin a clkinv_16. The nets between them and the pin are
 # kept from buffering here, and the cells are placed against the pin
 # after the power grid.
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} { return $candidate }
-  }
-  return ""
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set final [driver_of $iterm]
-    if {$final eq "" || ![string match "*inv_16" [[[$final getInst] getMaster] getName]]} continue
-    [$iterm getNet] setDoNotTouch 1
-
-    set inverter [driver_of [[$final getInst] findITerm A]]
-    if {$inverter eq "" || ![string match "*__inv_16" [[[$inverter getInst] getMaster] getName]]} continue
-    [[[$final getInst] findITerm A] getNet] setDoNotTouch 1
-
-    set register [driver_of [[$inverter getInst] findITerm A]]
-    if {$register eq "" || ![string match "*__dfxtp_*" [[[$register getInst] getMaster] getName]]} continue
-    [[[$inverter getInst] findITerm A] getNet] setDoNotTouch 1
-  }
-}
+source [file join [file dirname [info script]] sram_chains.tcl]
+hold_sram_chains 1
 
 # ======================================================================
 # Pins

@@ -30,12 +30,16 @@ export ADDER_MAP_FILE         =
 export ABC_CLOCK_PERIOD_IN_PS = 6400
 
 # ---- Floorplan ---------------------------------------------------
-# 243 rows of 2.72 um and 1437 sites of 0.46 um. The core is flush
-# with the die on the west and east. It stands one row inside on the
-# south and north, because rows start on multiples of the row height
-# and the outer rails must stay within the outline.
-export DIE_AREA               = 0 0 661.02 666.40
-export CORE_AREA              = 0 2.72 661.02 663.68
+# 236 rows of 2.72 um and 1411 sites of 0.46 um: 649.06 x 647.36 um,
+# 420,175 um2, under the specification's 421,000 um2 for 50% utilisation
+# of the frozen design. The width is a multiple of the met2 pitch and
+# the height of the met3 pitch, so that mirrored pins stay on their
+# tracks. The core is flush with the die on the west and east. It
+# stands one row inside on the south and north, because rows start on
+# multiples of the row height and the outer rails must stay within the
+# outline.
+export DIE_AREA               = 0 0 649.06 647.36
+export CORE_AREA              = 0 2.72 649.06 644.64
 
 export FOOTPRINT_TCL          = flow/trg_quadrant/floorplan.tcl
 export POST_FLOORPLAN_TCL     = flow/trg_quadrant/scan_replace.tcl

@@ -110,9 +110,9 @@ module kylite_trg
   // ----------------------------------------------------------------
   // Nets per quadrant
   // ----------------------------------------------------------------
-  logic             pix_valid;
-  logic             pix_sof;
-  logic             pix_abort;
+  logic [3:0]       pix_valid;
+  logic [3:0]       pix_sof;
+  logic [3:0]       pix_abort;
   logic [3:0][31:0] pix_data;
 
   logic [3:0][71:0] cfg_gain;
@@ -194,9 +194,9 @@ module kylite_trg
     .test_mode     (test_mode),
     .scan_in       (quad_scan_in[NW]),
     .scan_out      (quad_scan_out[NW]),
-    .pix_valid     (pix_valid),
-    .pix_sof       (pix_sof),
-    .pix_abort     (pix_abort),
+    .pix_valid     (pix_valid[NW]),
+    .pix_sof       (pix_sof[NW]),
+    .pix_abort     (pix_abort[NW]),
     .pix_data      (pix_data[NW]),
     .cfg_gain      (cfg_gain[NW]),
     .cfg_offset    (cfg_offset[NW]),
@@ -233,9 +233,9 @@ module kylite_trg
     .test_mode     (test_mode),
     .scan_in       (quad_scan_in[NE]),
     .scan_out      (quad_scan_out[NE]),
-    .pix_valid     (pix_valid),
-    .pix_sof       (pix_sof),
-    .pix_abort     (pix_abort),
+    .pix_valid     (pix_valid[NE]),
+    .pix_sof       (pix_sof[NE]),
+    .pix_abort     (pix_abort[NE]),
     .pix_data      (pix_data[NE]),
     .cfg_gain      (cfg_gain[NE]),
     .cfg_offset    (cfg_offset[NE]),
@@ -272,9 +272,9 @@ module kylite_trg
     .test_mode     (test_mode),
     .scan_in       (quad_scan_in[SW]),
     .scan_out      (quad_scan_out[SW]),
-    .pix_valid     (pix_valid),
-    .pix_sof       (pix_sof),
-    .pix_abort     (pix_abort),
+    .pix_valid     (pix_valid[SW]),
+    .pix_sof       (pix_sof[SW]),
+    .pix_abort     (pix_abort[SW]),
     .pix_data      (pix_data[SW]),
     .cfg_gain      (cfg_gain[SW]),
     .cfg_offset    (cfg_offset[SW]),
@@ -311,9 +311,9 @@ module kylite_trg
     .test_mode     (test_mode),
     .scan_in       (quad_scan_in[SE]),
     .scan_out      (quad_scan_out[SE]),
-    .pix_valid     (pix_valid),
-    .pix_sof       (pix_sof),
-    .pix_abort     (pix_abort),
+    .pix_valid     (pix_valid[SE]),
+    .pix_sof       (pix_sof[SE]),
+    .pix_abort     (pix_abort[SE]),
     .pix_data      (pix_data[SE]),
     .cfg_gain      (cfg_gain[SE]),
     .cfg_offset    (cfg_offset[SE]),
