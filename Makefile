@@ -51,12 +51,25 @@ QUADRANT_CTS_FILES       := flow/trg_quadrant/clock_pre.tcl flow/trg_quadrant/ct
                             flow/trg_quadrant/clock_leaves.tcl
 QUADRANT_ROUTE_FILES     := flow/trg_quadrant/route_pre.tcl flow/trg_quadrant/route_post.tcl
 
+# A stamp holds the sha256 of its stage's files and of the earlier
+# stamp. Its rule runs every time but rewrites the stamp only when that
+# content differs, because dates change with a checkout or a restored
+# build/ while the files stay the same.
+.PHONY: FORCE
+FORCE:
+
 # stage, files, earlier stamp, results that it makes void
 define quadrant_stage
-$(QUADRANT_BUILD)/$(1).stamp: $(2) $(3)
-	mkdir -p $(QUADRANT_RESULTS)
-	rm -f $(addprefix $(QUADRANT_RESULTS)/,$(4))
-	touch $$@
+$(QUADRANT_BUILD)/$(1).stamp: $(3) FORCE
+	@mkdir -p $(QUADRANT_RESULTS)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then \
+	  rm $$@.new; \
+	else \
+	  echo "Stage $(1) changed: removing $(4) from $(QUADRANT_RESULTS)"; \
+	  rm -f $(addprefix $(QUADRANT_RESULTS)/,$(4)); \
+	  mv $$@.new $$@; \
+	fi
 endef
 
 $(eval $(call quadrant_stage,synth,$(QUADRANT_SYNTH_FILES),,1_* 2_* 3_* 4_* 5_* 6_*))
@@ -98,11 +111,18 @@ floorplan-quadrant: $(QUADRANT_BUILD)/floorplan.stamp
 # its timing is reported in every mode.
 place-quadrant: $(QUADRANT_BUILD)/place.stamp
 	$(QUADRANT_FLOW) place
+	rm -rf $(QUADRANT_BUILD)/reports/placed
 	for sdc in $(QUADRANT_SDC); do \
-	  $(QUADRANT_LIBERTY) CHECK_ODB=$(QUADRANT_PLACED) CHECK_SDC=$$sdc \
-	  CHECK_REPORT_DIR=$(QUADRANT_BUILD)/reports/placed \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/check_placed.tcl \
-	    > $(QUADRANT_BUILD)/logs/check_placed_$$(basename $$sdc .sdc).log || exit 1; \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)" ;; \
+	      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)" ;; \
+	    esac; \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_ODB=$(QUADRANT_PLACED) CHECK_SDC=$$sdc \
+	    CHECK_REPORT_DIR=$(QUADRANT_BUILD)/reports/placed \
+	      $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/common/check_placed.tcl \
+	      > $(QUADRANT_BUILD)/logs/check_placed_$$(basename $$sdc .sdc)_$$corner.log || exit 1; \
+	  done; \
 	done
 	@cat $(QUADRANT_BUILD)/reports/placed/{func,shift,capture}.txt
 
@@ -160,20 +180,22 @@ finish-quadrant: route-quadrant $(QUADRANT_LYT) $(QUADRANT_FILL)
 
 # ---- Views for the top -------------------------------------------
 # LEF abstract, one Liberty view for each corner, each written in a
-# session of its own, and the routed netlist, all from the database
-# that the GDS was streamed from. The names are those that the top
-# reads.
+# session of its own from wires extracted at that corner, and the routed
+# netlist, all from the database that the GDS was streamed from. The
+# names are those that the top reads.
 QUADRANT_CORNERS  := slow typ fast
 QUADRANT_VIEW_SDC := constraints/trg_quadrant/func.sdc
+
+QUADRANT_RCX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 quadrant_views = \
   for corner in $(QUADRANT_CORNERS); do \
     case $$corner in \
-      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)"; lef=$(QUADRANT_RESULTS)/trg_quadrant.lef ;; \
-      typ)  libs="$(call quadrant_setting,TYP_LIB_FILES)"; lef= ;; \
-      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)"; lef= ;; \
+      slow) libs="$(call quadrant_setting,SLOW_LIB_FILES)"; lef=$(QUADRANT_RESULTS)/trg_quadrant.lef; rules=max ;; \
+      typ)  libs="$(call quadrant_setting,TYP_LIB_FILES)"; lef=; rules=nom ;; \
+      fast) libs="$(call quadrant_setting,FAST_LIB_FILES)"; lef=; rules=min ;; \
     esac; \
-    VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_ODB=$(1) VIEW_SPEF="$(2)" VIEW_TREE=$(3) \
+    VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_ODB=$(1) VIEW_RCX_RULES="$(if $(2),$(QUADRANT_RCX).$$rules.calibre)" VIEW_TREE=$(3) \
     VIEW_SDC=$(QUADRANT_VIEW_SDC) VIEW_LIB=$(QUADRANT_RESULTS)/trg_quadrant_$$corner.lib VIEW_LEF=$$lef \
     VIEW_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
       $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/trg_quadrant/views.tcl \
@@ -181,7 +203,7 @@ quadrant_views = \
   done
 
 views-quadrant: finish-quadrant
-	$(call quadrant_views,$(QUADRANT_RESULTS)/6_final.odb,$(QUADRANT_RESULTS)/6_final.spef,1)
+	$(call quadrant_views,$(QUADRANT_RESULTS)/6_final.odb,extracted,1)
 	cp $(QUADRANT_RESULTS)/6_final.v $(QUADRANT_RESULTS)/trg_quadrant.v
 	@ls -l $(QUADRANT_RESULTS)/trg_quadrant{.lef,.v,_slow.lib,_typ.lib,_fast.lib}
 

@@ -12,8 +12,8 @@ Kylite-TRG design review
 
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
-reading of the plan added the cases S1 to S6, and the first layout runs of
-the top added L1 to L4. Each finding, the fix that the specification now
+reading of the plan added the cases S1 to S6, and the layout runs of the
+top added L1 to L8. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -86,6 +86,25 @@ L4     verification  Gate-level runs of the top start from       Every assertion
                      random register states, and the             disabled while ``rst_n`` is low             levels
                      partition's assertion ``prime_done_a``
                      fires before reset (run top_signoff_1)
+L5     timing        One ingress register and frame state        One copy of the input registers and the     every bench run; flat timing of
+                     machine drive the frame controls of all     frame state machine per quadrant, placed    the routed top
+                     four partitions: 9 ns from ``valid_q`` to   beside its pixel pins and kept through
+                     the NW pins, up to 11.2 ns against the      synthesis; copy 0 drives the status, and
+                     partition's 6.25 ns input budget (run t13)  the latency stays 23 cycles
+L6     timing        The routed tree clocks the top's            A trunk of its own from the entry buffer    flat timing's clock arrival by
+                     registers 1.0 ns and its gated registers    to the registers' centroid, clock-net       sink group; sign-off ``clocks``
+                     1.4 ns after the partitions' registers;     repair in the tree builder, and balance
+                     the tree's root stood 1.26 mm from the      on estimates set from the routed
+                     entry buffer, whose net slewed 1.23 ns      extraction
+                     (run t13)
+L7     sign-off      The ECO's repair buffered 79 of 128 SRAM    The chain nets are marked dont-touch        routed floorplan check; sign-off
+                     address chains, because the marks came      again by every stage that repairs           ``electrical``
+                     off before detailed routing (run t13)
+L8     sign-off      With the partition's netlist given for      The partition's own power is given to       sign-off ``power`` and ``ir`` of
+                     gate-level runs, the top's power and drop   the top's sign-off as a macro figure        the top
+                     count each partition at 0 mW, since its
+                     Liberty states no power (82.6 mW in run
+                     t13 against 145.6 mW in run t12)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

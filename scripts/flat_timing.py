@@ -337,10 +337,32 @@ def write_report(args, folder, corner, mode, facts, diodes, seconds):
         "",
         f"Ports over budget: {len(over)}" + (": " + "; ".join(over) if over else ""),
         "",
+        "Clock arrival by sink group",
+        "Mean of early and late arrival, ns, at the register and SRAM clock pins of each group.",
+        "",
+        f"{'group':<16} {'sinks':>6} {'min':>8} {'mean':>8} {'max':>8} {'spread':>8}",
+        *sink_group_lines(folder / "flat/sink_groups.tsv"),
+        "",
     ]
     (folder / "report.txt").write_text("\n".join(lines))
     return {"corner": corner, "mode": mode, "setup": setup, "hold": hold, "tns_setup": tns_setup,
             "tns_hold": tns_hold, "over": len(over), "margin": worst_margin, "skew": worst_skew, "seconds": seconds}
+
+
+def sink_group_lines(path):
+    arrivals = {}
+    for row in table(path):
+        value = number(row["arrival"])
+        if value is not None:
+            arrivals.setdefault(row["group"], []).append(value)
+    if not arrivals:
+        raise Failure(f"no clock sinks in {path}")
+    lines = []
+    for group in sorted(arrivals):
+        values = arrivals[group]
+        lines.append(f"{group:<16} {len(values):6d} {min(values):8.3f} {sum(values) / len(values):8.3f} "
+                     f"{max(values):8.3f} {max(values) - min(values):8.3f}")
+    return lines
 
 
 # ==================================================================

@@ -241,6 +241,58 @@ puts "Worst hold paths through a partition port"
 report_checks -through $boundary -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3
 sta::redirect_file_end
 
+# ==================================================================
+# Clock arrival by sink group
+# ==================================================================
+# Mean of early and late arrival of clk at every register clock pin and
+# SRAM clock pin, grouped by partition instance, the top's registers
+# behind a clock gate, the top's other registers and the SRAMs.
+if {$role eq "flat"} {
+  set groups [open $out/sink_groups.tsv w]
+  puts $groups [join {group pin arrival} \t]
+  set sinks [get_pins -quiet -hierarchical -filter "is_register_clock==1"]
+  foreach pin [get_pins -quiet -hierarchical */clk0] { lappend sinks $pin }
+  foreach pin [get_pins -quiet -hierarchical */clk1] { lappend sinks $pin }
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set value [clock_mean $pin]
+    if {$value eq "NA"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(u_quad_[a-z]+)/} $name -> inst]} {
+      set group $inst
+    } elseif {[string match sky130_sram_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      set group sram
+    } else {
+      set gated 0
+      set root ""
+      set net [get_nets -quiet -of_objects $pin]
+      for {set level 0} {$level < 40 && $net ne ""} {incr level} {
+        set port [get_ports -quiet -of_objects $net]
+        if {$port ne ""} { set root [get_full_name $port]; break }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        set input [lindex [get_pins -quiet -of_objects $cell -filter "direction==input"] 0]
+        if {[string match *lclkp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+          set gated 1
+          set input [get_pins -quiet [get_full_name $cell]/CLK]
+        }
+        if {$input eq ""} break
+        set net [get_nets -quiet -of_objects $input]
+      }
+      if {$root eq "pclk"} {
+        set group pclk_registers
+      } elseif {$gated} {
+        set group top_gated
+      } else {
+        set group top_registers
+      }
+    }
+    puts $groups [join [list $group $name $value] \t]
+  }
+  close $groups
+}
+
 if {$role eq "partition"} {
   write_sdc -no_timestamp -digits 4 $out/constraints.sdc
 }

@@ -16,10 +16,10 @@ args = parser.parse_args()
 # ======================================================================
 # Targets
 # ======================================================================
-# Utilisation at freeze may not pass 50%, which the outline is sized
-# for. More than 5 points under it means an outline larger than needed.
-utilisation_max = 50.0
-utilisation_min = 45.0
+# The outline is sized for 50% utilisation of the frozen design, and the
+# routed partition must land within one point of it
+utilisation_max = 51.0
+utilisation_min = 49.0
 
 # The planned cell counts are estimates, so each count may lie within
 # 20% of its plan

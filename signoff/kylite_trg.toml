@@ -91,6 +91,12 @@ netlist = "$quad_netlist"
 # carry no feed. The lists are written by scripts/power_sources.py from
 # the floorplan database.
 [power]
+# With a netlist for the gate-level runs, sign-off counts the partition
+# by its Liberty, which states no power, and no longer adds the power of
+# its own run. The figure that the partition's own sign-off reports is
+# given here, so that power and drop count the four partitions.
+macro_mw.trg_quadrant = 15.92
+
 sources.VDD = [
   ["met5", 11.12, 38.08], ["met5", 11.12, 255.68], ["met5", 11.12, 473.28], ["met5", 11.12, 690.88],
   ["met5", 11.12, 908.48], ["met5", 11.12, 1126.08], ["met5", 11.12, 1343.68], ["met5", 11.12, 1561.28],

@@ -28,7 +28,7 @@ name = "capture"
 sdc  = ["constraints/trg_quadrant/capture.sdc"]
 
 # ---- Port budgets ------------------------------------------------
-# One set for all four placements, derived in the floorplan document
+# One set for all four placements, derived in the specification, section 7.4
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 6.25]
@@ -37,160 +37,154 @@ driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 
 # ---- Power -------------------------------------------------------
-# The top joins the partition's met4 straps from its own met5 straps,
-# which run east 27.2 um apart for each net and 13.6 um from the other, in
-# a macro grid that has a via stack at every crossing. Each strap is
-# fed there, at all 24 crossings of its net, from the south edge of the
-# NW placement. The drop along the top's met5 belongs to the top's
-# share of the limit.
+# The top joins the partition's met4 straps from its own met5 straps in a
+# macro grid that has a via stack at every crossing, so each strap is fed
+# at every crossing of its net, given in the coordinates of the NW
+# placement (R0). The drop along the top's met5 belongs to the top's
+# share of the limit. The lists are written by
+# scripts/quadrant_power_sources.py from the top's floorplan database.
 [power]
 sources.VDD = [
-  ["met4", 54.28, 13.60], ["met4", 54.28, 40.80], ["met4", 54.28, 68.00], ["met4", 54.28, 95.20],
-  ["met4", 54.28, 122.40], ["met4", 54.28, 149.60], ["met4", 54.28, 176.80], ["met4", 54.28, 204.00],
-  ["met4", 54.28, 231.20], ["met4", 54.28, 258.40], ["met4", 54.28, 285.60], ["met4", 54.28, 312.80],
-  ["met4", 54.28, 340.00], ["met4", 54.28, 367.20], ["met4", 54.28, 394.40], ["met4", 54.28, 421.60],
-  ["met4", 54.28, 448.80], ["met4", 54.28, 476.00], ["met4", 54.28, 503.20], ["met4", 54.28, 530.40],
-  ["met4", 54.28, 557.60], ["met4", 54.28, 584.80], ["met4", 54.28, 612.00], ["met4", 54.28, 639.20],
-  ["met4", 108.56, 13.60], ["met4", 108.56, 40.80], ["met4", 108.56, 68.00], ["met4", 108.56, 95.20],
-  ["met4", 108.56, 122.40], ["met4", 108.56, 149.60], ["met4", 108.56, 176.80], ["met4", 108.56, 204.00],
-  ["met4", 108.56, 231.20], ["met4", 108.56, 258.40], ["met4", 108.56, 285.60], ["met4", 108.56, 312.80],
-  ["met4", 108.56, 340.00], ["met4", 108.56, 367.20], ["met4", 108.56, 394.40], ["met4", 108.56, 421.60],
-  ["met4", 108.56, 448.80], ["met4", 108.56, 476.00], ["met4", 108.56, 503.20], ["met4", 108.56, 530.40],
-  ["met4", 108.56, 557.60], ["met4", 108.56, 584.80], ["met4", 108.56, 612.00], ["met4", 108.56, 639.20],
-  ["met4", 162.84, 13.60], ["met4", 162.84, 40.80], ["met4", 162.84, 68.00], ["met4", 162.84, 95.20],
-  ["met4", 162.84, 122.40], ["met4", 162.84, 149.60], ["met4", 162.84, 176.80], ["met4", 162.84, 204.00],
-  ["met4", 162.84, 231.20], ["met4", 162.84, 258.40], ["met4", 162.84, 285.60], ["met4", 162.84, 312.80],
-  ["met4", 162.84, 340.00], ["met4", 162.84, 367.20], ["met4", 162.84, 394.40], ["met4", 162.84, 421.60],
-  ["met4", 162.84, 448.80], ["met4", 162.84, 476.00], ["met4", 162.84, 503.20], ["met4", 162.84, 530.40],
-  ["met4", 162.84, 557.60], ["met4", 162.84, 584.80], ["met4", 162.84, 612.00], ["met4", 162.84, 639.20],
-  ["met4", 217.12, 13.60], ["met4", 217.12, 40.80], ["met4", 217.12, 68.00], ["met4", 217.12, 95.20],
-  ["met4", 217.12, 122.40], ["met4", 217.12, 149.60], ["met4", 217.12, 176.80], ["met4", 217.12, 204.00],
-  ["met4", 217.12, 231.20], ["met4", 217.12, 258.40], ["met4", 217.12, 285.60], ["met4", 217.12, 312.80],
-  ["met4", 217.12, 340.00], ["met4", 217.12, 367.20], ["met4", 217.12, 394.40], ["met4", 217.12, 421.60],
-  ["met4", 217.12, 448.80], ["met4", 217.12, 476.00], ["met4", 217.12, 503.20], ["met4", 217.12, 530.40],
-  ["met4", 217.12, 557.60], ["met4", 217.12, 584.80], ["met4", 217.12, 612.00], ["met4", 217.12, 639.20],
-  ["met4", 271.40, 13.60], ["met4", 271.40, 40.80], ["met4", 271.40, 68.00], ["met4", 271.40, 95.20],
-  ["met4", 271.40, 122.40], ["met4", 271.40, 149.60], ["met4", 271.40, 176.80], ["met4", 271.40, 204.00],
-  ["met4", 271.40, 231.20], ["met4", 271.40, 258.40], ["met4", 271.40, 285.60], ["met4", 271.40, 312.80],
-  ["met4", 271.40, 340.00], ["met4", 271.40, 367.20], ["met4", 271.40, 394.40], ["met4", 271.40, 421.60],
-  ["met4", 271.40, 448.80], ["met4", 271.40, 476.00], ["met4", 271.40, 503.20], ["met4", 271.40, 530.40],
-  ["met4", 271.40, 557.60], ["met4", 271.40, 584.80], ["met4", 271.40, 612.00], ["met4", 271.40, 639.20],
-  ["met4", 325.68, 13.60], ["met4", 325.68, 40.80], ["met4", 325.68, 68.00], ["met4", 325.68, 95.20],
-  ["met4", 325.68, 122.40], ["met4", 325.68, 149.60], ["met4", 325.68, 176.80], ["met4", 325.68, 204.00],
-  ["met4", 325.68, 231.20], ["met4", 325.68, 258.40], ["met4", 325.68, 285.60], ["met4", 325.68, 312.80],
-  ["met4", 325.68, 340.00], ["met4", 325.68, 367.20], ["met4", 325.68, 394.40], ["met4", 325.68, 421.60],
-  ["met4", 325.68, 448.80], ["met4", 325.68, 476.00], ["met4", 325.68, 503.20], ["met4", 325.68, 530.40],
-  ["met4", 325.68, 557.60], ["met4", 325.68, 584.80], ["met4", 325.68, 612.00], ["met4", 325.68, 639.20],
-  ["met4", 379.96, 13.60], ["met4", 379.96, 40.80], ["met4", 379.96, 68.00], ["met4", 379.96, 95.20],
-  ["met4", 379.96, 122.40], ["met4", 379.96, 149.60], ["met4", 379.96, 176.80], ["met4", 379.96, 204.00],
-  ["met4", 379.96, 231.20], ["met4", 379.96, 258.40], ["met4", 379.96, 285.60], ["met4", 379.96, 312.80],
-  ["met4", 379.96, 340.00], ["met4", 379.96, 367.20], ["met4", 379.96, 394.40], ["met4", 379.96, 421.60],
-  ["met4", 379.96, 448.80], ["met4", 379.96, 476.00], ["met4", 379.96, 503.20], ["met4", 379.96, 530.40],
-  ["met4", 379.96, 557.60], ["met4", 379.96, 584.80], ["met4", 379.96, 612.00], ["met4", 379.96, 639.20],
-  ["met4", 434.24, 13.60], ["met4", 434.24, 40.80], ["met4", 434.24, 68.00], ["met4", 434.24, 95.20],
-  ["met4", 434.24, 122.40], ["met4", 434.24, 149.60], ["met4", 434.24, 176.80], ["met4", 434.24, 204.00],
-  ["met4", 434.24, 231.20], ["met4", 434.24, 258.40], ["met4", 434.24, 285.60], ["met4", 434.24, 312.80],
-  ["met4", 434.24, 340.00], ["met4", 434.24, 367.20], ["met4", 434.24, 394.40], ["met4", 434.24, 421.60],
-  ["met4", 434.24, 448.80], ["met4", 434.24, 476.00], ["met4", 434.24, 503.20], ["met4", 434.24, 530.40],
-  ["met4", 434.24, 557.60], ["met4", 434.24, 584.80], ["met4", 434.24, 612.00], ["met4", 434.24, 639.20],
-  ["met4", 488.52, 13.60], ["met4", 488.52, 40.80], ["met4", 488.52, 68.00], ["met4", 488.52, 95.20],
-  ["met4", 488.52, 122.40], ["met4", 488.52, 149.60], ["met4", 488.52, 176.80], ["met4", 488.52, 204.00],
-  ["met4", 488.52, 231.20], ["met4", 488.52, 258.40], ["met4", 488.52, 285.60], ["met4", 488.52, 312.80],
-  ["met4", 488.52, 340.00], ["met4", 488.52, 367.20], ["met4", 488.52, 394.40], ["met4", 488.52, 421.60],
-  ["met4", 488.52, 448.80], ["met4", 488.52, 476.00], ["met4", 488.52, 503.20], ["met4", 488.52, 530.40],
-  ["met4", 488.52, 557.60], ["met4", 488.52, 584.80], ["met4", 488.52, 612.00], ["met4", 488.52, 639.20],
-  ["met4", 542.80, 13.60], ["met4", 542.80, 40.80], ["met4", 542.80, 68.00], ["met4", 542.80, 95.20],
-  ["met4", 542.80, 122.40], ["met4", 542.80, 149.60], ["met4", 542.80, 176.80], ["met4", 542.80, 204.00],
-  ["met4", 542.80, 231.20], ["met4", 542.80, 258.40], ["met4", 542.80, 285.60], ["met4", 542.80, 312.80],
-  ["met4", 542.80, 340.00], ["met4", 542.80, 367.20], ["met4", 542.80, 394.40], ["met4", 542.80, 421.60],
-  ["met4", 542.80, 448.80], ["met4", 542.80, 476.00], ["met4", 542.80, 503.20], ["met4", 542.80, 530.40],
-  ["met4", 542.80, 557.60], ["met4", 542.80, 584.80], ["met4", 542.80, 612.00], ["met4", 542.80, 639.20],
-  ["met4", 597.08, 13.60], ["met4", 597.08, 40.80], ["met4", 597.08, 68.00], ["met4", 597.08, 95.20],
-  ["met4", 597.08, 122.40], ["met4", 597.08, 149.60], ["met4", 597.08, 176.80], ["met4", 597.08, 204.00],
-  ["met4", 597.08, 231.20], ["met4", 597.08, 258.40], ["met4", 597.08, 285.60], ["met4", 597.08, 312.80],
-  ["met4", 597.08, 340.00], ["met4", 597.08, 367.20], ["met4", 597.08, 394.40], ["met4", 597.08, 421.60],
-  ["met4", 597.08, 448.80], ["met4", 597.08, 476.00], ["met4", 597.08, 503.20], ["met4", 597.08, 530.40],
-  ["met4", 597.08, 557.60], ["met4", 597.08, 584.80], ["met4", 597.08, 612.00], ["met4", 597.08, 639.20],
-  ["met4", 651.36, 13.60], ["met4", 651.36, 40.80], ["met4", 651.36, 68.00], ["met4", 651.36, 95.20],
-  ["met4", 651.36, 122.40], ["met4", 651.36, 149.60], ["met4", 651.36, 176.80], ["met4", 651.36, 204.00],
-  ["met4", 651.36, 231.20], ["met4", 651.36, 258.40], ["met4", 651.36, 285.60], ["met4", 651.36, 312.80],
-  ["met4", 651.36, 340.00], ["met4", 651.36, 367.20], ["met4", 651.36, 394.40], ["met4", 651.36, 421.60],
-  ["met4", 651.36, 448.80], ["met4", 651.36, 476.00], ["met4", 651.36, 503.20], ["met4", 651.36, 530.40],
-  ["met4", 651.36, 557.60], ["met4", 651.36, 584.80], ["met4", 651.36, 612.00], ["met4", 651.36, 639.20]
+  ["met4", 54.28, 17.00], ["met4", 54.28, 44.20], ["met4", 54.28, 71.40], ["met4", 54.28, 98.60],
+  ["met4", 54.28, 125.80], ["met4", 54.28, 153.00], ["met4", 54.28, 180.20], ["met4", 54.28, 207.40],
+  ["met4", 54.28, 234.60], ["met4", 54.28, 261.80], ["met4", 54.28, 289.00], ["met4", 54.28, 316.20],
+  ["met4", 54.28, 343.40], ["met4", 54.28, 370.60], ["met4", 54.28, 397.80], ["met4", 54.28, 425.00],
+  ["met4", 54.28, 452.20], ["met4", 54.28, 479.40], ["met4", 54.28, 506.60], ["met4", 54.28, 533.80],
+  ["met4", 54.28, 561.00], ["met4", 54.28, 588.20], ["met4", 54.28, 615.40], ["met4", 54.28, 642.60],
+  ["met4", 108.56, 17.00], ["met4", 108.56, 44.20], ["met4", 108.56, 71.40], ["met4", 108.56, 98.60],
+  ["met4", 108.56, 125.80], ["met4", 108.56, 153.00], ["met4", 108.56, 180.20], ["met4", 108.56, 207.40],
+  ["met4", 108.56, 234.60], ["met4", 108.56, 261.80], ["met4", 108.56, 289.00], ["met4", 108.56, 316.20],
+  ["met4", 108.56, 343.40], ["met4", 108.56, 370.60], ["met4", 108.56, 397.80], ["met4", 108.56, 425.00],
+  ["met4", 108.56, 452.20], ["met4", 108.56, 479.40], ["met4", 108.56, 506.60], ["met4", 108.56, 533.80],
+  ["met4", 108.56, 561.00], ["met4", 108.56, 588.20], ["met4", 108.56, 615.40], ["met4", 108.56, 642.60],
+  ["met4", 162.84, 17.00], ["met4", 162.84, 44.20], ["met4", 162.84, 71.40], ["met4", 162.84, 98.60],
+  ["met4", 162.84, 125.80], ["met4", 162.84, 153.00], ["met4", 162.84, 180.20], ["met4", 162.84, 207.40],
+  ["met4", 162.84, 234.60], ["met4", 162.84, 261.80], ["met4", 162.84, 289.00], ["met4", 162.84, 316.20],
+  ["met4", 162.84, 343.40], ["met4", 162.84, 370.60], ["met4", 162.84, 397.80], ["met4", 162.84, 425.00],
+  ["met4", 162.84, 452.20], ["met4", 162.84, 479.40], ["met4", 162.84, 506.60], ["met4", 162.84, 533.80],
+  ["met4", 162.84, 561.00], ["met4", 162.84, 588.20], ["met4", 162.84, 615.40], ["met4", 162.84, 642.60],
+  ["met4", 217.12, 17.00], ["met4", 217.12, 44.20], ["met4", 217.12, 71.40], ["met4", 217.12, 98.60],
+  ["met4", 217.12, 125.80], ["met4", 217.12, 153.00], ["met4", 217.12, 180.20], ["met4", 217.12, 207.40],
+  ["met4", 217.12, 234.60], ["met4", 217.12, 261.80], ["met4", 217.12, 289.00], ["met4", 217.12, 316.20],
+  ["met4", 217.12, 343.40], ["met4", 217.12, 370.60], ["met4", 217.12, 397.80], ["met4", 217.12, 425.00],
+  ["met4", 217.12, 452.20], ["met4", 217.12, 479.40], ["met4", 217.12, 506.60], ["met4", 217.12, 533.80],
+  ["met4", 217.12, 561.00], ["met4", 217.12, 588.20], ["met4", 217.12, 615.40], ["met4", 217.12, 642.60],
+  ["met4", 271.40, 17.00], ["met4", 271.40, 44.20], ["met4", 271.40, 71.40], ["met4", 271.40, 98.60],
+  ["met4", 271.40, 125.80], ["met4", 271.40, 153.00], ["met4", 271.40, 180.20], ["met4", 271.40, 207.40],
+  ["met4", 271.40, 234.60], ["met4", 271.40, 261.80], ["met4", 271.40, 289.00], ["met4", 271.40, 316.20],
+  ["met4", 271.40, 343.40], ["met4", 271.40, 370.60], ["met4", 271.40, 397.80], ["met4", 271.40, 425.00],
+  ["met4", 271.40, 452.20], ["met4", 271.40, 479.40], ["met4", 271.40, 506.60], ["met4", 271.40, 533.80],
+  ["met4", 271.40, 561.00], ["met4", 271.40, 588.20], ["met4", 271.40, 615.40], ["met4", 271.40, 642.60],
+  ["met4", 325.68, 17.00], ["met4", 325.68, 44.20], ["met4", 325.68, 71.40], ["met4", 325.68, 98.60],
+  ["met4", 325.68, 125.80], ["met4", 325.68, 153.00], ["met4", 325.68, 180.20], ["met4", 325.68, 207.40],
+  ["met4", 325.68, 234.60], ["met4", 325.68, 261.80], ["met4", 325.68, 289.00], ["met4", 325.68, 316.20],
+  ["met4", 325.68, 343.40], ["met4", 325.68, 370.60], ["met4", 325.68, 397.80], ["met4", 325.68, 425.00],
+  ["met4", 325.68, 452.20], ["met4", 325.68, 479.40], ["met4", 325.68, 506.60], ["met4", 325.68, 533.80],
+  ["met4", 325.68, 561.00], ["met4", 325.68, 588.20], ["met4", 325.68, 615.40], ["met4", 325.68, 642.60],
+  ["met4", 379.96, 17.00], ["met4", 379.96, 44.20], ["met4", 379.96, 71.40], ["met4", 379.96, 98.60],
+  ["met4", 379.96, 125.80], ["met4", 379.96, 153.00], ["met4", 379.96, 180.20], ["met4", 379.96, 207.40],
+  ["met4", 379.96, 234.60], ["met4", 379.96, 261.80], ["met4", 379.96, 289.00], ["met4", 379.96, 316.20],
+  ["met4", 379.96, 343.40], ["met4", 379.96, 370.60], ["met4", 379.96, 397.80], ["met4", 379.96, 425.00],
+  ["met4", 379.96, 452.20], ["met4", 379.96, 479.40], ["met4", 379.96, 506.60], ["met4", 379.96, 533.80],
+  ["met4", 379.96, 561.00], ["met4", 379.96, 588.20], ["met4", 379.96, 615.40], ["met4", 379.96, 642.60],
+  ["met4", 434.24, 17.00], ["met4", 434.24, 44.20], ["met4", 434.24, 71.40], ["met4", 434.24, 98.60],
+  ["met4", 434.24, 125.80], ["met4", 434.24, 153.00], ["met4", 434.24, 180.20], ["met4", 434.24, 207.40],
+  ["met4", 434.24, 234.60], ["met4", 434.24, 261.80], ["met4", 434.24, 289.00], ["met4", 434.24, 316.20],
+  ["met4", 434.24, 343.40], ["met4", 434.24, 370.60], ["met4", 434.24, 397.80], ["met4", 434.24, 425.00],
+  ["met4", 434.24, 452.20], ["met4", 434.24, 479.40], ["met4", 434.24, 506.60], ["met4", 434.24, 533.80],
+  ["met4", 434.24, 561.00], ["met4", 434.24, 588.20], ["met4", 434.24, 615.40], ["met4", 434.24, 642.60],
+  ["met4", 488.52, 17.00], ["met4", 488.52, 44.20], ["met4", 488.52, 71.40], ["met4", 488.52, 98.60],
+  ["met4", 488.52, 125.80], ["met4", 488.52, 153.00], ["met4", 488.52, 180.20], ["met4", 488.52, 207.40],
+  ["met4", 488.52, 234.60], ["met4", 488.52, 261.80], ["met4", 488.52, 289.00], ["met4", 488.52, 316.20],
+  ["met4", 488.52, 343.40], ["met4", 488.52, 370.60], ["met4", 488.52, 397.80], ["met4", 488.52, 425.00],
+  ["met4", 488.52, 452.20], ["met4", 488.52, 479.40], ["met4", 488.52, 506.60], ["met4", 488.52, 533.80],
+  ["met4", 488.52, 561.00], ["met4", 488.52, 588.20], ["met4", 488.52, 615.40], ["met4", 488.52, 642.60],
+  ["met4", 542.80, 17.00], ["met4", 542.80, 44.20], ["met4", 542.80, 71.40], ["met4", 542.80, 98.60],
+  ["met4", 542.80, 125.80], ["met4", 542.80, 153.00], ["met4", 542.80, 180.20], ["met4", 542.80, 207.40],
+  ["met4", 542.80, 234.60], ["met4", 542.80, 261.80], ["met4", 542.80, 289.00], ["met4", 542.80, 316.20],
+  ["met4", 542.80, 343.40], ["met4", 542.80, 370.60], ["met4", 542.80, 397.80], ["met4", 542.80, 425.00],
+  ["met4", 542.80, 452.20], ["met4", 542.80, 479.40], ["met4", 542.80, 506.60], ["met4", 542.80, 533.80],
+  ["met4", 542.80, 561.00], ["met4", 542.80, 588.20], ["met4", 542.80, 615.40], ["met4", 542.80, 642.60],
+  ["met4", 597.08, 17.00], ["met4", 597.08, 44.20], ["met4", 597.08, 71.40], ["met4", 597.08, 98.60],
+  ["met4", 597.08, 125.80], ["met4", 597.08, 153.00], ["met4", 597.08, 180.20], ["met4", 597.08, 207.40],
+  ["met4", 597.08, 234.60], ["met4", 597.08, 261.80], ["met4", 597.08, 289.00], ["met4", 597.08, 316.20],
+  ["met4", 597.08, 343.40], ["met4", 597.08, 370.60], ["met4", 597.08, 397.80], ["met4", 597.08, 425.00],
+  ["met4", 597.08, 452.20], ["met4", 597.08, 479.40], ["met4", 597.08, 506.60], ["met4", 597.08, 533.80],
+  ["met4", 597.08, 561.00], ["met4", 597.08, 588.20], ["met4", 597.08, 615.40], ["met4", 597.08, 642.60]
 ]
 sources.VSS = [
-  ["met4", 27.14, 27.20], ["met4", 27.14, 54.40], ["met4", 27.14, 81.60], ["met4", 27.14, 108.80],
-  ["met4", 27.14, 136.00], ["met4", 27.14, 163.20], ["met4", 27.14, 190.40], ["met4", 27.14, 217.60],
-  ["met4", 27.14, 244.80], ["met4", 27.14, 272.00], ["met4", 27.14, 299.20], ["met4", 27.14, 326.40],
-  ["met4", 27.14, 353.60], ["met4", 27.14, 380.80], ["met4", 27.14, 408.00], ["met4", 27.14, 435.20],
-  ["met4", 27.14, 462.40], ["met4", 27.14, 489.60], ["met4", 27.14, 516.80], ["met4", 27.14, 544.00],
-  ["met4", 27.14, 571.20], ["met4", 27.14, 598.40], ["met4", 27.14, 625.60], ["met4", 27.14, 652.80],
-  ["met4", 81.42, 27.20], ["met4", 81.42, 54.40], ["met4", 81.42, 81.60], ["met4", 81.42, 108.80],
-  ["met4", 81.42, 136.00], ["met4", 81.42, 163.20], ["met4", 81.42, 190.40], ["met4", 81.42, 217.60],
-  ["met4", 81.42, 244.80], ["met4", 81.42, 272.00], ["met4", 81.42, 299.20], ["met4", 81.42, 326.40],
-  ["met4", 81.42, 353.60], ["met4", 81.42, 380.80], ["met4", 81.42, 408.00], ["met4", 81.42, 435.20],
-  ["met4", 81.42, 462.40], ["met4", 81.42, 489.60], ["met4", 81.42, 516.80], ["met4", 81.42, 544.00],
-  ["met4", 81.42, 571.20], ["met4", 81.42, 598.40], ["met4", 81.42, 625.60], ["met4", 81.42, 652.80],
-  ["met4", 135.70, 27.20], ["met4", 135.70, 54.40], ["met4", 135.70, 81.60], ["met4", 135.70, 108.80],
-  ["met4", 135.70, 136.00], ["met4", 135.70, 163.20], ["met4", 135.70, 190.40], ["met4", 135.70, 217.60],
-  ["met4", 135.70, 244.80], ["met4", 135.70, 272.00], ["met4", 135.70, 299.20], ["met4", 135.70, 326.40],
-  ["met4", 135.70, 353.60], ["met4", 135.70, 380.80], ["met4", 135.70, 408.00], ["met4", 135.70, 435.20],
-  ["met4", 135.70, 462.40], ["met4", 135.70, 489.60], ["met4", 135.70, 516.80], ["met4", 135.70, 544.00],
-  ["met4", 135.70, 571.20], ["met4", 135.70, 598.40], ["met4", 135.70, 625.60], ["met4", 135.70, 652.80],
-  ["met4", 189.98, 27.20], ["met4", 189.98, 54.40], ["met4", 189.98, 81.60], ["met4", 189.98, 108.80],
-  ["met4", 189.98, 136.00], ["met4", 189.98, 163.20], ["met4", 189.98, 190.40], ["met4", 189.98, 217.60],
-  ["met4", 189.98, 244.80], ["met4", 189.98, 272.00], ["met4", 189.98, 299.20], ["met4", 189.98, 326.40],
-  ["met4", 189.98, 353.60], ["met4", 189.98, 380.80], ["met4", 189.98, 408.00], ["met4", 189.98, 435.20],
-  ["met4", 189.98, 462.40], ["met4", 189.98, 489.60], ["met4", 189.98, 516.80], ["met4", 189.98, 544.00],
-  ["met4", 189.98, 571.20], ["met4", 189.98, 598.40], ["met4", 189.98, 625.60], ["met4", 189.98, 652.80],
-  ["met4", 244.26, 27.20], ["met4", 244.26, 54.40], ["met4", 244.26, 81.60], ["met4", 244.26, 108.80],
-  ["met4", 244.26, 136.00], ["met4", 244.26, 163.20], ["met4", 244.26, 190.40], ["met4", 244.26, 217.60],
-  ["met4", 244.26, 244.80], ["met4", 244.26, 272.00], ["met4", 244.26, 299.20], ["met4", 244.26, 326.40],
-  ["met4", 244.26, 353.60], ["met4", 244.26, 380.80], ["met4", 244.26, 408.00], ["met4", 244.26, 435.20],
-  ["met4", 244.26, 462.40], ["met4", 244.26, 489.60], ["met4", 244.26, 516.80], ["met4", 244.26, 544.00],
-  ["met4", 244.26, 571.20], ["met4", 244.26, 598.40], ["met4", 244.26, 625.60], ["met4", 244.26, 652.80],
-  ["met4", 298.54, 27.20], ["met4", 298.54, 54.40], ["met4", 298.54, 81.60], ["met4", 298.54, 108.80],
-  ["met4", 298.54, 136.00], ["met4", 298.54, 163.20], ["met4", 298.54, 190.40], ["met4", 298.54, 217.60],
-  ["met4", 298.54, 244.80], ["met4", 298.54, 272.00], ["met4", 298.54, 299.20], ["met4", 298.54, 326.40],
-  ["met4", 298.54, 353.60], ["met4", 298.54, 380.80], ["met4", 298.54, 408.00], ["met4", 298.54, 435.20],
-  ["met4", 298.54, 462.40], ["met4", 298.54, 489.60], ["met4", 298.54, 516.80], ["met4", 298.54, 544.00],
-  ["met4", 298.54, 571.20], ["met4", 298.54, 598.40], ["met4", 298.54, 625.60], ["met4", 298.54, 652.80],
-  ["met4", 352.82, 27.20], ["met4", 352.82, 54.40], ["met4", 352.82, 81.60], ["met4", 352.82, 108.80],
-  ["met4", 352.82, 136.00], ["met4", 352.82, 163.20], ["met4", 352.82, 190.40], ["met4", 352.82, 217.60],
-  ["met4", 352.82, 244.80], ["met4", 352.82, 272.00], ["met4", 352.82, 299.20], ["met4", 352.82, 326.40],
-  ["met4", 352.82, 353.60], ["met4", 352.82, 380.80], ["met4", 352.82, 408.00], ["met4", 352.82, 435.20],
-  ["met4", 352.82, 462.40], ["met4", 352.82, 489.60], ["met4", 352.82, 516.80], ["met4", 352.82, 544.00],
-  ["met4", 352.82, 571.20], ["met4", 352.82, 598.40], ["met4", 352.82, 625.60], ["met4", 352.82, 652.80],
-  ["met4", 407.10, 27.20], ["met4", 407.10, 54.40], ["met4", 407.10, 81.60], ["met4", 407.10, 108.80],
-  ["met4", 407.10, 136.00], ["met4", 407.10, 163.20], ["met4", 407.10, 190.40], ["met4", 407.10, 217.60],
-  ["met4", 407.10, 244.80], ["met4", 407.10, 272.00], ["met4", 407.10, 299.20], ["met4", 407.10, 326.40],
-  ["met4", 407.10, 353.60], ["met4", 407.10, 380.80], ["met4", 407.10, 408.00], ["met4", 407.10, 435.20],
-  ["met4", 407.10, 462.40], ["met4", 407.10, 489.60], ["met4", 407.10, 516.80], ["met4", 407.10, 544.00],
-  ["met4", 407.10, 571.20], ["met4", 407.10, 598.40], ["met4", 407.10, 625.60], ["met4", 407.10, 652.80],
-  ["met4", 461.38, 27.20], ["met4", 461.38, 54.40], ["met4", 461.38, 81.60], ["met4", 461.38, 108.80],
-  ["met4", 461.38, 136.00], ["met4", 461.38, 163.20], ["met4", 461.38, 190.40], ["met4", 461.38, 217.60],
-  ["met4", 461.38, 244.80], ["met4", 461.38, 272.00], ["met4", 461.38, 299.20], ["met4", 461.38, 326.40],
-  ["met4", 461.38, 353.60], ["met4", 461.38, 380.80], ["met4", 461.38, 408.00], ["met4", 461.38, 435.20],
-  ["met4", 461.38, 462.40], ["met4", 461.38, 489.60], ["met4", 461.38, 516.80], ["met4", 461.38, 544.00],
-  ["met4", 461.38, 571.20], ["met4", 461.38, 598.40], ["met4", 461.38, 625.60], ["met4", 461.38, 652.80],
-  ["met4", 515.66, 27.20], ["met4", 515.66, 54.40], ["met4", 515.66, 81.60], ["met4", 515.66, 108.80],
-  ["met4", 515.66, 136.00], ["met4", 515.66, 163.20], ["met4", 515.66, 190.40], ["met4", 515.66, 217.60],
-  ["met4", 515.66, 244.80], ["met4", 515.66, 272.00], ["met4", 515.66, 299.20], ["met4", 515.66, 326.40],
-  ["met4", 515.66, 353.60], ["met4", 515.66, 380.80], ["met4", 515.66, 408.00], ["met4", 515.66, 435.20],
-  ["met4", 515.66, 462.40], ["met4", 515.66, 489.60], ["met4", 515.66, 516.80], ["met4", 515.66, 544.00],
-  ["met4", 515.66, 571.20], ["met4", 515.66, 598.40], ["met4", 515.66, 625.60], ["met4", 515.66, 652.80],
-  ["met4", 569.94, 27.20], ["met4", 569.94, 54.40], ["met4", 569.94, 81.60], ["met4", 569.94, 108.80],
-  ["met4", 569.94, 136.00], ["met4", 569.94, 163.20], ["met4", 569.94, 190.40], ["met4", 569.94, 217.60],
-  ["met4", 569.94, 244.80], ["met4", 569.94, 272.00], ["met4", 569.94, 299.20], ["met4", 569.94, 326.40],
-  ["met4", 569.94, 353.60], ["met4", 569.94, 380.80], ["met4", 569.94, 408.00], ["met4", 569.94, 435.20],
-  ["met4", 569.94, 462.40], ["met4", 569.94, 489.60], ["met4", 569.94, 516.80], ["met4", 569.94, 544.00],
-  ["met4", 569.94, 571.20], ["met4", 569.94, 598.40], ["met4", 569.94, 625.60], ["met4", 569.94, 652.80],
-  ["met4", 624.22, 27.20], ["met4", 624.22, 54.40], ["met4", 624.22, 81.60], ["met4", 624.22, 108.80],
-  ["met4", 624.22, 136.00], ["met4", 624.22, 163.20], ["met4", 624.22, 190.40], ["met4", 624.22, 217.60],
-  ["met4", 624.22, 244.80], ["met4", 624.22, 272.00], ["met4", 624.22, 299.20], ["met4", 624.22, 326.40],
-  ["met4", 624.22, 353.60], ["met4", 624.22, 380.80], ["met4", 624.22, 408.00], ["met4", 624.22, 435.20],
-  ["met4", 624.22, 462.40], ["met4", 624.22, 489.60], ["met4", 624.22, 516.80], ["met4", 624.22, 544.00],
-  ["met4", 624.22, 571.20], ["met4", 624.22, 598.40], ["met4", 624.22, 625.60], ["met4", 624.22, 652.80]
+  ["met4", 27.14, 3.40], ["met4", 27.14, 30.60], ["met4", 27.14, 57.80], ["met4", 27.14, 85.00],
+  ["met4", 27.14, 112.20], ["met4", 27.14, 139.40], ["met4", 27.14, 166.60], ["met4", 27.14, 193.80],
+  ["met4", 27.14, 221.00], ["met4", 27.14, 248.20], ["met4", 27.14, 275.40], ["met4", 27.14, 302.60],
+  ["met4", 27.14, 329.80], ["met4", 27.14, 357.00], ["met4", 27.14, 384.20], ["met4", 27.14, 411.40],
+  ["met4", 27.14, 438.60], ["met4", 27.14, 465.80], ["met4", 27.14, 493.00], ["met4", 27.14, 520.20],
+  ["met4", 27.14, 547.40], ["met4", 27.14, 574.60], ["met4", 27.14, 601.80], ["met4", 27.14, 629.00],
+  ["met4", 81.42, 3.40], ["met4", 81.42, 30.60], ["met4", 81.42, 57.80], ["met4", 81.42, 85.00],
+  ["met4", 81.42, 112.20], ["met4", 81.42, 139.40], ["met4", 81.42, 166.60], ["met4", 81.42, 193.80],
+  ["met4", 81.42, 221.00], ["met4", 81.42, 248.20], ["met4", 81.42, 275.40], ["met4", 81.42, 302.60],
+  ["met4", 81.42, 329.80], ["met4", 81.42, 357.00], ["met4", 81.42, 384.20], ["met4", 81.42, 411.40],
+  ["met4", 81.42, 438.60], ["met4", 81.42, 465.80], ["met4", 81.42, 493.00], ["met4", 81.42, 520.20],
+  ["met4", 81.42, 547.40], ["met4", 81.42, 574.60], ["met4", 81.42, 601.80], ["met4", 81.42, 629.00],
+  ["met4", 135.70, 3.40], ["met4", 135.70, 30.60], ["met4", 135.70, 57.80], ["met4", 135.70, 85.00],
+  ["met4", 135.70, 112.20], ["met4", 135.70, 139.40], ["met4", 135.70, 166.60], ["met4", 135.70, 193.80],
+  ["met4", 135.70, 221.00], ["met4", 135.70, 248.20], ["met4", 135.70, 275.40], ["met4", 135.70, 302.60],
+  ["met4", 135.70, 329.80], ["met4", 135.70, 357.00], ["met4", 135.70, 384.20], ["met4", 135.70, 411.40],
+  ["met4", 135.70, 438.60], ["met4", 135.70, 465.80], ["met4", 135.70, 493.00], ["met4", 135.70, 520.20],
+  ["met4", 135.70, 547.40], ["met4", 135.70, 574.60], ["met4", 135.70, 601.80], ["met4", 135.70, 629.00],
+  ["met4", 189.98, 3.40], ["met4", 189.98, 30.60], ["met4", 189.98, 57.80], ["met4", 189.98, 85.00],
+  ["met4", 189.98, 112.20], ["met4", 189.98, 139.40], ["met4", 189.98, 166.60], ["met4", 189.98, 193.80],
+  ["met4", 189.98, 221.00], ["met4", 189.98, 248.20], ["met4", 189.98, 275.40], ["met4", 189.98, 302.60],
+  ["met4", 189.98, 329.80], ["met4", 189.98, 357.00], ["met4", 189.98, 384.20], ["met4", 189.98, 411.40],
+  ["met4", 189.98, 438.60], ["met4", 189.98, 465.80], ["met4", 189.98, 493.00], ["met4", 189.98, 520.20],
+  ["met4", 189.98, 547.40], ["met4", 189.98, 574.60], ["met4", 189.98, 601.80], ["met4", 189.98, 629.00],
+  ["met4", 244.26, 3.40], ["met4", 244.26, 30.60], ["met4", 244.26, 57.80], ["met4", 244.26, 85.00],
+  ["met4", 244.26, 112.20], ["met4", 244.26, 139.40], ["met4", 244.26, 166.60], ["met4", 244.26, 193.80],
+  ["met4", 244.26, 221.00], ["met4", 244.26, 248.20], ["met4", 244.26, 275.40], ["met4", 244.26, 302.60],
+  ["met4", 244.26, 329.80], ["met4", 244.26, 357.00], ["met4", 244.26, 384.20], ["met4", 244.26, 411.40],
+  ["met4", 244.26, 438.60], ["met4", 244.26, 465.80], ["met4", 244.26, 493.00], ["met4", 244.26, 520.20],
+  ["met4", 244.26, 547.40], ["met4", 244.26, 574.60], ["met4", 244.26, 601.80], ["met4", 244.26, 629.00],
+  ["met4", 298.54, 3.40], ["met4", 298.54, 30.60], ["met4", 298.54, 57.80], ["met4", 298.54, 85.00],
+  ["met4", 298.54, 112.20], ["met4", 298.54, 139.40], ["met4", 298.54, 166.60], ["met4", 298.54, 193.80],
+  ["met4", 298.54, 221.00], ["met4", 298.54, 248.20], ["met4", 298.54, 275.40], ["met4", 298.54, 302.60],
+  ["met4", 298.54, 329.80], ["met4", 298.54, 357.00], ["met4", 298.54, 384.20], ["met4", 298.54, 411.40],
+  ["met4", 298.54, 438.60], ["met4", 298.54, 465.80], ["met4", 298.54, 493.00], ["met4", 298.54, 520.20],
+  ["met4", 298.54, 547.40], ["met4", 298.54, 574.60], ["met4", 298.54, 601.80], ["met4", 298.54, 629.00],
+  ["met4", 352.82, 3.40], ["met4", 352.82, 30.60], ["met4", 352.82, 57.80], ["met4", 352.82, 85.00],
+  ["met4", 352.82, 112.20], ["met4", 352.82, 139.40], ["met4", 352.82, 166.60], ["met4", 352.82, 193.80],
+  ["met4", 352.82, 221.00], ["met4", 352.82, 248.20], ["met4", 352.82, 275.40], ["met4", 352.82, 302.60],
+  ["met4", 352.82, 329.80], ["met4", 352.82, 357.00], ["met4", 352.82, 384.20], ["met4", 352.82, 411.40],
+  ["met4", 352.82, 438.60], ["met4", 352.82, 465.80], ["met4", 352.82, 493.00], ["met4", 352.82, 520.20],
+  ["met4", 352.82, 547.40], ["met4", 352.82, 574.60], ["met4", 352.82, 601.80], ["met4", 352.82, 629.00],
+  ["met4", 407.10, 3.40], ["met4", 407.10, 30.60], ["met4", 407.10, 57.80], ["met4", 407.10, 85.00],
+  ["met4", 407.10, 112.20], ["met4", 407.10, 139.40], ["met4", 407.10, 166.60], ["met4", 407.10, 193.80],
+  ["met4", 407.10, 221.00], ["met4", 407.10, 248.20], ["met4", 407.10, 275.40], ["met4", 407.10, 302.60],
+  ["met4", 407.10, 329.80], ["met4", 407.10, 357.00], ["met4", 407.10, 384.20], ["met4", 407.10, 411.40],
+  ["met4", 407.10, 438.60], ["met4", 407.10, 465.80], ["met4", 407.10, 493.00], ["met4", 407.10, 520.20],
+  ["met4", 407.10, 547.40], ["met4", 407.10, 574.60], ["met4", 407.10, 601.80], ["met4", 407.10, 629.00],
+  ["met4", 461.38, 3.40], ["met4", 461.38, 30.60], ["met4", 461.38, 57.80], ["met4", 461.38, 85.00],
+  ["met4", 461.38, 112.20], ["met4", 461.38, 139.40], ["met4", 461.38, 166.60], ["met4", 461.38, 193.80],
+  ["met4", 461.38, 221.00], ["met4", 461.38, 248.20], ["met4", 461.38, 275.40], ["met4", 461.38, 302.60],
+  ["met4", 461.38, 329.80], ["met4", 461.38, 357.00], ["met4", 461.38, 384.20], ["met4", 461.38, 411.40],
+  ["met4", 461.38, 438.60], ["met4", 461.38, 465.80], ["met4", 461.38, 493.00], ["met4", 461.38, 520.20],
+  ["met4", 461.38, 547.40], ["met4", 461.38, 574.60], ["met4", 461.38, 601.80], ["met4", 461.38, 629.00],
+  ["met4", 515.66, 3.40], ["met4", 515.66, 30.60], ["met4", 515.66, 57.80], ["met4", 515.66, 85.00],
+  ["met4", 515.66, 112.20], ["met4", 515.66, 139.40], ["met4", 515.66, 166.60], ["met4", 515.66, 193.80],
+  ["met4", 515.66, 221.00], ["met4", 515.66, 248.20], ["met4", 515.66, 275.40], ["met4", 515.66, 302.60],
+  ["met4", 515.66, 329.80], ["met4", 515.66, 357.00], ["met4", 515.66, 384.20], ["met4", 515.66, 411.40],
+  ["met4", 515.66, 438.60], ["met4", 515.66, 465.80], ["met4", 515.66, 493.00], ["met4", 515.66, 520.20],
+  ["met4", 515.66, 547.40], ["met4", 515.66, 574.60], ["met4", 515.66, 601.80], ["met4", 515.66, 629.00],
+  ["met4", 569.94, 3.40], ["met4", 569.94, 30.60], ["met4", 569.94, 57.80], ["met4", 569.94, 85.00],
+  ["met4", 569.94, 112.20], ["met4", 569.94, 139.40], ["met4", 569.94, 166.60], ["met4", 569.94, 193.80],
+  ["met4", 569.94, 221.00], ["met4", 569.94, 248.20], ["met4", 569.94, 275.40], ["met4", 569.94, 302.60],
+  ["met4", 569.94, 329.80], ["met4", 569.94, 357.00], ["met4", 569.94, 384.20], ["met4", 569.94, 411.40],
+  ["met4", 569.94, 438.60], ["met4", 569.94, 465.80], ["met4", 569.94, 493.00], ["met4", 569.94, 520.20],
+  ["met4", 569.94, 547.40], ["met4", 569.94, 574.60], ["met4", 569.94, 601.80], ["met4", 569.94, 629.00],
+  ["met4", 624.22, 3.40], ["met4", 624.22, 30.60], ["met4", 624.22, 57.80], ["met4", 624.22, 85.00],
+  ["met4", 624.22, 112.20], ["met4", 624.22, 139.40], ["met4", 624.22, 166.60], ["met4", 624.22, 193.80],
+  ["met4", 624.22, 221.00], ["met4", 624.22, 248.20], ["met4", 624.22, 275.40], ["met4", 624.22, 302.60],
+  ["met4", 624.22, 329.80], ["met4", 624.22, 357.00], ["met4", 624.22, 384.20], ["met4", 624.22, 411.40],
+  ["met4", 624.22, 438.60], ["met4", 624.22, 465.80], ["met4", 624.22, 493.00], ["met4", 624.22, 520.20],
+  ["met4", 624.22, 547.40], ["met4", 624.22, 574.60], ["met4", 624.22, 601.80], ["met4", 624.22, 629.00]
 ]
 
 # ---- Structure ---------------------------------------------------

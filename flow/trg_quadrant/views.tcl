@@ -13,8 +13,14 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set ::timing_view 1
 set ::clock_tree_built $::env(VIEW_TREE)
 read_sdc $::env(VIEW_SDC)
-if {$::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
+# A routed view is timed on wires extracted at its own corner, with the
+# kit's cut resistances, as sign-off extracts them.
+if {$::env(VIEW_RCX_RULES) ne ""} {
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

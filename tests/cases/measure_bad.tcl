@@ -41,7 +41,7 @@ if {[$block getName] eq "kylite_trg"} {
 
 } else {
 
-  # 1,000 extra buf_16, which lift utilisation past 50%
+  # 1,000 extra buf_16, which lift utilisation past 51%
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
   for {set index 0} {$index < 1000} {incr index} {
     odb::dbInst_create $block $master "damage_buffer_$index"
