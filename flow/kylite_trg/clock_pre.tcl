@@ -5,9 +5,6 @@ set block [ord::get_db_block]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# The router takes clock nets from met3 up, and the trunk runs on met4.
-set_wire_rc -clock -layer met4
-
 proc to_dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 

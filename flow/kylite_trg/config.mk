@@ -80,6 +80,15 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # ======================================================================
+# Parasitic estimates
+# ======================================================================
+# Layer and wire RC fitted to the routed extraction of run t13, at the
+# slow and fast corners (specification, section 12.5). With the
+# platform's values the global route read setup 1.05 ns better than
+# extraction, and long-net slew at 0.8 of it.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# ======================================================================
 # Placement
 # ======================================================================
 export PLACE_DENSITY          = 0.55
