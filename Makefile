@@ -42,7 +42,7 @@ QUADRANT_PLACED  := $(QUADRANT_RESULTS)/3_place.odb
 # change to a stage's hooks removes that stage's results and all later
 # ones, so the flow starts again from there, and the stamps chain so
 # that an earlier stage's change reaches every later one.
-QUADRANT_SYNTH_FILES     := $(QUADRANT_CONFIG) $(QUADRANT_SDC) designs/trg_quadrant.json
+QUADRANT_SYNTH_FILES     := $(QUADRANT_CONFIG) $(QUADRANT_SDC) constraints/trg_quadrant/budgets.tcl designs/trg_quadrant.json
 QUADRANT_FLOORPLAN_FILES := flow/trg_quadrant/floorplan.tcl flow/trg_quadrant/scan_replace.tcl \
                             flow/trg_quadrant/pdn.tcl flow/trg_quadrant/pdn_pins.tcl \
                             flow/common/pins.tcl flow/common/scan.tcl
@@ -255,6 +255,8 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target > build/own_$$target.log 2>&1 \
 	    && echo "PASS $$target" || { echo "FAIL $$target (build/own_$$target.log)"; failed=1; }; \
 	done; exit $$failed
+
+-include flow/views.mk
 
 # ==================================================================
 # Directed bench runs beyond the sign-off list

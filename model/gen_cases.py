@@ -517,6 +517,11 @@ def case_errors():
     stim.at(end + 240, read(STATUS))
     stim.at(end + 320, read(FRAME_COUNT))
 
+    # Write-only registers read zero
+    write_only = [STATUS_CLEAR, COMMIT, STATE_CMD]
+    for index, address in enumerate(write_only):
+        stim.at(end + 400 + 80 * index, read(address))
+
     def check(outcome):
         frames = outcome.frames
         kinds = [frame.processed for frame in frames]
@@ -527,6 +532,7 @@ def case_errors():
         assert results[0] == (False, 18)
         assert results[1] == (False, 0x303) and results[3] == (False, 0x3)
         assert results[4] == (False, 51)
+        assert results[5:] == [(False, 0)] * len(write_only)
         dropped = [frame for frame in frames if not frame.processed][5:]
         assert [frame.end for frame in dropped] == abort_cycles
         for frame in dropped[:7]:

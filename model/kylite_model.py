@@ -581,7 +581,7 @@ class Trigger:
         if PMT_CFG <= address < pmt_cfg(PMT_COUNT) and address % 4 == 0:
             return False, self.history.read(address, first, last)
         if address in WRITE_ONLY:
-            raise ModelError(f'read of {address:#05x} has no specified outcome')
+            return False, 0
 
         # Entries at and beyond the depth, like every other address that
         # no register decodes, end with PSLVERR

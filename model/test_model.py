@@ -7,7 +7,7 @@ import traceback
 from pathlib import Path
 
 import kylite_model as model
-from gen_cases import CASES, HEADER
+from gen_cases import CASES, CASES_BUILT, HEADER
 from kylite_model import CTRL, NW, NE, SW, SE
 
 
@@ -187,6 +187,21 @@ def test_unmapped_snapshot_addresses():
         for entry in range(model.CAND_DEPTH)}
 
 
+# -- Write-only registers ----------------------------------------------------
+
+def test_write_only_registers_read_zero():
+    trigger = model.Trigger()
+    for address in (model.STATUS_CLEAR, model.COMMIT, model.STATE_CMD):
+        assert trigger.read(address, 0, 0) == (False, 0)
+
+    # Also after each has been written
+    assert not trigger.write(10, model.COMMIT, 1)
+    assert not trigger.write(11, model.STATUS_CLEAR, 0x300)
+    assert not trigger.write(12, model.STATE_CMD, 2)
+    for address in (model.STATUS_CLEAR, model.COMMIT, model.STATE_CMD):
+        assert trigger.read(address, 100, 200) == (False, 0)
+
+
 # -- Frames and timing -------------------------------------------------------
 
 def frame_lines(start, cycles, value=16, sof_at=0):
@@ -272,7 +287,7 @@ def closed_frames(stim):
 
 
 def test_generated_cases():
-    folders = sorted(path for path in CASES.iterdir() if path.is_dir())
+    folders = [CASES / name for name in sorted(CASES_BUILT)]
     assert len(folders) >= 10
     for folder in folders:
         setup = [(int(line[:3], 16), int(line[3:], 16))

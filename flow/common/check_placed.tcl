@@ -12,12 +12,12 @@ proc fail {message} {
 # ==================================================================
 # Design
 # ==================================================================
-define_corners slow fast
-foreach lib $::env(CHECK_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(CHECK_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# One corner per session, because with both corners loaded the timer
+# misreads the fast arcs of the partition's timing views
+set corner $::env(CHECK_CORNER)
+define_corners $corner
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_db $::env(CHECK_ODB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -121,24 +121,30 @@ if {![check_setup -verbose]} {
   fail "$mode: check_setup found unconstrained or unclocked objects"
 }
 
+# Each corner's session appends to the mode's reports
 file mkdir $::env(CHECK_REPORT_DIR)
-set report $::env(CHECK_REPORT_DIR)/$mode.txt
+set report $::env(CHECK_REPORT_DIR)/$mode
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 set tns   [sta::total_negative_slack_cmd max]
-set channel [open $report w]
+set channel [open $report.txt a]
 puts $channel [format "%-10s %s" mode $mode]
+puts $channel [format "%-10s %s" corner $corner]
 puts $channel [format "%-10s %.3f ns" setup_wns [sta::time_sta_ui $setup]]
 puts $channel [format "%-10s %.3f ns" setup_tns [sta::time_sta_ui $tns]]
 puts $channel [format "%-10s %.3f ns" hold_wns [sta::time_sta_ui $hold]]
 puts $channel [format "%-10s %d" failures [llength $failures]]
 close $channel
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $::env(CHECK_REPORT_DIR)/$mode.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -digits 3 > $::env(CHECK_REPORT_DIR)/$mode.hold.rpt
 
-puts "check: $mode setup [format %.3f [sta::time_sta_ui $setup]] ns,\
+foreach {path_delay name fields} {max setup {slew cap fanout} min hold {}} {
+  set channel [open $report.$name.rpt a]
+  puts $channel "Corner: $corner\n"
+  close $channel
+  report_checks -path_delay $path_delay -group_path_count 5 -format full_clock_expanded \
+    -fields $fields -digits 3 >> $report.$name.rpt
+}
+
+puts "check: $mode $corner setup [format %.3f [sta::time_sta_ui $setup]] ns,\
   hold [format %.3f [sta::time_sta_ui $hold]] ns"
 if {[llength $failures]} {
   error "[llength $failures] checks failed"

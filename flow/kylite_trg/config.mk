@@ -122,12 +122,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 
-# Antennas are repaired on the detailed routes, which the global route's
-# overflow makes the only reliable estimate, and after the ECO, whose
-# buffers shorten the long nets: the flow's own detailed route leaves
-# them, and eco_route.tcl repairs them.
-export SKIP_ANTENNA_REPAIR          = 0
+# Antennas are repaired on the global routes by global_route.tcl, with
+# 30% margin on the ratio, and what the detailed route leaves by
+# eco_antenna.tcl. The flow's own repairs are not used.
+export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export TOP_ANTENNA_ITERATIONS       = 5
+export TOP_ANTENNA_MARGIN           = 30
 
 # ======================================================================
 # ECO on the routed database (eco.tcl, eco_route.tcl)

@@ -95,11 +95,18 @@ top_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(TOP_CONFIG
 
 place-top: floorplan-top
 	$(TOP_ORFS) place
+	rm -rf $(TOP_BUILD)/reports/placed
 	for sdc in $(TOP_SDC); do \
-	  CHECK_SLOW_LIBS="$(call top_setting,SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(call top_setting,FAST_LIB_FILES)" \
-	  CHECK_ODB=$(TOP_BUILD)/results/3_place.odb CHECK_SDC=$$sdc CHECK_REPORT_DIR=$(TOP_BUILD)/reports/placed \
-	    openroad -exit -no_init -threads $(TOP_CORES) flow/common/check_placed.tcl \
-	    > $(TOP_BUILD)/logs/check_placed_$$(basename $$sdc .sdc).log || exit 1; \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(call top_setting,SLOW_LIB_FILES)" ;; \
+	      fast) libs="$(call top_setting,FAST_LIB_FILES)" ;; \
+	    esac; \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    CHECK_ODB=$(TOP_BUILD)/results/3_place.odb CHECK_SDC=$$sdc CHECK_REPORT_DIR=$(TOP_BUILD)/reports/placed \
+	      openroad -exit -no_init -threads $(TOP_CORES) flow/common/check_placed.tcl \
+	      > $(TOP_BUILD)/logs/check_placed_$$(basename $$sdc .sdc)_$$corner.log || exit 1; \
+	  done; \
 	done
 	cat $(TOP_BUILD)/reports/placed/func.txt $(TOP_BUILD)/reports/placed/shift.txt $(TOP_BUILD)/reports/placed/capture.txt
 
