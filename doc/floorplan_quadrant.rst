@@ -72,30 +72,33 @@ positions of all four placements rest on it.
 Pins are placed by a script that finds each group of ports by name and lays
 it on consecutive routing tracks. Vertical pins are on met2 (pitch 0.46 um)
 and horizontal pins on met3 (pitch 0.68 um). The groups, their edges and
-their positions along the edge, from the west end or from the south end,
-are given in the following table.
+their place along the edge, from the west end or from the south end, are
+given in the following table. Every pin's track and position is listed in
+the Kylite-TRG partition pin order.
 
-===========================================  ======  =====  ================  ========
-Group                                        Edge    Pins   Position (um)     Spacing
-===========================================  ======  =====  ================  ========
-``pix_valid``, ``pix_sof``, ``pix_abort``,   north   35     20 to 51          2 tracks
+===========================================  ======  =====  ===================  ========
+Group                                        Edge    Pins   Place on the edge    Spacing
+===========================================  ======  =====  ===================  ========
+``pix_valid``, ``pix_sof``, ``pix_abort``,   north   35     from 20 um           2 tracks
 ``pix_data``
-``cfg_*``                                    north   151    261 to 399        2 tracks
-``cand_*``                                   north   132    520 to 641        2 tracks
-``st_wr_*``                                  west    73     234 to 332        2 tracks
-``st_rd_*``                                  west    73     334 to 431        2 tracks
-``rst_n``, ``scan_en``, ``test_mode``,       west    11     20 to 34          2 tracks
+``cfg_*``                                    north   151    centred              2 tracks
+``cand_*``                                   north   72     ending 20 um from    2 tracks
+                                                            the east end
+``st_wr_*``, ``st_rd_*``                     west    146    centred              2 tracks
+``rst_n``, ``scan_en``, ``test_mode``,       west    11     from 20 um           2 tracks
 ``scan_in``, ``scan_out``
-``xh_*``                                     east    40     313 to 353        pairs
-``xv_*``                                     south   112    292 to 368        pairs
-``xd_*``                                     south   24     625 to 641        pairs
-``clk``                                      south   1      651               single
-===========================================  ======  =====  ================  ========
+``xh_*``                                     east    40     centred              pairs
+``xv_*``                                     south   112    centred              pairs
+``xd_*``                                     south   24     ending 20 um from    pairs
+                                                            the east end
+``clk``                                      south   1      10 um from the       single
+                                                            east end
+===========================================  ======  =====  ===================  ========
 
 The north edge faces the north arm, where the ingress arrives from the west
 strip and the first merge lies between NW and NE. The state pins are centred
 on the west edge. Under MX they keep their distance from the inner edge, so
-the SW state bus leaves SW 234 to 431 um below the channel and then passes
+the SW state bus leaves SW near the middle of its west edge and then passes
 the channel and the height of NW before it reaches the north arm.
 
 On the three exchange groups, input bit k and output bit k sit on adjacent

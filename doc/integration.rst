@@ -14,30 +14,159 @@ Kylite-TRG integration notes
 2870 x 2615 um. The north-east notch of 956 x 1046 um (x >= 1914 um,
 y >= 1569 um) is kept free of cells and of wiring on every layer for the
 chip's high-voltage control and housekeeping ADC. The block routes met1 to
-met5, and met5 carries power only. The floorplan note gives the regions and
-the derivation of the sizes.
+met5, and met5 carries power only. The regions are given in the
+Kylite-TRG floorplan note, and the sizes are derived in section 12 of the
+specification.
 
 2 Views
 =======
 
-The hand-off views are built by make from the committed sources. They are
-given in the following table.
+The hand-off views of both levels are built by ``make views`` from the
+final databases, without hand edits, and are written to ``VIEWS_DIR``
+(``build/views`` by default). The sources are given by three make
+variables: ``TOP_BUILD``, the top's run (``build/kylite_trg``),
+``TOP_VIEWS``, the SRAM and partition views that the top was built on
+(``$(TOP_BUILD)/views``), and ``QUADRANT_RESULTS``, the partition's
+results (``build/trg_quadrant/results``). The file ``manifest.txt`` gives
+the commit, the source of each view and its SHA-256 sum. The views are
+given in the following table, with the checks of section 2.2 that stand
+for them.
 
-==================  ===================================================  ==========================
-View                Content                                              Level
-==================  ===================================================  ==========================
-GDS                 assembled layout, one partition GDS in four places   top
-LEF                 abstract with pins, obstructions and supply pins     partition and top
-Liberty             one file per corner (slow, typical, fast), each      partition and top
-                    written in a session of its own
-Verilog netlist     final netlist with scan                              partition and top
-SPEF                extracted parasitics per corner                      partition and top
-SDC                 constraints by mode (``func``, ``shift``,            partition and top
-                    ``capture``)
-==================  ===================================================  ==========================
+=========  ==================================  ===================================================  ===========================
+View       Files                               Made from                                            Checks
+=========  ==================================  ===================================================  ===========================
+GDS        ``kylite_trg.gds``                  the top's ``6_final.gds``, merged with the SRAM and  ``instances``, ``pins``,
+                                               partition GDS                                        ``outline``
+GDS        ``trg_quadrant.gds``                the partition's ``6_final.gds``                      ``pins``
+LEF        ``kylite_trg.lef``                  ``write_abstract_lef`` on the top's                  ``ports``, ``pins``,
+                                               ``6_final.odb``, with antenna areas and the L        ``outline``
+                                               outline
+LEF        ``trg_quadrant.lef``                the partition flow's abstract                        ``ports``, ``pins``,
+                                                                                                    ``same``
+Liberty    ``kylite_trg_CORNER.lib``           ``write_timing_model`` on the top's                  ``timing``
+                                               ``6_final.odb``, one session a corner
+Liberty    ``trg_quadrant_CORNER.lib``         the partition flow's views                           ``timing``, ``same``
+Netlist    ``kylite_trg.v``,                   ``write_verilog`` on each ``6_final.odb``            ``ports``, ``spef``
+           ``trg_quadrant.v``
+SPEF       ``kylite_trg_CORNER.spef``,         OpenRCX on each ``6_final.odb``                      ``spef``, ``timing``
+           ``trg_quadrant_CORNER.spef``
+SDC        ``sdc/kylite_trg/MODE.sdc``,        ``constraints/``, with the partition's               ``timing`` (``func``)
+           ``sdc/trg_quadrant/MODE.sdc``       ``budgets.tcl``
+=========  ==================================  ===================================================  ===========================
 
-The SRAM views are the kit's. Their Liberty is typical only, so timing
-across the SRAM pins is an estimate at the slow and fast corners.
+2.1 Corners and sessions
+------------------------
+
+Each level is extracted in an OpenROAD session of its own for each
+corner, with the kit's OpenRCX rules and its cut resistances (mcon 9.3,
+via 4.5, via2 and via3 3.41, via4 0.38 ohm). The top's session then reads
+the SPEF back and writes its Liberty view, and its slow session also
+writes the LEF view and both netlists. The corners are given in the
+following table.
+
+======  ============================  ===========  ===================================
+Corner  Cell library                  OpenRCX      SRAM view
+======  ============================  ===========  ===================================
+slow    ``sky130_fd_sc_hd__ss_100C``  ``max``      typical (``TT_1p8V_25C``)
+        ``_1v60``
+typ     ``sky130_fd_sc_hd__tt_025C``  ``nom``      typical
+        ``_1v80``
+fast    ``sky130_fd_sc_hd__ff_n40C``  ``min``      typical
+        ``_1v95``
+======  ============================  ===========  ===================================
+
+The SRAM has a typical Liberty view only, so the top's slow and fast
+Liberty views, and every top timing figure at those corners, are
+estimates.
+
+The top's Liberty views are timed with the ``func`` constraints after
+the clock tree, with propagated clocks. The constraints drive every input
+from a ``buf_4``, and the clock ports are left out of that while the view
+session reads them, because the model would count the driver into each
+arc and the chip's own clock buffer would be counted again. The data
+inputs keep the driver, so their setup and hold arcs include its delay.
+The arcs are written without the 5% derates, which the user of a view
+applies. Each output's clock-to-output table already holds the wire
+inside the block, and the view also gives that wire's capacitance as the
+pin's, so a timer that adds it reads the arrival up to 0.2 ns later at
+the slow corner than flat timing does (top run top17r1, ``trig_valid``).
+
+The LEF view has the pins, the power pins on met5 and one obstruction a
+layer, nwell to met5, in the shape of the L. The notch is therefore free
+on every layer. The outline is also given by an ``OVERLAP`` polygon in an
+``OBS`` statement of its own, because ``SIZE`` can only give the bounding
+rectangle. The kit's technology LEF has no ``OVERLAP`` layer, and
+OpenROAD then reports ``ODB-0176`` and ignores only that statement. A
+tool that is to read the outline needs ``LAYER OVERLAP TYPE OVERLAP ;
+END OVERLAP`` in its technology LEF. Each input pin carries the gate
+area of the pins that it drives (``ANTENNAGATEAREA``) and each output the
+diffusion area of its driver (``ANTENNADIFFAREA``), from the cell, SRAM
+and partition LEFs. ``apb_paddr[1:0]`` drive nothing and carry none.
+
+The netlists leave out the fill, decap and tap cells. They keep the
+antenna diodes, which the flow's own ``6_final.v`` omits, because the
+SPEF loads the diodes' pins.
+
+2.2 Checks
+----------
+
+``make check-views`` checks each view against what it stands for with
+OpenSTA, KLayout and Yosys, and runs at the end of ``make views``. It
+prints PASS or FAIL for each item and fails when an item fails or a check
+cannot run. The checks are given in the following table.
+
+===============  ============================================================================
+Check            Pass condition
+===============  ============================================================================
+``timing``       At each corner, each Liberty view, timed as a cell in a wrapper, agrees with
+                 its level's netlist and SPEF within 20 ps or 5%, whichever is larger. The
+                 netlist is timed with the view session's constraints, without derates, with
+                 an input delay of 0 on one clock at a time and the constraints' 20 fF
+                 loads. The setup and hold values of each input and the clock-to-output time
+                 of each output are compared, on the first and last bit of the port groups
+                 listed in ``flow/views.mk``, for ``clk`` and ``pclk``.
+``spef``         Reading the SPEF on the netlist gives no warning, and no driver is
+                 partially annotated.
+``ports``        The LEF view's signal pins are the netlist's ports, with the same
+                 directions.
+``pins``         Each LEF pin rectangle is a pin shape (``metN.pin``) on the same layer in the
+                 GDS's top cell, each pin has a label (``metN.label``) with its name inside
+                 one of them, and the top cell has no other pin shape.
+``instances``    The top cell places ``trg_quadrant`` four times and the SRAM eight times.
+``outline``      The ``OVERLAP`` polygon spans ``SIZE``, each layer's obstruction is the
+                 same polygon, and the GDS has no shape outside it.
+``same``         The partition views that the top was built on are the handed-off ones.
+===============  ============================================================================
+
+``make check-views-bad`` damages the views with
+``tests/cases/views_bad.py`` and passes only when each check fails on its
+damage at the slow corner. The script moves one top pin by 5 um and
+renames another, widens the outline to the whole die, scales one top
+input's constraint arcs by 1.5 and one output's delays in each level by
+1.2, removes one SRAM from the GDS, renames one partition pin and renames
+one net in the partition's SPEF.
+
+2.3 Results
+-----------
+
+The views of partition run q10 and top run top17r1 were built in about
+three minutes on 3 threads, and their checks took under two minutes. The
+results are given in the following table.
+
+========================  =======  ======  ==================================================
+Check                     Passed   Failed  Failures
+========================  =======  ======  ==================================================
+``timing``, top           144      0
+``timing``, partition     99       18      setup and hold of inputs at slow (up to 46 ps)
+                                           and fast (up to 29 ps), views timed on the
+                                           flow's one ``6_final.spef`` at every corner
+``spef``                  6        0
+``ports``, ``pins``       4        0
+``instances``, ``same``   6        0
+``outline``               0        1       metal fill of met1 to met5 in the notch (about
+                                           185,000 polygons a layer on met1 to met4), and
+                                           the die boundary (235/4) and layer 14/0 over it
+========================  =======  ======  ==================================================
 
 3 Pins
 ======
@@ -48,7 +177,39 @@ vertical channel between the partition cluster and the east arm. The port
 budgets of the specification apply at these pins with a
 ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load.
 
-4 Clocks and resets
+4 Partition pins
+================
+
+The block contains four copies of one partition layout, ``trg_quadrant``,
+placed NW in R0, NE in MY, SW in MX and SE in R180. Its pins are listed by
+edge, in order and with their tracks, in the Kylite-TRG partition pin
+order (``doc/pin_order.rst``). That table is generated by
+``scripts/pin_table.py`` from the partition's abstract, together with the
+edge that each R0 edge becomes under each orientation.
+
+The outer edges of R0 are north and west. The north edge holds the
+ingress, configuration and candidate pins, and faces the north band in NW
+and NE and the south strip in SW and SE. The west edge holds the state
+memory, reset and test pins, and faces the west strip in NW and SW and
+the vertical channel in NE and SE. The inner edges hold the exchange
+between neighbours: the horizontal exchange (``xh_*``) on the east edge,
+the vertical exchange (``xv_*``) on the south edge, and the diagonal
+exchange (``xd_*``) and ``clk`` at the south-east corner, which every
+orientation puts at the centre of the cluster.
+
+A mirror keeps every coordinate along its axis, so the two partitions on
+either side of a channel present the same pin order to it. On each
+exchange edge, input bit k stands one track from output bit k, and a
+free track follows each pair. Each output therefore faces its
+neighbour's input of the same bit one track away and crosses the channel
+with a one-pitch jog, and the free track takes the vias of the two jogs
+that cross. The diagonal pairs meet in the same way through the cluster
+centre. The partition is a whole number of met2 pitches wide and met3
+pitches high, and its origins lie on those grids, so every mirrored pin
+stays on the top's routing tracks. The script checks all of this on the
+abstract and writes no table when a check fails.
+
+5 Clocks and resets
 ===================
 
 ``clk`` (80 MHz) and ``pclk`` (25 MHz) are asynchronous. Each reset is
@@ -56,7 +217,7 @@ asserted asynchronously and released through the block's own
 synchronisers. The minimum length of each reset is given in section 8 of
 the specification.
 
-5 Power
+6 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``, to which the cells'
@@ -66,9 +227,29 @@ met5 straps from supply pads every 217.6 um along the four outer edges of
 the L, and none along the notch. The static drop limit at the top is 2.0%
 of the supply, and the partition's own 1.0% adds to it.
 
-6 Test
+7 Test
 ======
 
 The block has eight scan chains from ``scan_in`` to ``scan_out``. Shift runs
 at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens every
 clock gate and bypasses the reset synchronisers.
+
+Each chain passes through two partition chains and then a segment of the
+top's own registers, as section 9.3 of the specification gives. After
+global placement the partition's last chain output is taken off the port
+and the top's registers are inserted there. The ``clk`` registers are
+ordered in rows of 30 um from north to south and cut into eight runs, and
+the southern run goes to ``scan_out[5]``, which is constrained against
+``pclk``. The top segments of run t12 are given in the following table.
+
+=================  ====================================================
+Chains             Top segment
+=================  ====================================================
+0 to 4, 6, 7       431 to 437 ``clk`` registers each
+5                  437 ``clk`` registers, ``scan_lockup_pclk``, 93
+                   ``pclk`` registers
+=================  ====================================================
+
+The lockup latch is clocked by the last ``clk`` register's clock. The
+SRAM address registers are ``sdfxtp_4``, so the next register's scan
+input adds a short wire to each driver chain's first net.

@@ -226,6 +226,13 @@ exactly 144 beats. A 145th beat finds no frame open and is a stray beat. An earl
 the beats that follow it are stray until the next ``sof`` that finds the
 ingress ARMED.
 
+Each partition takes its frame controls (``pix_valid``, ``pix_sof`` and
+``pix_abort``) from a copy of its own of the ``valid`` and ``sof`` input
+registers and of the state machine, placed beside its pixel pins, since
+one copy cannot reach the four partitions within their input budget
+(section 7.4). The four copies see the same inputs and reset, so they are
+always in the same state. The first copy gives the status bits.
+
 5.2 Dropped frames
 ------------------
 
@@ -395,6 +402,63 @@ words (22, 4), (22, 5), (23, 4) and (23, 5) ready. Row 0's beats and beat
 the last beat, which leave in the next 7 cycles, while the next frame's
 first 7 beats make no word.
 
+7.4 Port budgets of the partition
+---------------------------------
+
+Every data port of the partition is registered inside it, so each port path
+has one register inside and one at the top or in the neighbouring
+partition. The top owns a budget ``D`` beyond each pin, counted from the
+mean clock arrival at the partition's registers, and the partition keeps
+``T - U - D`` of the period ``T`` (12.5 ns) less the setup uncertainty
+``U`` (0.375 ns). One set of budgets serves all four placements, since the
+mirrored layouts have the same paths inside.
+
+The exchange sets the budgets. An exchange path leaves one partition by an
+output and enters its neighbour by an input across a channel of about
+0.05 ns, so ``D_in + D_out`` must be at least ``T - U`` + 0.05 ns, which
+is 12.18 ns. Half the period on each side, 6.25 ns, meets it with 0.32 ns
+to spare. Every other group is held to the same 6.25 ns, because the
+floorplan puts the top's end of each path close enough that its estimate
+at the slow corner stays within it. The groups, the top's end of their
+paths and that estimate are given in the following table. The estimates
+count 0.3 ns per 100 um of buffered wire at the slow corner and 0.3 ns for
+the skew between the top's register and the partition's mean arrival.
+
+==============  ======  ===================================  ================================  ========
+Group           Dir     Top's end of the path                Outside path, slow estimate       ``D``
+==============  ======  ===================================  ================================  ========
+``pix_valid``,  in      the quadrant's own copy of the       1.0 ns clock to output, 1.5 ns    6.25 ns
+``pix_sof``,            ingress registers and state          state machine, 0.6 ns wire,
+``pix_abort``           machine, beside the pixel pins       3.4 ns in all
+``pix_data``    in      the ingress data register, between   1.0 ns and up to 1.0 mm of        6.25 ns
+                        the west pins and the partition      repeaters, 4.3 ns
+``cfg_*``       in      the quadrant's configuration bank    1.0 ns and up to 600 um,          6.25 ns
+                        in the channels beside it            3.1 ns
+``cand_*``      out     the candidate register beside the    a 40 um channel and one           6.25 ns
+                        first merge                          register's setup, 0.6 ns
+``st_rd_data``  in      the read data register beside the    1.0 ns and up to 3.0 mm of        6.25 ns
+                        pair's ``dout1`` edge                ``buf_16``, 4.3 ns
+``st_rd_*``,    out     the SRAM pin driver registers        up to 3.0 mm of ``buf_16``,       6.25 ns
+``st_wr_*``             beside the pair                      3.3 ns
+``x*_in_*``     in      the neighbour's output register      the neighbour's own share,        6.25 ns
+                                                             by the exchange bound
+``x*_out_*``    out     the neighbour's input register       as for the inputs                 6.25 ns
+``rst_n``       in      the core reset synchroniser          up to 1.0 mm of repeaters,        6.25 ns
+                                                             4.3 ns
+``scan_*``      both    the top's chain links and ports      shift only, at 50 ns              6.25 ns
+==============  ======  ===================================  ================================  ========
+
+The ``shift`` and ``capture`` modes keep the functional budgets at their
+50 ns period, which every group meets with room. ``scan_en`` and
+``test_mode`` are held by case analysis in those modes and have no budget.
+The minimum delays are zero, so each partition meets hold on its own side
+of every port. Every input is driven by a ``buf_4`` and every output
+carries 20 fF, a ``buf_4`` and up to 80 um of channel wire. The three SDC
+files of the partition take the budgets from one file,
+``constraints/trg_quadrant/budgets.tcl``. Flat timing compares each
+port's delay, found across both levels in every placement, corner and
+mode, with its budget.
+
 8 Resets
 =========
 
@@ -423,12 +487,15 @@ need to pass the assertion into both domains.
 -------------------
 
 ``clk`` enters on the south edge below the vertical channel between the
-partition cluster and the east arm. A trunk runs up the channel to the
-centre of the cluster, where the four partitions' clock pins meet, since
-the mirrored placements put every partition's clock pin at its inner
-corner. The top's own registers and the SRAM clock pins hang on branches
-balanced to the partitions' internal insertion delay, so that the port
-registers on both sides of every boundary see nearly the same arrival.
+partition cluster and the east arm, where one buffer takes the port's
+load. A trunk runs up the channel to the centre of the cluster, where the
+four partitions' clock pins meet, since the mirrored placements put every
+partition's clock pin at its inner corner. A second trunk beside it ends
+at the point of the cluster channel nearest the centroid of the top's
+registers, where the root of the top's tree stands. The top's own
+registers and the SRAM clock pins hang on that tree, which is balanced to
+the partitions' internal insertion delay, so that the port registers on
+both sides of every boundary see nearly the same arrival.
 ``pclk`` serves only the APB slave. Wide register banks with one enable are
 clock-gated by the kit's integrated gate, whose test enable is
 ``test_mode``.
@@ -447,8 +514,12 @@ top, because the drops of the two levels add. Each SRAM counts 4 mW.
 
 Every register is scanned. The partition has four chains and the top eight
 scan ports, and each top chain passes through two partition chains before
-the top's own registers. Chains stay within one clock domain and never end
-on a synchroniser's first stage. In ``shift`` mode ``scan_en`` and
+the top's own registers. Every chain stays within the ``clk`` domain
+except top chain 5, which ends on the 93 ``pclk`` registers of the APB
+slave behind a lockup latch (``sky130_fd_sc_hd__dlxtn_1``), since the APB
+domain has no scan port of its own. The latch is open while ``clk`` is
+low, so a ``pclk`` edge that comes with the ``clk`` edge still takes the
+previous bit. No chain ends on a synchroniser's first stage. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1, in ``capture`` mode ``scan_en`` is 0 and ``test_mode``
 1, and both clocks run at 50 ns. ``test_mode`` opens every clock gate and
 bypasses the reset synchronisers.
@@ -476,3 +547,255 @@ synthesised netlist (run record top_signoff_1), so every assertion of
 the partition is now disabled while ``rst_n`` is low. It changes no
 logic, and the partition signed off again on it (run record
 quadrant_signoff_1).
+
+12 Floorplan derivations
+========================
+
+The floorplan itself is described in the Kylite-TRG floorplan note. The
+sizes below are those of the partition outline of 649.06 x 647.36 um.
+
+12.1 Die
+--------
+
+The die was sized for a partition of up to 669.30 x 669.12 um (1455
+sites by 246 rows). The scripts read the partition's size from its
+abstract, and a smaller partition leaves its spare to the vertical
+channel and the north band, which carry the longest runs. The placement
+script stops when the vertical channel is narrower than 200 um.
+
+The width follows from the south row of the L, as given in the following
+table.
+
+====================================================  ==========
+Item                                                  Width (um)
+====================================================  ==========
+Core inset, 22 sites                                  10.12
+West strip                                            199.64
+Cluster, two partitions and one channel               1337.68
+Vertical channel                                      260.36
+East arm, one SRAM pair                               1019.36
+Outer halo and driver room of the east pair           32.20
+Core inset                                            10.64
+Die                                                   2870.00
+====================================================  ==========
+
+The height follows from the west column of the L, as given in the
+following table.
+
+====================================================  ===========
+Item                                                  Height (um)
+====================================================  ===========
+Core inset, 4 rows                                    10.88
+South strip                                           139.40
+Cluster, two partitions and one channel               1334.16
+North band                                            203.24
+North arm, two pairs and four register bands          915.36
+Core inset                                            11.96
+Die                                                   2615.00
+====================================================  ===========
+
+The cluster blocks met1 to met4. The west strip therefore carries the NW
+and SW state buses (146 wires each) north past the cluster, and the
+vertical channel carries the NE and SE state buses from the partitions'
+east pins to the SRAMs' data edges together with every net between the
+north band and the south-east area. The north band holds the NW and NE
+configuration banks and first merge and carries the nets from the north
+arm to the vertical channel and the west strip. The widths of the three
+were set by the global routes of runs t7 to t12 (run record
+floorplan_history).
+
+The notch takes a third of the width and 40% of the height. Its lower
+edge at 1569 um clears the cluster, which ends at 1484.44 um, and the
+east arm's upper register band ends there. The east arm is placed from
+the notch downwards, which leaves the south-east area below it for the
+final merge and the APB logic.
+
+12.2 Mirroring and channels
+---------------------------
+
+A mirrored copy keeps its pins on the top's routing tracks only if the
+partition is a whole number of met2 pitches (0.46 um) wide and met3
+pitches (0.68 um) high, and if its origin lies on the same grids. The
+outline is 1411 met2 pitches by 952 met3 pitches. The partition origins
+step by whole pitches, so the channels are 39.56 um (86 met2 pitches)
+between the columns and 39.44 um (58 met3 pitches) between the rows,
+the widest within the 40 um limit. Each clock pin lies 10 um from the
+R0 south-east corner of its partition, so the four meet at the cluster
+centre.
+
+12.3 SRAM pairs
+---------------
+
+An SRAM is 479.78 x 397.5 um. A pair stands side by side with a 60 um
+gap (59.80 um on the met2 grid), which holds the port-1 address drivers
+and keeps other logic out, so a pair is 1019.36 um wide. Each macro has
+a 30 um register band on its ``dout1`` (north) and ``din0`` (south)
+edge, so two stacked pairs need 2 x 397.5 + 4 x 30 = 915 um, or
+915.36 um on the met3 grid. The outer address edges and the gap carry
+20 um soft halos. Only R0, MX, MY and R180 are used, because the macros'
+vertical met4 supply rings must cross the top's horizontal met5 straps.
+
+The kit's Liberty limits the address and mask pins to 0.04 ns of slew,
+measured from 10% to 90%, which is 0.030 ns in the cell library's terms.
+Every address pin therefore has its own ``dfxtp_4``, ``inv_16`` and
+``clkinv_16``, and every mask pin a ``clkinv_16`` with a constant input.
+After the power grid the chains are traced from the pins, and every
+``clkinv_16`` is fixed in the free site nearest its pin before any other
+cell, so that the four ``addr1`` pins 0.68 um apart on the south edge get
+the four rows nearest the macro. Each ``inv_16`` is then fixed next to
+its ``clkinv_16``, and each register next to its ``inv_16``. The nets
+between them are held from buffering through every repair. At placement
+the worst pin sees 0.0377 ns at the slow corner (run top_place_6).
+
+12.4 Floorplan targets
+----------------------
+
+The placed top is held to the targets given in the following table.
+
+=====================  ========================================================
+Target                 Rule
+=====================  ========================================================
+Notch                  Hard blockage and obstructions on met1 to met5, no row,
+                       cell, wire or pin inside it
+Channels               Both partition channels wider than 0 and at most 40 um
+Orientation            Every macro in R0, MX, MY or R180, partitions NW R0,
+                       NE MY, SW MX and SE R180
+Clock corner           Every partition clock pin within 60 um of the cluster
+                       centre
+Pin sides              ``pix_*`` west, every other signal port south, ``clk``
+                       below the vertical channel
+Routing layers         Signals at most met4, no signal shape or pin on met5,
+                       both supplies on met5
+SRAM drivers           Every address and mask pin driven by a ``clkinv_16``
+                       within 30 um
+SRAM driver chains     Every address pin with its own register and ``inv_16``,
+                       each within 20 um of the cell that it drives
+=====================  ========================================================
+
+12.5 Wire parasitics of the estimates
+-------------------------------------
+
+The top's placement, clock-tree and global-route repair estimate wire
+parasitics from a resistance and capacitance per um of each layer and per
+via, and at placement per um of each net's Steiner tree. The platform's
+values were correlated on other designs. On the routed top of run t13 the
+global route's estimate with those values read setup 1.05 ns better than
+sign-off's extraction, as the median over the 200 worst endpoints, and the
+slew of nets of 500 um and longer at 0.80 of the extracted value. The
+flow's values are therefore fitted to the extraction of run t13 at the slow
+and fast corners by ``scripts/wire_rc.py``, which writes
+``flow/kylite_trg/wire_rc.tcl``.
+
+Every signal and clock net with at least 20 um of routed wire, 15,931 nets,
+gives its routed length on each layer and its vias from the layout, and its
+total capacitance and resistance from the extraction. The capacitance
+includes coupling and excludes pins. Capacitance per um of each layer, with
+a share per pin for the access stubs, and resistance per um of each layer
+and per via are fitted by least squares weighted to relative error. The pin
+share (0.07 fF at the slow corner) is left out of the flow's values. The
+resistance fit leaves 0.4% rms, and the capacitance fit 14% rms, because
+coupling depends on each net's neighbours. The layers met5 and via4 carry
+no signal wires and keep the platform's values.
+
+The fitted layer values are given against the platform's in the following
+table.
+
+=====  ===========  ===========  ===========  ============  ============  ============
+Layer  C slow       C fast       C platform   R slow        R fast        R platform
+       (fF/um)      (fF/um)      (fF/um)      (ohm/um)      (ohm/um)      (ohm/um)
+=====  ===========  ===========  ===========  ============  ============  ============
+met1   0.187        0.157        0.172        1.670         0.939         0.893
+met2   0.169        0.136        0.136        1.667         0.938         0.893
+met3   0.227        0.190        0.215        0.234         0.128         0.157
+met4   0.204        0.172        0.148        0.231         0.126         0.157
+=====  ===========  ===========  ===========  ============  ============  ============
+
+Every via on a signal net has a single cut. The via resistances are given
+in the following table, in ohms per via.
+
+=====  ==========  ==========  ==========
+Via    Slow        Fast        Platform
+=====  ==========  ==========  ==========
+mcon   9.38        9.35        9.25
+via    4.79        4.66        4.50
+via2   3.57        3.49        3.37
+via3   3.49        3.45        0.38
+=====  ==========  ==========  ==========
+
+The slow corner's wire resistance is about 1.8 times the fast corner's. The
+platform's via3 value is a ninth of the kit's 3.41 ohm per cut, which the
+extraction uses.
+
+At placement a net's wire is estimated on its Steiner tree, which the
+routed top exceeds by 9% on average. The trees are built on the pins of the
+routed layout, because the ECO added and moved cells after placement. The
+extracted totals of every net with a tree of 20 um or longer are fitted
+against its tree length through the origin, so that the long nets weigh
+most. The values are given in the following table, with the platform's met1
+values for signals and the met4 values that the clock-tree stage sets for
+clocks.
+
+======  ======  ==============  ==========  ==========
+Nets    Count   Values          C (fF/um)   R (ohm/um)
+======  ======  ==============  ==========  ==========
+Signal  15,346  Slow            0.217       1.478
+Signal  15,346  Fast            0.180       0.899
+Signal  15,346  Platform, met1  0.172       0.893
+Clock   583     Slow            0.239       0.891
+Clock   583     Fast            0.201       0.624
+Clock   583     Platform, met4  0.148       0.157
+======  ======  ==============  ==========  ==========
+
+The effect was measured on the routed top of run t13 with the flow's views
+and functional constraints, the slow and fast corners in one session. Each
+estimate was made once with the platform's values and once with the fitted
+ones, and sign-off's extraction was read in the same setting. A slack above
+extraction is the estimate's slack less the extracted slack, as the median
+over the 200 endpoints with the least extracted slack. The slew ratios are
+the estimate's worst load slew over the extracted one, taken over the 1,531
+nets of 500 um and longer. For clocks, the placement estimate with the
+platform's values takes the met4 values that the clock-tree stage sets. The
+results are given in the following table, in which a dash marks a figure
+that does not apply.
+
+=================================  =========  =========  =========  =========  ==========
+Figure                             Global     Global     Placement  Placement  Extraction
+                                   route,     route,     platform   fitted
+                                   platform   fitted
+=================================  =========  =========  =========  =========  ==========
+Setup WNS, slow (ns)               +0.02      -1.62      +0.69      -1.54      -1.85
+Setup TNS, slow (ns)               0.00       -21.68     0.00       -7.80      -19.92
+Hold WNS, fast (ns)                +0.22      +0.20      -0.16      +0.08      +0.20
+Setup above extraction (ns)        +1.05      +0.03      +1.42      +0.06      --
+Hold above extraction (ns)         +0.05      +0.04      -0.01      -0.01      --
+Pins over the slew limit           86         226        13         230        274
+Worst slew (ns)                    1.37       1.92       0.99       1.33       1.55
+Long-net slew ratio, median        0.80       0.95       0.70       0.92       --
+Long-net slew ratio, lowest tenth  0.65       0.83       0.48       0.61       --
+=================================  =========  =========  =========  =========  ==========
+
+Hold at the fast corner needs the fast corner's own values. With the slow
+corner's values at both corners, the global route's estimate read a hold
+WNS of +0.07 ns against +0.20 ns extracted.
+
+The largest misses left are long straight runs. The 15 data nets with the
+highest extracted slew are repeater nets of 1.4 to 2.0 mm, mostly on met1
+or met2, and the global route's estimate with the fitted values reads 0.54
+to 0.82 of their extracted slew at the load (net19279, 1,513 um, 0.74 ns
+against 1.34 ns). The extraction puts most of a straight segment's coupling
+capacitance on one of its end nodes, 0.28 of the 0.35 pF of net19279 at its
+load end behind 2.17 kohm, which no value per um can reproduce. The clock
+entry net (``clk_entry_net``) reads 1.92 ns against 1.48 ns extracted.
+
+The same fit on the partition's layout of run q10 (6,292 nets) gives 0.169,
+0.162, 0.208 and 0.173 fF/um on met1 to met4 at the slow corner, with
+resistances within 1% of the top's. With these values the partition's
+global-route estimate reads setup 0.36 ns worse than its extraction, as the
+median over the 200 worst endpoints, against 0.24 ns with the platform's
+values, and its placement estimate 0.38 ns against 0.11 ns. The global
+route's estimate with the fitted values counts 2.6 times the extracted
+capacitance on nets under 10 um and 1.6 times on nets of 10 to 20 um, which
+make up most of the partition's nets, and the platform's lower values
+offset part of that excess. On the top, nets of 200 um and longer are
+estimated within 2% of their extracted capacitance with the fitted values.
+The partition flow therefore keeps the platform's values.

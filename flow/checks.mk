@@ -142,3 +142,28 @@ flat-timing-dev:
 flat-timing-bad:
 	tests/cases/flat_timing_bad.sh --top-netlist build/flat/dev_run/top/kylite_trg.v \
 	  --top-spef-slow build/flat/dev_run/top/kylite_trg.spef
+
+# ======================================================================
+# Partition pin order
+# ======================================================================
+# The committed table in doc/pin_order.rst must match the partition's
+# abstract, and the check must reject a damaged abstract.
+PIN_ORDER_RUN ?= q11
+PIN_ORDER_BAD := build/pin_order
+
+.PHONY: pin-order pin-order-check pin-order-bad
+
+pin-order:
+	python3 scripts/pin_table.py $(QUADRANT_RESULTS)/trg_quadrant.lef --run $(PIN_ORDER_RUN) --output doc/pin_order.rst
+
+pin-order-check:
+	python3 scripts/pin_table.py $(QUADRANT_RESULTS)/trg_quadrant.lef --run $(PIN_ORDER_RUN) --output doc/pin_order.rst --check
+
+pin-order-bad:
+	mkdir -p $(PIN_ORDER_BAD)
+	python3 tests/cases/pin_order_bad.py $(QUADRANT_RESULTS)/trg_quadrant.lef $(PIN_ORDER_BAD)/trg_quadrant_bad.lef
+	@if python3 scripts/pin_table.py $(PIN_ORDER_BAD)/trg_quadrant_bad.lef --run bad > $(PIN_ORDER_BAD)/report.txt; then \
+	  echo "pin_table passed a damaged abstract"; exit 1; fi
+	@for target in tracks "pairs xh" "pairs xd" "facing NW-NE" "facing NW-SE"; do \
+	  grep "^FAIL $$target:" $(PIN_ORDER_BAD)/report.txt || { echo "pin_table missed the damage to $$target"; exit 1; }; done
+	@echo "pin_table rejected the damaged abstract"

@@ -10,7 +10,7 @@ Run top_cts_2: trunk, roots and balance
 1 Set-up
 ========
 
-The tree of run top_cts_1 was replaced by the structure of section 8 of
+The tree of run top_cts_1 was replaced by the structure of section 6 of
 the floorplan note, built in the clock hooks on the placed database of
 run top_place_7: an entry buffer at the ``clk`` pin, a trunk of eight
 ``clkbuf_16`` to the cluster centre for the four partition pins, a root

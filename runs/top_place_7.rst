@@ -36,7 +36,7 @@ command on its own.
 
 The top's registers became scan flops after the floorplan (3,058 of
 them), and the eight top segments were stitched after global placement
-(section 9 of the floorplan note). Synthesis gave 8,637 cells, against
+(specification, section 9.3, and integration notes, section 7). Synthesis gave 8,637 cells, against
 9,489 at depth 4.
 
 3 Result

@@ -41,7 +41,7 @@ Iteration   Overflow          Overflow in cells of zero capacity
 
 Most of the overflow lies in cells of zero capacity, where the router
 has pushed wires over a macro because no free track was left around it.
-Sorted by region with the floorplan note's extents, the overflow of
+Sorted by region with the extents of that run's floorplan, the overflow of
 iteration 10 is given in the following table.
 
 =====================================  ===========  ========

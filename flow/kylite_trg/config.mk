@@ -57,7 +57,7 @@ export CORNERS = slow fast
 export DIE_AREA  = 0 0 2870 2615
 export CORE_AREA = 10.12 10.88 2859.36 2603.04
 
-# Regions, in um from the core's edges (derived in the floorplan note)
+# Regions, in um from the core's edges (derived in the specification, section 12)
 export TOP_WEST_STRIP    = 200
 export TOP_SOUTH_STRIP   = 140
 export TOP_CHANNEL       = 40
@@ -122,13 +122,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 
-# Antennas are repaired on the global routes by global_route.tcl, with
-# 30% margin on the ratio, and what the detailed route leaves by
+# Antennas are repaired on the global routes by global_route_antenna.tcl,
+# with 10% margin on the ratio, and what the detailed route leaves by
 # eco_antenna.tcl. The flow's own repairs are not used.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export TOP_ANTENNA_ITERATIONS       = 5
-export TOP_ANTENNA_MARGIN           = 30
+export TOP_ANTENNA_ITERATIONS       = 3
+export TOP_ANTENNA_MARGIN           = 10
 
 # ======================================================================
 # ECO on the routed database (eco.tcl, eco_route.tcl)

@@ -113,12 +113,15 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_ORFS) cts
 
-# Global route by the top's own stage, then the flow's detailed route.
+# Global route by the top's own stage, antenna diodes on it in a session of
+# their own, then the flow's detailed route.
 # The run target pipes the log through tee, so each stage is judged by
 # the database that it writes.
 route-top: cts-top
-	rm -f $(TOP_BUILD)/results/5_1_grt.odb
+	rm -f $(TOP_BUILD)/results/5_1_grt_global.odb $(TOP_BUILD)/results/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $(TOP_BUILD)/results/5_1_grt_global.odb
+	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 	test -s $(TOP_BUILD)/results/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route
 

@@ -54,21 +54,28 @@ if {$::env(VIEW_LEF) ne ""} {
   close $channel
 
   # Antenna figures by port
+  # An input's diffusion is that of the partition's own diodes on the
+  # port net. Left out, the top sees the pin unprotected and adds diodes.
   set areas [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
-    set total 0.0
+    set gate 0.0
+    set diffusion 0.0
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal] != ($kind eq "ANTENNADIFFAREA")} continue
       set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-      if {[dict exists $figures $key $kind]} {
-        set total [expr {$total + [dict get $figures $key $kind]}]
+      if {[$bterm getIoType] eq "INPUT" && [dict exists $figures $key ANTENNAGATEAREA]} {
+        set gate [expr {$gate + [dict get $figures $key ANTENNAGATEAREA]}]
+      }
+      set driving [$iterm isOutputSignal]
+      set diode [string match *__diode_* $key]
+      if {($driving || $diode) && [dict exists $figures $key ANTENNADIFFAREA]} {
+        set diffusion [expr {$diffusion + [dict get $figures $key ANTENNADIFFAREA]}]
       }
     }
-    if {$total > 0} {
-      dict set areas [$bterm getName] "$kind [format %.4f $total] ;"
-    }
+    set lines {}
+    if {$gate > 0} { lappend lines "ANTENNAGATEAREA [format %.4f $gate] ;" }
+    if {$diffusion > 0} { lappend lines "ANTENNADIFFAREA [format %.4f $diffusion] ;" }
+    if {[llength $lines]} { dict set areas [$bterm getName] $lines }
   }
 
   # Each figure after its pin's direction
@@ -82,7 +89,7 @@ if {$::env(VIEW_LEF) ne ""} {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
       set pin $name
     } elseif {[regexp {^(\s*)DIRECTION } $line -> indent] && [dict exists $areas $pin]} {
-      lappend written "$indent[dict get $areas $pin]"
+      foreach area [dict get $areas $pin] { lappend written "$indent$area" }
     }
   }
   set channel [open $::env(VIEW_LEF) w]
