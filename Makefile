@@ -155,6 +155,22 @@ cts-quadrant: place-quadrant $(QUADRANT_BUILD)/cts.stamp
 route-quadrant: cts-quadrant $(QUADRANT_BUILD)/route.stamp
 	$(QUADRANT_FLOW) route
 
+# ---- Repair on the routed partition's extraction -----------------
+# The result takes the place of the flow's 5_route.odb, from which the
+# finishing stage fills and streams the layout.
+QUADRANT_ECO := $(QUADRANT_RESULTS)/5_4_eco.odb
+
+$(QUADRANT_ECO): $(QUADRANT_RESULTS)/5_2_route.odb flow/trg_quadrant/eco.tcl
+	rm -f $@
+	$(QUADRANT_FLOW) run RUN_SCRIPT=flow/trg_quadrant/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_RCX_RULES=$(QUADRANT_RCX)
+	test -s $@
+	cp $@ $(QUADRANT_RESULTS)/5_route.odb
+
+.PHONY: eco-quadrant
+eco-quadrant: route-quadrant
+	$(MAKE) --no-print-directory $(QUADRANT_ECO)
+
 # ---- Fill, final report and GDS ----------------------------------
 # The stock layer map streams fill to the metal's own layer with
 # datatype 28. A copy maps it to the kit's fill layers.
@@ -175,7 +191,7 @@ $(QUADRANT_FILL): $(FLOW_HOME)/platforms/sky130hd/fill.json
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
 	  del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
-finish-quadrant: route-quadrant $(QUADRANT_LYT) $(QUADRANT_FILL)
+finish-quadrant: eco-quadrant $(QUADRANT_LYT) $(QUADRANT_FILL)
 	$(QUADRANT_FLOW) KLAYOUT_TECH_FILE=$(abspath $(QUADRANT_LYT)) FILL_CONFIG=$(abspath $(QUADRANT_FILL)) finish
 
 # ---- Views for the top -------------------------------------------

@@ -140,10 +140,11 @@ export TOP_ANTENNA_MARGIN           = 10
 # ECO_CLOCK_NET_SLEW get a repeater. The clk port registers more than
 # 0.3 ns ahead of their mean get a clkbuf_4, inside sign-off's 0.5 ns.
 # Slew and capacitance are repaired 20% inside the limits. In the first
-# round, setup is repaired with 0.2 ns and hold with 0.3 ns to spare,
-# because the global route reads the routed top's hold 0.26 to 0.38 ns
-# better than extraction does (run t12). Antenna diodes are sized for
-# 10% beyond the rule.
+# round, setup is repaired with 0.1 ns and hold with 0.15 ns to spare.
+# With the wire RC fitted to extraction the global route reads hold
+# within 0.05 ns of it (run t13), where the platform's values read it
+# 0.26 to 0.38 ns better (run t12). Antenna diodes are sized for 10%
+# beyond the rule.
 export ECO_ROUND                 ?= 1
 export ECO_INPUT                 ?= 5_2_route.odb
 export ECO_PARASITICS            ?= global_route
@@ -154,12 +155,13 @@ export ECO_CLOCK_NET_SLEW        ?= 99
 export ECO_PORT_SPREAD           ?= 0.3
 export ECO_SLEW_MARGIN           ?= 20
 export ECO_CAP_MARGIN             = 20
-export ECO_SETUP_MARGIN          ?= 0.2
-export ECO_HOLD_MARGIN           ?= 0.3
+export ECO_SETUP_MARGIN          ?= 0.1
+export ECO_HOLD_MARGIN           ?= 0.15
 export ECO_ANTENNA_ROUNDS        ?= 0
 export ECO_ANTENNA_MARGIN         = 10
 
 # ======================================================================
 # Finishing
 # ======================================================================
-export USE_FILL = 1
+export USE_FILL              = 1
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW)/fill_post.tcl

@@ -7,9 +7,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ======================================================================
 # SRAM clock pins
 # ======================================================================
-# Each SRAM clock pin joins the ungated leaf net of the top tree whose
-# buffer is nearest, so that the macro is clocked with the registers
-# beside it.
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed
+# from the net that feeds the nearest ungated leaf buffer of the top
+# tree, so that the macro is clocked with the registers beside it. Hung
+# on the leaf net itself, a pin up to 390 um away was clocked 2 ns after
+# the leaf's registers, at the slow corner with extracted wire values,
+# and its address failed hold by 0.5 ns.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -53,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 if {![llength $leaves]} { error "clock: no leaf net of the top tree found" }
+set ::sram_leaf_count 0
 foreach pin $sram_clock_pins {
   lassign $pin inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -69,9 +73,24 @@ foreach pin $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.0f um away" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+  set feed ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set feed [[[$leaf_iterm getInst] findITerm A] getNet] }
+  }
+  if {$feed eq "" || $feed eq "NULL"} { error "clock: no net feeds the leaf [$best getName]" }
+  set name clk_sram_[incr ::sram_leaf_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm X] connect $leaf_net
+  $iterm connect $leaf_net
+  puts [format "clock: %s/%s on %s from %s, %.0f um from its leaf" $inst_name $pin_name $name [$feed getName] \
+    [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # ======================================================================
 # Balance

@@ -21,6 +21,11 @@ if {$::env(VIEW_RCX_RULES) ne ""} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+
+  # The timer sees the extracted wires only once they are read back
+  set spef [file rootname $::env(VIEW_LIB)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
