@@ -254,17 +254,19 @@ clean-quadrant:
 # Every level
 # ==================================================================
 # From a clean checkout: the partition to its views and sign-off, the top
-# on those views to GDS and sign-off, then the own checks on both routed
-# levels, each with its damaged input. It runs outside CI.
+# on those views to GDS and sign-off, the hand-off views of both levels,
+# then the own checks on both routed levels, each with its damaged input.
+# It runs outside CI.
 OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
              flat-timing flat-timing-bad measure-targets measure-targets-bad \
              check-floorplan-quadrant-routed check-floorplan-quadrant-routed-bad \
              check-floorplan-top-routed check-floorplan-top-routed-bad bench-extra \
-             pin-order-check pin-order-bad
+             pin-order-check pin-order-bad check-views-bad
 
 .PHONY: signoff own-checks
 signoff: signoff-quadrant
 	$(MAKE) signoff-top
+	$(MAKE) views
 	$(MAKE) own-checks
 
 own-checks:

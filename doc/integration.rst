@@ -99,9 +99,10 @@ rectangle. The kit's technology LEF has no ``OVERLAP`` layer, and
 OpenROAD then reports ``ODB-0176`` and ignores only that statement. A
 tool that is to read the outline needs ``LAYER OVERLAP TYPE OVERLAP ;
 END OVERLAP`` in its technology LEF. Each input pin carries the gate
-area of the pins that it drives (``ANTENNAGATEAREA``) and each output the
-diffusion area of its driver (``ANTENNADIFFAREA``), from the cell, SRAM
-and partition LEFs. ``apb_paddr[1:0]`` drive nothing and carry none.
+area of the pins that it drives (``ANTENNAGATEAREA``), and each pin the
+diffusion area of its driver and of the antenna diodes on its net
+(``ANTENNADIFFAREA``), from the cell, SRAM and partition LEFs.
+``apb_paddr[1:0]`` drive nothing and carry none.
 
 The netlists leave out the fill, decap and tap cells. They keep the
 antenna diodes, which the flow's own ``6_final.v`` omits, because the

@@ -534,6 +534,30 @@ flow gave more than the planned 15,000 cells at every depth (run record
 the plan. Only the snapshot registers show the second entry, since the
 trigger word carries the strongest candidate alone.
 
+The first estimate of 15,000 cells for the partition, 12,000 for the top
+and 72,000 in all was made before the RTL existed, and the frozen design
+exceeds it. The corrected plan counts registers and logic from the
+synthesis of the frozen RTL, and the cells that the flow adds (port and
+repair buffers, hold buffers, repeaters of the long top nets and the clock
+trees) from the first routed layouts of each level, runs q10 and t13. Scan
+replaces every register by a scan flop one for one, so it adds only the
+top's lockup latch. Fill, decap, tap and diode cells are not counted. The
+plan is given in the following table.
+
+=====================  ==========  ==========  ==========================
+Kind                   Partition   Top         Source
+=====================  ==========  ==========  ==========================
+Registers              3,818       3,658       synthesis
+Logic                  11,440      4,400       synthesis
+Buffers and inverters  3,350       11,990      routed q10 and t13
+Clock                  930         1,410       routed q10 and t13
+Scan                   0           1           lockup latch
+Total                  19,540      21,460
+=====================  ==========  ==========  ==========================
+
+With four partitions the design holds about 99,600 cells. The layout
+measurements hold each level's count to its plan within 10%.
+
 11 RTL freeze
 =============
 

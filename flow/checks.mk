@@ -34,7 +34,7 @@ measure-targets-bad: $(MEASURE_BUILD)/bad/partition.odb $(MEASURE_BUILD)/bad/top
 	    > $(MEASURE_BUILD)/bad/measure_targets.txt; then \
 	  echo "measure_targets passed a damaged layout"; exit 1; \
 	fi
-	@for target in "partition utilisation" "partition clock gates" "partition channels" \
+	@for target in "partition utilisation" "partition cells" "partition clock gates" "partition channels" \
 	    "vertical channel" "notch" "top clock gates"; do \
 	  grep "^$$target  .*FAIL$$" $(MEASURE_BUILD)/bad/measure_targets.txt \
 	    || { echo "measure_targets missed the damage to $$target"; exit 1; }; \
@@ -75,7 +75,7 @@ check-floorplan-top-routed-bad: $(MEASURE_BUILD)/bad/top.odb
 # Four-state reset simulation
 # ======================================================================
 XSIM_BUILD    := build/xsim
-XSIM_TOP      ?= $(TOP_BUILD)/results/1_2_yosys.v
+XSIM_TOP      ?= $(TOP_BUILD)/results/6_final.v
 XSIM_QUADRANT ?= $(QUADRANT_RESULTS)/6_final.v
 
 .PHONY: xsim xsim-bad

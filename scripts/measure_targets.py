@@ -21,10 +21,15 @@ args = parser.parse_args()
 utilisation_max = 51.0
 utilisation_min = 49.0
 
-# The planned cell counts are estimates, so each count may lie within
-# 20% of its plan
-planned_cells = {"partition": 15000, "top": 12000, "total": 72000}
-cell_tolerance = 0.20
+# Corrected plan by kind (specification, section 10), each level's total
+# within 10%
+planned_kinds = {
+    "partition": {"registers": 3818, "logic": 11440, "buffers": 3350, "clock": 930, "scan": 0},
+    "top": {"registers": 3658, "logic": 4400, "buffers": 11990, "clock": 1410, "scan": 1},
+}
+planned_cells = {level: sum(kinds.values()) for level, kinds in planned_kinds.items()}
+planned_cells["total"] = 4 * planned_cells["partition"] + planned_cells["top"]
+cell_tolerance = 0.10
 
 max_channel = 40.0
 vertical_channel_min = 100.28
@@ -86,6 +91,31 @@ def kind(master):
     return "other"
 
 
+def cell_kind(inst):
+    name = inst.getMaster().getName()
+    if re.search(r"__(s?df|s?edf|dlx|dlr)", name):
+        return "scan" if inst.getName().startswith("scan_lockup") else "registers"
+    if re.search(r"__(clkbuf|clkinv|clkdlybuf|s?dlclkp)", name):
+        return "clock"
+    if re.search(r"__(buf|inv|dlygate|dlymetal)", name):
+        return "buffers"
+    return "logic"
+
+
+def kinds(block):
+    found = {}
+    for inst in block.getInsts():
+        if kind(inst.getMaster()) == "cell":
+            group = cell_kind(inst)
+            found[group] = found.get(group, 0) + 1
+    return found
+
+
+def breakdown(found, level):
+    return ", ".join(f"{group} {found.get(group, 0)} of {planned}"
+                     for group, planned in planned_kinds[level].items())
+
+
 def census(block):
     counts = {}
     areas = {}
@@ -98,10 +128,6 @@ def census(block):
         if group == "cell" and not inst.isPlaced():
             unplaced += 1
     return counts, areas, unplaced
-
-
-def repeaters(block):
-    return sum(1 for inst in block.getInsts() if repeater.search(inst.getMaster().getName()))
 
 
 def is_routed(block):
@@ -165,8 +191,8 @@ else:
               f"{placed + share.get('fill', 0):.1f}% with fill)", limit,
               utilisation_min <= placed <= utilisation_max)
     partition_cells = counts.get("cell", 0)
-    judge("partition cells", f"{partition_cells} placed, {repeaters(partition)} buffers and inverters among them "
-          f"({counts.get('tap', 0)} taps, {counts.get('diode', 0)} diodes, "
+    judge("partition cells", f"{partition_cells} placed ({breakdown(kinds(partition), 'partition')}; "
+          f"{counts.get('tap', 0)} taps, {counts.get('diode', 0)} diodes, "
           f"{counts.get('fill', 0)} fill apart)" + (f", {unplaced} unplaced" if unplaced else ""),
           f"{planned_cells['partition']} +- {cell_tolerance:.0%}",
           not unplaced and within(partition_cells, planned_cells["partition"]))
@@ -185,8 +211,8 @@ else:
     die = um_box(top.getDieArea(), dbu)
     counts, areas, unplaced = census(top)
     top_cells = counts.get("cell", 0)
-    judge("top cells", f"{top_cells} placed, {repeaters(top)} buffers and inverters among them "
-          f"({counts.get('tap', 0)} taps, {counts.get('diode', 0)} diodes, "
+    judge("top cells", f"{top_cells} placed ({breakdown(kinds(top), 'top')}; "
+          f"{counts.get('tap', 0)} taps, {counts.get('diode', 0)} diodes, "
           f"{counts.get('fill', 0)} fill apart)" + (f", {unplaced} unplaced" if unplaced else ""),
           f"{planned_cells['top']} +- {cell_tolerance:.0%}",
           not unplaced and within(top_cells, planned_cells["top"]))

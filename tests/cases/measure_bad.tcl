@@ -41,9 +41,10 @@ if {[$block getName] eq "kylite_trg"} {
 
 } else {
 
-  # 1,000 extra buf_16, which lift utilisation past 51%
+  # 2,500 extra buf_16, which lift utilisation past 51% and the cell
+  # count beyond its plan
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
-  for {set index 0} {$index < 1000} {incr index} {
+  for {set index 0} {$index < 2500} {incr index} {
     odb::dbInst_create $block $master "damage_buffer_$index"
   }
 }
