@@ -95,7 +95,7 @@ netlist = "$quad_netlist"
 # by its Liberty, which states no power, and no longer adds the power of
 # its own run. The figure that the partition's own sign-off reports is
 # given here, so that power and drop count the four partitions.
-macro_mw.trg_quadrant = 15.92
+macro_mw.trg_quadrant = 15.89
 
 sources.VDD = [
   ["met5", 11.12, 38.08], ["met5", 11.12, 255.68], ["met5", 11.12, 473.28], ["met5", 11.12, 690.88],
