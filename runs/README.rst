@@ -40,6 +40,11 @@ q9      clock tree   +0.893      0.000       +0.071      --        --     205,14
 q10     clock tree   +0.893      0.000       +0.063      --        --     205,201 (47.0%)  ``quadrant_route_3``
 q10     global rte   +0.625      0.000       +0.101      0         --     205,562 (47.0%)  ``quadrant_route_3``
 q10     routed       +0.763      0.000       +0.080      0         0      208,625 (47.8%)  ``quadrant_route_3``
+q11     placement    +2.293      0.000       -0.055      --        --     182,914 (43.9%)  ``quadrant_route_4``
+q11     clock tree   +0.83       0.000       --          --        --     201,483 (48.4%)  ``quadrant_route_4``
+q11     global rte   +0.32       0.000       --          0         --     206,563 (49.6%)  ``quadrant_route_4``
+q11     routed       +0.65       0.000       --          0         0      208,095 (49.9%)  ``quadrant_route_4``
+q11     sign-off     +0.564      0.000       +0.081      --        --     --               ``quadrant_route_4``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
@@ -48,9 +53,12 @@ hold is after hold repair. The global route rows are timed with the global
 router's parasitics, and the routed rows with the flow's own extraction,
 both with the slow and fast corners in one session. The DRC column of the
 routed rows counts the detailed router's markers, and the sign-off runs of
-q8 and q10 are in their records. Run q2 used the stock synthesis script,
-and the others the flow's. Runs q6 to q10 use the current floorplan
-(661.02 x 666.40 um), and q7 to q10 ran on 5 or 6 cores. Runs q1 to q7 are
+q8, q10 and q11 are in their records. Run q2 used the stock synthesis
+script, and the others the flow's. Runs q6 to q10 use a floorplan of
+661.02 x 666.40 um, and q11 the specification's 649.06 x 647.36 um. Runs
+q7 to q10 ran on 5 or 6 cores, and q11 on 8. Run q11's clock tree, global
+route and routed rows are the flow's own reports of worst setup slack, and
+its routed row is before the repair on its extraction. Runs q1 to q7 are
 at a candidate depth of 4 and q8 to q10 at 2. Run q9 was stopped at global
 routing, and q10 continued from its placed database.
 

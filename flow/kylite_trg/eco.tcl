@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------
-# eco.tcl                         Timing and clock ECO on the routed top
+# eco.tcl                         Timing and clock ECO before the final route
 # ----------------------------------------------------------------------
-# Reads the detailed route (ECO_INPUT, the flow's 5_2_route.odb or an
-# earlier ECO's 5_5_eco_routed.odb) and repairs it in place: the
-# clock edits that eco_clock.tcl found are made, long nets are buffered,
-# and setup and hold are repaired with the global route's parasitics, and only the new and resized cells are
-# legalised. eco_route.tcl then routes the top again. The global route's parasitics read the detours that the
-# detailed route followed, which placement estimates cannot see.
+# Reads ECO_INPUT, the global route with its diodes (5_1_grt.odb) in the
+# first round or an earlier round's routed database, and repairs it in
+# place: the clock edits that eco_clock.tcl found are made, the SRAM
+# chains get their scan taps, long nets are buffered, setup and hold are
+# repaired, and only the new and resized cells are legalised.
+# eco_route.tcl then routes the top in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
@@ -100,8 +100,10 @@ if {$::env(ECO_PARASITICS) eq "extraction"} {
 }
 
 set incremental [expr {$::env(ECO_PARASITICS) ne "extraction"}]
+source [file join [file dirname [info script]] sram_chains.tcl]
 if {$incremental} { global_route -start_incremental }
 source $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_clock.tcl
+tap_sram_chains
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
 }
@@ -129,7 +131,6 @@ eco_report "routed"
 # The slew margin leaves room for the antenna diodes that eco_route.tcl
 # adds. Setup is repaired to the sign-off figure and hold with 0.1 ns
 # to spare, for the detailed route's coupling.
-source [file join [file dirname [info script]] sram_chains.tcl]
 hold_sram_chains 1
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

@@ -182,4 +182,8 @@ foreach chain {0 1 2 3 4 5 6 7} segment_index $order {
 }
 global_connect
 
+# Scan inputs hung on the SRAM driver registers' Q go behind a tap buffer
+source [file join [file dirname [info script]] sram_chains.tcl]
+tap_sram_chains
+
 puts "scan: top segments of $lengths registers, [llength $apb_flops] of them pclk behind scan_lockup_pclk"

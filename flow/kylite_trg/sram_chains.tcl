@@ -45,3 +45,49 @@ proc hold_sram_chains {held} {
   puts "sram chains: [llength $nets] nets [expr {$held ? {held} : {released}}]"
   return [llength $nets]
 }
+
+# Loads that a chain net carries beside its chain, such as the scan
+# input that the stitching hung on a register's Q, go behind a buf_2 of
+# their own beside the driver. The chain net then stays a few um long,
+# and the tap net can be buffered and repaired for hold.
+proc tap_sram_chains {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  set count 0
+  foreach net [sram_chain_nets] {
+    set driver ""
+    set outside {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || [string match *inv_16 [$load getName]]} continue
+      lappend outside $iterm
+    }
+    if {$driver eq "" || ![llength $outside]} continue
+
+    set index 0
+    while {[$block findInst sram_tap_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master sram_tap_$index]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tap [odb::dbNet_create $block sram_tap_${index}_net]
+
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    foreach iterm $outside {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    $net setDoNotTouch $held
+    [$buffer findITerm X] connect $tap
+    incr count
+  }
+  global_connect
+  puts "sram chains: $count chain nets tapped"
+  return $count
+}

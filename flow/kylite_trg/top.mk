@@ -113,29 +113,29 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_ORFS) cts
 
-# Global route by the top's own stage, antenna diodes on it in a session of
-# their own, then the flow's detailed route.
-# The run target pipes the log through tee, so each stage is judged by
-# the database that it writes.
+# Global route by the top's own stage, then antenna diodes on it in a
+# session of their own. The run target pipes the log through tee, so each
+# stage is judged by the database that it writes. The detailed route is
+# the ECO's, after the repair on the global route.
 route-top: cts-top
 	rm -f $(TOP_BUILD)/results/5_1_grt_global.odb $(TOP_BUILD)/results/5_1_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $(TOP_BUILD)/results/5_1_grt_global.odb
 	$(TOP_ORFS) run RUN_SCRIPT=flow/kylite_trg/global_route_antenna.tcl RUN_LOG_NAME_STEM=5_1_grt_antenna
 	test -s $(TOP_BUILD)/results/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route
 
-# The ECO on the detailed route reads the global route's parasitics,
-# repairs the detoured nets, the hold of the candidate registers and the
-# clock pins on branch nets and long leaves, routes the changed nets
-# globally and the whole top in detail again, and places the filler
-# cells. A second round (ECO_ROUND=2) reads the parasitics extracted from
-# the first's detailed route, balances the top's tree against the
-# partitions and buffers the long clock nets. It cleared the clock checks
-# but its new global route detoured other nets, so it is not part of
-# eco-top (run record top_eco_1). Antenna repair on the global routes,
-# and an incremental global route of many new clock nets, did not end
-# within 15 minutes, so the second round routes globally from the start.
+# The ECO's first round works on the global route with its parasitics:
+# it hangs SRAM scan taps off the driver chains, moves branch-net
+# registers to leaves, buffers long leaves and early port registers,
+# repairs slew, setup and hold, legalises only new and resized cells,
+# routes the changed nets globally again and the whole top in detail,
+# and places the filler cells. The detailed route of the flow itself
+# is not run, since the round's route replaces every wire. A second
+# round (ECO_ROUND=2) reads the parasitics extracted from the first's
+# detailed route and routes globally from the start (run record
+# top_eco_1). An incremental global route of many new clock nets did
+# not end within 8 minutes (runs t13 and t14), so the repeaters on long
+# clock nets (ECO_CLOCK_NET_SLEW) stay off in the first round.
 # Each stage saves its result, so that a round starts again with
 # eco-top-round ECO_ROUND=N, at its route with eco-top-route ECO_ROUND=N
 # or at its antennas and fill with eco-top-antenna ECO_ROUND=N, without
@@ -148,7 +148,7 @@ TOP_ECO_CORES := 8
 TOP_ECO_ORFS   = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) $(TOP_ECO_ROUND$(ECO_ROUND))
 TOP_RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
-TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_2_route.odb ECO_PARASITICS=global_route \
+TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_1_grt.odb ECO_PARASITICS=global_route \
 	ECO_BALANCE=99 ECO_CLOCK_NET_SLEW=99 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.15 \
 	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=incremental
 TOP_ECO_ROUND2 = ECO_ROUND=2 ECO_INPUT=5_5_eco1_routed.odb ECO_PARASITICS=extraction \
