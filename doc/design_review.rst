@@ -129,7 +129,7 @@ R8     ``snapshot`` passes
 R9     open: the SRAM pin slew is 0.0377 ns at placement (run top_place_6); the routed
        top's ``electrical`` check is listed in the pending items
 R10    ``resets_core`` and ``state_access`` pass
-R11    the partition is 661.02 x 666.40 um at 47.8% when routed (run q10); the floorplan
+R11    the partition is 649.06 x 647.36 um at 49.9% when routed (run q11); the floorplan
        checks pass on the placed levels in continuous integration
 R12    no ``xh`` or ``xv`` exchange net appears in the final congestion report of run t11;
        the diagonal exchange nets (``xd_pix``, ``xd_pers``) overflow at the cluster centre
@@ -145,40 +145,93 @@ L2     ``config`` passes; the read-back group left the channel (run top_route_3)
 L3     ``state_access`` passes; global-route overflow fell from 50,988 to 668 (runs
        top_route_1 and top_route_3)
 L4     the partition's ``gatesim`` passes its 24 runs (run record quadrant_signoff_1)
+L5     every bench run passes with the copies, latency 23 cycles; flat timing of a routed
+       top with them is open, since run t14 has no detailed route
+L6     balanced at placement, top registers 7.346 ns and partitions' 7.374 ns (run t14);
+       the routed arrival by sink group and sign-off ``clocks`` are open, as for L5
+L7     the chains kept their marks through the repair of run t14 and their scan loads
+       went behind 128 tap buffers; the routed floorplan check is open, as for L5
+L8     the partition's own 15.89 mW is given to the top's sign-off (run q11); its
+       ``power`` and ``ir`` on a routed top are open, as for L5
 =====  ====================================================================================
 
 3 Surviving mutants
 ===================
 
-The bench was extended until the mutants that sign-off left alive in
-the partition were either caught or shown to change nothing that the
-specification lets the bench observe. A directed frame after the ``mask``
-case now reads back the mask bits of words 16 to 31 of every quadrant,
-and one after the ``burst`` case checks a persistence of 2 that only the
-south neighbour's persistence can give. Both killed a survivor. The
-mutants that still survive are given in the following table with the
-reasoning that finds no observable difference. They were read from the
-RTL and the specification and not proved by a formal tool.
+The bench was extended until each mutant that sign-off left alive was
+either caught or checked against the design by a formal equivalence. A
+directed frame after the ``mask`` case reads back the mask bits of words
+16 to 31 of every quadrant, one after the ``burst`` case checks a
+persistence of 2 that only the south neighbour's persistence can give, and
+the restart right after a close (``restart_close``) now also runs after
+the ``gaps`` case. Each of them catches a former survivor.
 
-========  ============================================  ==========================================================
-Mutant    Fault                                         Why no test sees it
-========  ============================================  ==========================================================
-1         ``trg_patch_queue`` line 130, bit 44 of       The faulty path loads an entry of column groups 0 to 4
-          ``stored_sum`` stuck at 0                     after its word is already stored. Such a word always enters
-                                                        stage 1 in the edge where it becomes ready, so the path is
-                                                        never taken. A temporary counter in the bench, not kept,
-                                                        saw it taken 0 times in all 12 runs.
-92        ``trg_line_buffer`` line 141, ``~abort_q``    A restart then also drops the last frame's tag, which
-          stuck at 1                                    nothing holds any longer, so the bookkeeping ends the same
-97        ``trg_state_buffer`` line 193, ``write_ptr``  The pointer matters only for a state read, reads start only
-          never reset                                   at a restart, and the restart loads it from reset registers
-101       ``trg_line_buffer`` line 119, ``valid_q &     As for mutant 92; the closed frame has left the partition
-          sof_q`` stuck at 1                            whenever ``run`` is set while the memories are idle
-107       ``trg_patch_queue`` line 205, ``head_valid``  It takes ``load`` at every edge, and ``load`` comes only from
-          never reset                                   reset registers, so it is 0 before reset ends
-112       ``trg_line_buffer`` line 261, ``corner_pix``  ``corner_pix`` is read only in the cycle after the last
-          load condition stuck at 1                     beat, and the extra loads repeat the same shared pixel
-95 (top)  ``trg_state_buffer`` line 345,                As for mutant 112, with ``corner_pers`` read only while word
-          ``stage2_valid`` stuck at 1 in the            143 is in stage 3
+The other survivors are checked by ``scripts/mutant_equivalence.py``. Each
+mutant is a patch in ``tests/cases/mutants``, listed in ``mutants.txt``
+there with its claim. The script places the design and the mutant each in
+one partition behind the top's ingress (``quadrant_world.sv``), with the
+pins, the configuration, the state read data and the neighbours' exchange
+inputs free. Every output is compared in every cycle, except that the
+state memory's address and write data count only with their enables,
+because the memory takes them only then. Both copies start from zeros.
+Each mutant is first searched for a difference at the outputs over 20
+cycles, and then proved by a k-induction (Yosys ``sat -tempinduct``)
+whose invariant is that every signal with the same name in both copies is
+equal, apart from the few listed signals that the mutant may change, and
+that each word's address agrees with its row and column. A partition with
+equal outputs gives its neighbours equal exchange inputs, so a proof on
+one partition covers all four copies. A mutant whose induction does not
+close within the listed steps stays unproven, and the bounded search is
+never taken as a proof. The list also holds mutant 105 of the partition,
+which the bench catches, as one that must differ. Its outputs differ in
+cycle 12, and claimed equivalent it makes the script fail, so the check
+is seen to find a difference.
+
+The status of each survivor is given in the following table, with the
+run or command that shows it. Mutant numbers are those of the sign-off
+``mutants`` check of each level, and the commands are
+``python3 scripts/mutant_equivalence.py NAME`` with the name given.
+
+========  ============================================  ====================================================  ==============================
+Mutant    Fault                                         Status                                                Shown by
+========  ============================================  ====================================================  ==============================
+1         ``trg_patch_queue`` line 130, bit 44 of       Unproven. The faulty path is the stored path of       ``queue_stored_bit44``
+          ``stored_sum`` stuck at 0                     entry 7, which is taken only when that entry holds
+                                                        a word as it becomes next. With the streams that the
+                                                        ingress delivers every such word enters stage 1 by
+                                                        the bypass, which the induction from an arbitrary
+                                                        state does not establish within 3 steps.
+92        ``trg_line_buffer`` line 141, ``~abort_q``    Unproven. ``frame_open`` stays set from an abort to   ``line_abort_kept``
+          stuck at 1                                    the next start, so a restart in between drops the
+                                                        aborted frame's tag, which no word holds, and the
+                                                        word FIFO counts the words read after the restart
+                                                        as those of a following frame, a count that the
+                                                        next frame replaces before it closes. The
+                                                        induction does not close within 3 steps.
+97        ``trg_state_buffer`` line 193, ``write_ptr``  Unproven. The pointer keeps its value through a       ``state_write_ptr_no_reset``
+          never reset                                   reset and is loaded by the first restart, before any
+                                                        state word returns. The induction does not know that
+                                                        no word returns before that restart, and does not
+                                                        close within 3 steps.
+101       ``trg_line_buffer`` line 119, ``valid_q &     Caught. The restart after a close drops the closed    sign-off ``mutants``, run
+          sof_q`` stuck at 1                            frame's words, and its trigger word is missing        ``gaps``
+107       ``trg_patch_queue`` line 205, ``head_valid``  Unproven. The partition's outputs do change. At the   ``queue_head_valid_no_reset``
+          never reset                                   first edge of a reset that finds a word at the head,
+                                                        the mutant can load ``x*_out_pers`` and shifts the
+                                                        persistence history. A neighbour captures
+                                                        ``x*_in_pers`` only at ``X(w)`` + 2 of a new word
+                                                        (specification, section 7.2), so the top's pins
+                                                        are not expected to change, but a check of one
+                                                        partition cannot show it.
+112       ``trg_line_buffer`` line 261, ``corner_pix``  Proved equivalent by an induction of 2 steps, with    ``line_corner_always``
+          load condition stuck at 1                     ``corner_pix``, ``row_below``, ``lower_sum`` and the
+                                                        queue's ``entry_data`` free
+96 (top)  ``trg_state_buffer`` line 345,                STATUS96                                              ``state_corner_always``
+          ``stage2_valid`` stuck at 1 in the
           ``corner_pers`` load
-========  ============================================  ==========================================================
+========  ============================================  ====================================================  ==============================
+
+The sign-off ``mutants`` check with these runs catches 29 of 30 mutants and
+16 of 20 in control logic in the partition, and 30 of 30 and 19 of 20 at the
+top. The formal runs take 4 to 20 minutes each and are run by hand, outside
+continuous integration.

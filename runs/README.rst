@@ -104,6 +104,11 @@ t12     sign-off     -5.527      -383.2      -0.880      --        --     --    
 t13     ECO, est.    +0.06       0.000       +0.29       --        --     --           ``top_eco_1``
 t13     detail rte   --          --          --          --        0      --           ``top_eco_1``
 t13     sign-off     -1.659      -23.21      +0.201      --        --     --           ``top_signoff_2``
+t14     placement    +1.915      0.000       +0.146      --        --     --           ``top_route_5``
+t14     clock tree   met         0.000       -0.016      --        --     --           ``top_route_5``
+t14     global rte   +0.41       0.000       -0.19       0         --     --           ``top_route_5``
+t14     ECO, est.    +0.66       0.000       +0.13       --        --     --           ``top_route_5``
+t14     detail rte   --          --          --          --        85015  --           ``top_route_5``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -122,4 +127,8 @@ clock tree. The stock clock tree of the top was tried once
 (``top_cts_1``) and not kept. Run t13 is the ECO on the detailed route of
 t12: its first row gives the ECO's own figures with the global route's
 parasitics after its incremental global route. A second and a third ECO
-round were made on it and not kept (``top_eco_1``).
+round were made on it and not kept (``top_eco_1``). Run t14 is the top
+on the partition of run q11 and the per-quadrant frame controls, with the
+fitted wire values from its clock tree on. Its ECO row is the repair on
+its global route, and its detailed route row the router's count when the
+route was stopped after two passes.

@@ -71,3 +71,53 @@ global routes. The global route of t12 had kept 299 overflowing edges.
 This one converged to none in 30 extra iterations. The diode stage placed
 2,450 diodes and 797 jumpers in its first round and 111 diodes in its
 second, in two minutes.
+
+3 Detailed route and ECO
+========================
+
+The flow's detailed route on the global route with diodes began with
+42,660 violations, nearly all shorts on met1 and met2, and came down
+slowly:
+
+.. code-block:: text
+
+   Number of violations = 42660   (pass 0)
+   Number of violations = 24381, 21819, 10619, 7554, 6375, 5414, 4959   (passes 1 to 7)
+
+It was stopped after 70 minutes. The global route of the same
+placement also showed that the SRAM driver registers' Q nets, which are
+held dont-touch, carried the scan input of a flop up to a millimetre
+away (128 nets, slew up to 1.7 ns at the inv_16 inputs, hold -0.18 ns on
+a scan input that repair could not reach). Each such load now goes
+behind a tap buffer beside the register, in the scan stitching and in
+the ECO.
+
+The ECO's first round then ran on the global route itself, since its
+route replaces every wire and its repair reads the global route's
+parasitics. Its figures, with those parasitics, are given in the
+following table.
+
+=====================  ==========  ==========  ==========
+Step                   Setup WNS   Hold WNS    Slew pins
+=====================  ==========  ==========  ==========
+Global route           +0.46 ns    -0.21 ns    1,662
+Repair of slew         +0.67 ns    -0.21 ns    85
+Repair of hold         +0.67 ns    +0.13 ns    85
+Incremental route      +0.66 ns    +0.13 ns    195
+=====================  ==========  ==========  ==========
+
+The slew count is against the flow's design-wide 0.75 ns target. What
+remains is mostly the clock trees' level nets, which repair does not
+touch (the clock-gate tree's leaf inputs at up to 1.65 ns), and nets
+with many diodes at about 1.0 ns. The ECO's repeaters on long clock nets
+(44 of them at a 0.7 ns threshold) were tried once, and the incremental
+global route of their nets had not ended after 8 minutes, as in run t13,
+so the round runs without them.
+
+The ECO's detailed route began with 106,739 violations and had 85,015
+after its second pass, again nearly all shorts on met1 (37,254) and met2
+(38,333), and was stopped. The global route had used every track of met1
+and met2 where it needed them ("Global adjustment: 0%"), so a third
+attempt reserves part of them for the detailed router (0.5, 0.4, 0.2 and
+0.1 on met1 to met4, in ``route_pre.tcl``) and repeats the global route,
+the diodes, the ECO and its route.
