@@ -226,12 +226,16 @@ Mutant    Fault                                         Status                  
 112       ``trg_line_buffer`` line 261, ``corner_pix``  Proved equivalent by an induction of 2 steps, with    ``line_corner_always``
           load condition stuck at 1                     ``corner_pix``, ``row_below``, ``lower_sum`` and the
                                                         queue's ``entry_data`` free
-96 (top)  ``trg_state_buffer`` line 345,                STATUS96                                              ``state_corner_always``
-          ``stage2_valid`` stuck at 1 in the
-          ``corner_pers`` load
+96 (top)  ``trg_state_buffer`` line 345,                Unproven. The mutant also loads ``corner_pers``       ``state_corner_always``
+          ``stage2_valid`` stuck at 1 in the            while word 143 stays at the end of stage 2, and
+          ``corner_pers`` load                          only stage 3 of word 143 reads it, after the load
+                                                        of that word in both copies. The induction must
+                                                        follow that word to the write-back and did not
+                                                        close within 4 steps. A run to 7 steps was stopped
+                                                        after 95 minutes in step 5.
 ========  ============================================  ====================================================  ==============================
 
 The sign-off ``mutants`` check with these runs catches 29 of 30 mutants and
 16 of 20 in control logic in the partition, and 30 of 30 and 19 of 20 at the
-top. The formal runs take 4 to 20 minutes each and are run by hand, outside
+top. The formal runs take 1 to 25 minutes each and are run by hand, outside
 continuous integration.

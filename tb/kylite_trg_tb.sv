@@ -753,6 +753,7 @@ module kylite_trg_tb;
     case (test_name)
       "mask":  directed_mask_writeback();
       "burst": directed_south_persistence();
+      "gaps":  test_restart_close();
       default: ;
     endcase
     if (test_name == "workload") begin
