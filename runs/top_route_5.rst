@@ -119,5 +119,26 @@ after its second pass, again nearly all shorts on met1 (37,254) and met2
 (38,333), and was stopped. The global route had used every track of met1
 and met2 where it needed them ("Global adjustment: 0%"), so a third
 attempt reserves part of them for the detailed router (0.5, 0.4, 0.2 and
-0.1 on met1 to met4, in ``route_pre.tcl``) and repeats the global route,
+0.1 on met1 to met4, set in ``route_pre.tcl`` for this attempt) and
+repeats the global route,
 the diodes, the ECO and its route.
+
+With those reserves the global route no longer converged. Its overflowing
+gcell edges stood at 3,298, 1,809 and 1,967 after 5, 10 and 15 extra
+iterations, and the run was stopped there. The placement picture of t14
+(``doc/images/kylite_trg_placed.png``) shows why: the top's logic packs
+into dense patches against the partitions' north, south and east edges,
+where their pins are, and neither the full tracks nor the reserved ones
+give the detailed router room there. The next step is at placement, to
+spread those patches (a lower target density or cell padding near the
+cluster), and it was not run.
+
+4 Not run
+=========
+
+The top has no routed layout of the current RTL, so its sign-off, flat
+timing, the reset and scan simulations of its final netlist, the layout
+measurements, the routed floorplan check and the hand-off views were not
+run on it. The reserves on met1 to met4 were taken out of
+``route_pre.tcl`` again, since the global route converged only without
+them.
