@@ -100,3 +100,7 @@ the worst output path leaves 3.31 ns of the 6.25 ns budget:
 
 The feed points of the sign-off's power check are those of the top's
 floorplan of run t14, written by ``scripts/quadrant_power_sources.py``.
+
+After the bench's ``gaps`` run gained the restart right after a frame
+closes, the same layout signed off again with the same figures
+(``SIGNOFF PASS trg_quadrant: 28 passed``).
