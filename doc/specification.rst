@@ -572,6 +572,14 @@ the partition is now disabled while ``rst_n`` is low. It changes no
 logic, and the partition signed off again on it (run record
 quadrant_signoff_1).
 
+A second change answers a report (design review L5). In run t13 one
+ingress register and state machine drove the frame controls of all four
+partitions, through 9 ns of repeaters to the farthest pins, up to 11.2 ns
+against the partition's 6.25 ns input budget. Each quadrant now has its
+own copy of the input registers and the state machine (section 5.1). The
+copies change no cycle of behaviour, and every bench run passes with a
+latency of 23 cycles.
+
 12 Floorplan derivations
 ========================
 
