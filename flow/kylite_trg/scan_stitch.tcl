@@ -90,11 +90,23 @@ proc keep_stages_together {ordered} {
     if {[string match *meta* [$inst getName]]} { lappend first_stages $inst }
   }
   foreach first $first_stages {
+    # Timing-driven placement may have put a buffer between the stages
     set second ""
-    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
-        set second [$iterm getInst]
+    set nets [list [[$first findITerm Q] getNet]]
+    for {set level 0} {$level < 4 && $second eq "" && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop $inst]} {
+            set second $inst
+          } elseif {[string match *__buf_* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm X] getNet]
+          }
+        }
       }
+      set nets $next
     }
     if {$second eq ""} { error "scan: no second stage after [$first getName]" }
     set ordered [lsearch -all -inline -not -exact $ordered $second]
