@@ -133,7 +133,20 @@ give the detailed router room there. The next step is at placement, to
 spread those patches (a lower target density or cell padding near the
 cluster), and it was not run.
 
-4 Not run
+4 A lower placement density, t15
+================================
+
+Run t15 placed the same netlist at a target density of 0.40 in place of
+0.55, to spread the patches. Its scan stitching first stopped on a
+synchroniser whose two stages the timing-driven placement had parted by
+a buffer, and the stitching now searches through buffers. The patches
+came out thinner but still against the pin edges. The clock tree put the
+top's registers at 6.835 ns and the partitions' at 6.474 ns, and the
+global route converged to no overflow, with setup -0.64 ns and hold
+-0.10 ns on its parasitics before any repair (t14: +0.41 ns and
+-0.19 ns). Its detailed route was not run to the end in this session.
+
+5 Not run
 =========
 
 The top has no routed layout of the current RTL, so its sign-off, flat
