@@ -144,7 +144,14 @@ came out thinner but still against the pin edges. The clock tree put the
 top's registers at 6.835 ns and the partitions' at 6.474 ns, and the
 global route converged to no overflow, with setup -0.64 ns and hold
 -0.10 ns on its parasitics before any repair (t14: +0.41 ns and
--0.19 ns). Its detailed route was not run to the end in this session.
+-0.19 ns). After its diodes (1,226 nets down to 2), the flow's detailed
+route began with 49,910 violations, again nearly all shorts on met1
+(16,384) and met2 (15,726), against 42,660 for t14. The spreading alone
+therefore does not explain the shorts. What the two placements share and
+t12 (21,000 violations in its first pass) did not is about 2,500 antenna
+diodes on the global routes, up to 33 on one net, each with a free site
+on either side. Their share of the shorts was not measured, and the route
+was stopped in its second pass.
 
 5 Not run
 =========
