@@ -112,6 +112,7 @@ t14     detail rte   --          --          --          --        85015  --    
 t14     global rte   --          --          --          1,967     --     --           ``top_route_5``
 t15     clock tree   met         0.000       +0.050      --        --     --           ``top_route_5``
 t15     global rte   -0.64       --          -0.10       0         --     --           ``top_route_5``
+t15     detail rte   --          --          --          --        49910  --           ``top_route_5``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -136,4 +137,5 @@ fitted wire values from its clock tree on. Its ECO row is the repair on
 its global route, and its detailed route row the router's count when the
 route was stopped after two passes. Its last row is the global route with
 part of met1 to met4 reserved, stopped after 15 extra iterations. Run
-t15 is t14's netlist placed at a target density of 0.40.
+t15 is t14's netlist placed at a target density of 0.40, and its detailed
+route row the count after the router's first pass.
