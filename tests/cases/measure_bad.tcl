@@ -17,12 +17,13 @@ foreach inst [$block getInsts] {
 
 if {[$block getName] eq "kylite_trg"} {
 
-  # NE and SE moved 20.44 um east, which makes the column channel 60 um
+  # NE and SE moved 165.6 um east, into the vertical channel, which makes
+  # the column channel 205 um and the vertical channel too narrow
   foreach name {u_quad_ne u_quad_se} {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + round(20.44 * $dbu)}] $y
+    $inst setLocation [expr {$x + round(165.6 * $dbu)}] $y
     $inst setPlacementStatus FIRM
   }
 
