@@ -261,7 +261,7 @@ OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
              flat-timing flat-timing-bad measure-targets measure-targets-bad \
              check-floorplan-quadrant-routed check-floorplan-quadrant-routed-bad \
              check-floorplan-top-routed check-floorplan-top-routed-bad bench-extra \
-             pin-order-check pin-order-bad check-views-bad
+             pin-order-check pin-order-bad check-views-bad gds-outline-bad
 
 .PHONY: signoff own-checks
 signoff: signoff-quadrant

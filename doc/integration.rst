@@ -104,6 +104,12 @@ diffusion area of its driver and of the antenna diodes on its net
 (``ANTENNADIFFAREA``), from the cell, SRAM and partition LEFs.
 ``apb_paddr[1:0]`` drive nothing and carry none.
 
+In the GDS view, the top cell's die boundary (``prBoundary.boundary``,
+235/4) is the L polygon. The layout is streamed without placement
+blockages, which are not mask data. ``scripts/gds_outline.py`` writes the
+boundary when the top's ``6_final.gds`` is made from the merged GDS, and
+it stops the finish when a shape on any layer lies in the notch.
+
 The netlists leave out the fill, decap and tap cells. They keep the
 antenna diodes, which the flow's own ``6_final.v`` omits, because the
 SPEF loads the diodes' pins.
@@ -166,7 +172,8 @@ Check                     Passed   Failed  Failures
 ``instances``, ``same``   6        0
 ``outline``               0        1       metal fill of met1 to met5 in the notch (about
                                            185,000 polygons a layer on met1 to met4), and
-                                           the die boundary (235/4) and layer 14/0 over it
+                                           the die boundary (235/4) and the notch's
+                                           placement blockage (14/0) over it
 ========================  =======  ======  ==================================================
 
 3 Pins

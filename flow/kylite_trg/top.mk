@@ -192,25 +192,52 @@ eco-top-antenna:
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 
 # The stock layer map streams fill to the metal's own layer with
-# datatype 28. A copy maps it to the kit's fill layers.
+# datatype 28. A copy maps it to the kit's fill layers, and writes no
+# placement blockages, which the map gives no layer of their own.
 TOP_LYT := $(TOP_BUILD)/klayout/sky130hd.lyt
 
 $(TOP_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	mkdir -p $(@D)
 	sed -e "s#'via.pin : 68/58')#'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')#" \
+	    -e 's#<produce-placement-blockages>true#<produce-placement-blockages>false#' \
 	    -e 's#<base-path>./platforms/sky130hd/</base-path>#<base-path>$(FLOW_HOME)/platforms/sky130hd/</base-path>#' $< > $@
+	grep -q "<produce-placement-blockages>false" $@
 	grep -q "met1.FILL : 36/28" $@
 
 # Metal fill, final report and the GDS merged with the SRAM and
 # partition GDS, by the flow's own steps so that no earlier stage is
-# rebuilt by file dates
-.PHONY: finish-top-stages
+# rebuilt by file dates. The merged GDS has the die rectangle on the
+# boundary layer, so 6_final.gds is written from it with the L outline,
+# and the step fails, leaving no 6_final.gds, on any shape in the notch.
+.PHONY: finish-top-stages gds-outline-bad
 finish-top: eco-top $(TOP_LYT)
 	$(MAKE) --no-print-directory finish-top-stages
 
 finish-top-stages: $(TOP_LYT)
 	$(TOP_ORFS) KLAYOUT_TECH_FILE=$(abspath $(TOP_LYT)) do-finish do-klayout_tech do-klayout do-gds-merged
-	cp $(TOP_BUILD)/results/6_1_merged.gds $(TOP_BUILD)/results/6_final.gds
+	rm -f $(TOP_BUILD)/results/6_final.gds
+	$(PYTHON_EXE) scripts/gds_outline.py --config $(TOP_CONFIG) \
+	  $(TOP_BUILD)/results/6_1_merged.gds $(TOP_BUILD)/results/6_final.tmp.gds
+	mv $(TOP_BUILD)/results/6_final.tmp.gds $(TOP_BUILD)/results/6_final.gds
+
+# The outline step must pass a clean small GDS and reject one with met1
+# in the notch and one without a die boundary
+TOP_OUTLINE_BAD := $(TOP_BUILD)/check/gds_outline
+
+gds-outline-bad:
+	$(PYTHON_EXE) tests/cases/gds_notch_bad.py --config $(TOP_CONFIG) --out $(TOP_OUTLINE_BAD)
+	$(PYTHON_EXE) scripts/gds_outline.py --config $(TOP_CONFIG) \
+	  $(TOP_OUTLINE_BAD)/clean.gds $(TOP_OUTLINE_BAD)/clean_outline.gds
+	@for case in notch_metal:68/20 no_boundary:235/4; do \
+	  name=$${case%%:*}; \
+	  if $(PYTHON_EXE) scripts/gds_outline.py --config $(TOP_CONFIG) $(TOP_OUTLINE_BAD)/$$name.gds \
+	      $(TOP_OUTLINE_BAD)/$${name}_outline.gds > $(TOP_OUTLINE_BAD)/$$name.log 2>&1; then \
+	    echo "gds_outline passed $$name.gds"; exit 1; \
+	  fi; \
+	  grep -q "$${case#*:}" $(TOP_OUTLINE_BAD)/$$name.log \
+	    || { echo "gds_outline rejected $$name.gds without naming $${case#*:}"; exit 1; }; \
+	  echo "gds_outline rejected $$name.gds: $$(tail -1 $(TOP_OUTLINE_BAD)/$$name.log)"; \
+	done
 
 # ======================================================================
 # Checks
