@@ -655,6 +655,15 @@ the widest within the 40 um limit. Each clock pin lies 10 um from the
 R0 south-east corner of its partition, so the four meet at the cluster
 centre.
 
+The partition's pins stand on every met2 track of its south edge, on
+every second met2 track of its north edge and on every second met3 track
+of its west edge, so the wires that reach them turn in beside the edge.
+The rows therefore end 30 um from the cluster's outer edges, and no
+cell, tap or met1 rail stands in that band. The band takes 0.164 mm2 of
+the die. With cells up to the edges, the detailed route of run t14 kept
+its shorts on met1 and met2 within 100 um of the partition edges, most
+of them at the cluster's outer corners (run record top_route_6).
+
 12.3 SRAM pairs
 ---------------
 

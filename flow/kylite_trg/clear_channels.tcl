@@ -43,6 +43,10 @@ foreach inst [$block getInsts] {
 }
 
 # Legalisation with both channels blocked
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { dict set start [$inst getName] [$inst getLocation] }
+}
 set blockages {}
 foreach channel [list $column_channel $row_channel] {
   lappend blockages [odb::dbBlockage_create $block {*}$channel]
@@ -52,6 +56,36 @@ detailed_placement -max_displacement {800 800}
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# A buffer that the blocked channels pushed more than 100 um goes back
+# and is legalised with the channels open. Otherwise a repeater on a net
+# through a channel lands beyond the cluster: one in the middle of the
+# column channel was moved 700 um west (run t16).
+set limit [expr {100 * [$block getDbUnitsPerMicron]}]
+set returned [dict create]
+dict for {name location} $start {
+  set inst [$block findInst $name]
+  if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign $location start_x start_y
+  if {abs($x - $start_x) + abs($y - $start_y) > $limit} {
+    $inst setLocation $start_x $start_y
+    dict set returned $name 1
+  }
+}
+if {[dict size $returned]} {
+  set settled {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $returned [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend settled $inst
+  }
+  detailed_placement -max_displacement {800 800}
+  foreach inst $settled {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "channels: [dict size $returned] cells legalised with the channels open"
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

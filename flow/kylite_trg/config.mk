@@ -65,6 +65,8 @@ export TOP_EAST_CHANNEL  = 200
 export TOP_REGISTER_BAND = 30
 export TOP_SRAM_GAP      = 60
 export TOP_SRAM_HALO     = 20
+# Rows end this far from the partition cluster's outer edges (pin access)
+export TOP_PARTITION_HALO = 30
 export TOP_EAST_MARGIN   = 32
 
 # North-east notch for the high-voltage control and housekeeping ADC
@@ -122,9 +124,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 
-# Antennas are repaired on the global routes by global_route_antenna.tcl,
-# with 10% margin on the ratio, and what the detailed route leaves by
-# eco_antenna.tcl. The flow's own repairs are not used.
+# Antennas are repaired by jumpers on the global routes
+# (global_route_antenna.tcl), with 10% margin on the ratio, and by diodes
+# after the ECO's detailed route (eco_antenna.tcl). The flow's own
+# repairs are not used.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TOP_ANTENNA_ITERATIONS       = 3

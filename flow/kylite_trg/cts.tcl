@@ -152,7 +152,8 @@ proc pin_arrival {name} {
 # Delay cells in series ahead of one input pin
 set ::delay_cell  sky130_fd_sc_hd__clkdlybuf4s50_2
 set ::delay_count 0
-proc delay_pin {inst_name pin_name count} {
+proc delay_pin {inst_name pin_name count {cell ""}} {
+  if {$cell eq ""} { set cell $::delay_cell }
   set block [ord::get_db_block]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] ok x y
@@ -161,7 +162,7 @@ proc delay_pin {inst_name pin_name count} {
     set name clk_delay_$::delay_count
     incr ::delay_count
     insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $inst_name/$pin_name] \
-      -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net \
+      -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
@@ -218,6 +219,27 @@ for {set round 0} {$round < 3} {incr round} {
     delay_pin clk_trunk_1 A $count
   }
   estimate_parasitics -placement
+}
+
+# A delay cell adds about 1 ns at the slow corner, which left the
+# partitions 0.47 ns ahead of the top's registers (run t16), so the rest
+# is taken up by clock buffers of about 0.2 ns each.
+set fine_cell sky130_fd_sc_hd__clkbuf_2
+set fine_step 0.0
+for {set round 0} {$round < 8} {incr round} {
+  set level [mean_arrival $ungated]
+  set target [expr {[mean_arrival $partition_pins] + $insertion}]
+  set gap [expr {$level - $target}]
+  puts [format "clock: top registers at %.3f ns, partition registers at %.3f ns" $level $target]
+  if {abs($gap) < max(0.05, $fine_step / 2.0)} break
+  if {$gap < 0} {
+    delay_pin clk_top A 1 $fine_cell
+  } else {
+    delay_pin clk_trunk_1 A 1 $fine_cell
+  }
+  estimate_parasitics -placement
+  set after [expr {[mean_arrival $ungated] - [mean_arrival $partition_pins] - $insertion}]
+  set fine_step [expr {abs($after - $gap)}]
 }
 puts "clock: $::delay_count delay cells in the tree"
 

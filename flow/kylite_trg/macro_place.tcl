@@ -45,6 +45,51 @@ set cluster_uy [expr {$inner_ly + $quad_h}]
 create_blockage -soft -region [list [expr {$cluster_lx + $quad_w}] $cluster_ly $inner_lx $cluster_uy]
 create_blockage -soft -region [list $cluster_lx [expr {$cluster_ly + $quad_h}] $cluster_ux $inner_ly]
 
+# Pin-access halo: no rows in a band round the cluster's outer edges, so
+# that no cell, tap or met1 rail stands where the wires to the partition
+# pins (one on every met2 or met3 track, or every second) turn in. With
+# cells up to the edges, run t14's detailed route kept about 5,000
+# shorts on met1 and met2, all within 100 um of a partition edge and
+# most at the outer corners (run record top_route_6).
+proc cut_rows_in {lx ly ux uy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lx [expr {round($lx * $dbu)}]
+  set ly [expr {round($ly * $dbu)}]
+  set ux [expr {round($ux * $dbu)}]
+  set uy [expr {round($uy * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ly || [$box yMin] >= $uy || [$box xMax] <= $lx || [$box xMin] >= $ux} continue
+    lassign [$row getOrigin] row_x row_y
+    set site    [$row getSite]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set count   [expr {([$box xMax] - $row_x) / $spacing}]
+    # Sites that end at or before the band's west edge, and that start at
+    # or after its east edge
+    set west [expr {($lx - $row_x) / $spacing}]
+    set east [expr {int(ceil(($ux - $row_x) / double($spacing)))}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west $spacing
+    }
+    if {$east < $count} {
+      odb::dbRow_create $block ${name}_e $site [expr {$row_x + $east * $spacing}] $row_y $orient HORIZONTAL \
+        [expr {$count - $east}] $spacing
+    }
+  }
+}
+set pin_halo $::env(TOP_PARTITION_HALO)
+if {$pin_halo > 0} {
+  cut_rows_in [expr {$cluster_lx - $pin_halo}] [expr {$cluster_ly - $pin_halo}] $cluster_lx [expr {$cluster_uy + $pin_halo}]
+  cut_rows_in $cluster_ux [expr {$cluster_ly - $pin_halo}] [expr {$cluster_ux + $pin_halo}] [expr {$cluster_uy + $pin_halo}]
+  cut_rows_in $cluster_lx [expr {$cluster_ly - $pin_halo}] $cluster_ux $cluster_ly
+  cut_rows_in $cluster_lx $cluster_uy $cluster_ux [expr {$cluster_uy + $pin_halo}]
+  puts [format "pin-access halo of %g um round the partition cluster" $pin_halo]
+}
+
 # ======================================================================
 # SRAM pairs
 # ======================================================================
