@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L8. Each finding, the fix that the specification now
+top added L1 to L10. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -105,6 +105,16 @@ L8     sign-off      With the partition's netlist given for      The partition's
                      count each partition at 0 mW, since its
                      Liberty states no power (82.6 mW in run
                      t13 against 145.6 mW in run t12)
+L9     layout        Antenna diodes put on the global routes     Jumpers only on the global routes, and      detailed route of the top
+                     (2,500 for 1,150 nets, beside the long      diodes after the detailed route; no rows
+                     nets' sinks) and cells up to the            within 30 um of the cluster's outer edges
+                     partitions' pin edges kept the detailed
+                     route of the top at about 5,000 shorts on
+                     met1 and met2 (run t14)
+L10    timing        Legalising with the cluster channels        A buffer pushed more than 100 um goes       ECO setup across its legalisation;
+                     blocked moved a repeater on a net through   back and is legalised with the channels     detailed route of the top
+                     the column channel 714 um out of it, and    open
+                     the ECO lost 0.73 ns of setup (run t16)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

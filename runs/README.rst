@@ -113,6 +113,15 @@ t14     global rte   --          --          --          1,967     --     --    
 t15     clock tree   met         0.000       +0.050      --        --     --           ``top_route_5``
 t15     global rte   -0.64       --          -0.10       0         --     --           ``top_route_5``
 t15     detail rte   --          --          --          --        49910  --           ``top_route_5``
+t16     placement    +1.419      0.000       +0.127      --        --     --           ``top_route_6``
+t16     ECO, est.    -0.45       --          +0.15       --        --     --           ``top_route_6``
+t18     placement    +2.134      0.000       +0.131      --        --     --           ``top_route_6``
+t18     clock tree   met         0.000       +0.050      --        --     --           ``top_route_6``
+t18     global rte   -0.89       --          -1.97       0         --     --           ``top_route_6``
+t18     ECO, est.    +0.10       0.000       +0.14       --        --     --           ``top_route_6``
+t18     detail rte   --          --          --          --        0      --           ``top_route_6``
+t18     sign-off     -0.295      -2.088      +0.095      --        --     --           ``top_route_6``
+t18a    detail rte   --          --          --          --        0      --           ``top_route_6``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -138,4 +147,9 @@ its global route, and its detailed route row the router's count when the
 route was stopped after two passes. Its last row is the global route with
 part of met1 to met4 reserved, stopped after 15 extra iterations. Run
 t15 is t14's netlist placed at a target density of 0.40, and its detailed
-route row the count after the router's first pass.
+route row the count after the router's first pass. Run t16 is the top
+with the pin-access halo and antenna jumpers, stopped in its ECO, whose
+row is read after the ECO's legalisation and incremental global route.
+Run t18 adds the fine clock balance and the channel rule, and its ECO's
+detailed route is its only one. Run t18a is t18's routed database with
+1,974 antenna diodes and the whole top routed again.

@@ -19,13 +19,36 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco$::env(ECO_ROUND)_dr
 # Antennas
 # ======================================================================
 
+# Diodes keep one free site on each side and placed cells hold still.
+# A diode against a register's RESET_B left that pin without an access
+# point, which stops the router (DRT-1231, run t18).
+set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+
 set round 0
 set failing [check_antennas]
 puts "eco_antenna: $failing nets break the antenna rule after the ECO route"
 while {$failing && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
-  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement
+
+  # The incremental route stopped on a register pin without an access
+  # point, on a net that no diode touched (DRT-1231, run t18), so every
+  # signal wire is taken up and the top is routed again on its guides.
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco_antenna: wires of $destroyed nets taken up"
   puts "eco_antenna: detailed route, round $round"
   detailed_route {*}$route_args
   if {![design_is_routed]} { error "eco_antenna: unrouted nets after round $round" }
