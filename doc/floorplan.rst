@@ -93,7 +93,9 @@ South-east area   1808 to 2859, 10 to 653      Final merge, APB, register file
 
 The channels between the partitions are 39.56 um wide between the
 columns and 39.44 um between the rows, and soft blockages keep all but
-repeaters and the clock trunk out of them. The partitions block met1 to
+repeaters and the clock trunk out of them. A band of 30 um round the
+cluster's outer edges has no rows, so that the wires to the partition
+pins turn in free of cells (specification, section 12.2). The partitions block met1 to
 met4, so every net between the north of the die and its south-east runs
 along the west strip, the vertical channel (260.36 um), the gap of an
 SRAM pair or the east margin.

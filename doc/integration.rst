@@ -156,25 +156,27 @@ one net in the partition's SPEF.
 2.3 Results
 -----------
 
-The views of partition run q10 and top run top17r1 were built in about
-three minutes on 3 threads, and their checks took under two minutes. The
-results are given in the following table.
+The views of partition run q11 and top run t18 were built in about three
+minutes on 3 threads (``make views``, folder ``build/views_t18``). The
+results of their checks are given in the following table.
 
 ========================  =======  ======  ==================================================
 Check                     Passed   Failed  Failures
 ========================  =======  ======  ==================================================
-``timing``, top           144      0
-``timing``, partition     99       18      setup and hold of inputs at slow (up to 46 ps)
-                                           and fast (up to 29 ps), views timed on the
-                                           flow's one ``6_final.spef`` at every corner
+``timing``, top           143      1       ``apb_pready`` clock-to-output at the fast corner,
+                                           0.907 ns in the view against 0.859 ns in the
+                                           netlist
+``timing``, partition     117      0
 ``spef``                  6        0
 ``ports``, ``pins``       4        0
 ``instances``, ``same``   6        0
-``outline``               0        1       metal fill of met1 to met5 in the notch (about
-                                           185,000 polygons a layer on met1 to met4), and
-                                           the die boundary (235/4) and the notch's
-                                           placement blockage (14/0) over it
+``outline``               1        0
 ========================  =======  ======  ==================================================
+
+Earlier views of runs q10 and t13 failed the partition's input timing,
+because its views were timed on one SPEF at every corner, and the
+outline, because of metal fill, the die boundary and the notch's
+placement blockage in the notch. Both causes are fixed in the flow.
 
 3 Pins
 ======

@@ -142,7 +142,7 @@ four that are given in the following table, each with its pending item.
 Group         Result
 ============  ===================================================================
 antenna       680 nets over the rule, on met1 to met3 at repair-buffer and
-              register inputs (t18a: SIGNOFF_T18A)
+              register inputs (t18a: 198 nets)
 slack         setup -0.295 ns at ss, 11 of 9,173 endpoints, -2.088 ns in all;
               hold +0.095 ns at ff
 electrical    20 clock pins over the 0.75 ns slew limit at ss (up to 3.275 ns),
