@@ -155,10 +155,16 @@ clocks        port register skew 0.968 ns at ss and 0.573 ns at tt, against
 The worst setup path runs from ``u_regfile.state_addr[5]`` through 19
 repeaters and 3 mm of wire, across the south-east area to the state
 memories and back, to ``u_regfile.pmt_write[8]``. The slew misses are
-the inputs of leaf buffers of the top's register tree behind level nets
-of up to 0.3 pF. The tree builder sized those nets by placement
-distance, while the clock routes go round the partition cluster on met3
-and met4, and the late leaves also give the port-register skew.
+the inputs of leaf buffers of the top's register tree behind a few long
+level nets, and the late leaves also give the port-register skew. The
+tree builder places its level buffers at the branch points of the sink
+clusters, and the top's registers surround the partition cluster, so
+some branch points fall in its channels. ``clkbuf_5_6_0_clk_top_net_regs``
+stands in the column channel at (861, 647) and drives four leaf buffers
+about 900 um north, in the north band, through the channel. The tree
+builder's own clock-net repair (``-repair_clock_nets``, 300 um between
+buffers) left that net whole. Repeaters on such nets after the tree, or
+sink groups by region round the cluster, were not tried.
 
 Flat timing of both levels on the sign-off parasitics gives the figures
 in the following table (``scripts/flat_timing.py``, folder
