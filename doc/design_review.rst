@@ -155,14 +155,20 @@ L2     ``config`` passes; the read-back group left the channel (run top_route_3)
 L3     ``state_access`` passes; global-route overflow fell from 50,988 to 668 (runs
        top_route_1 and top_route_3)
 L4     the partition's ``gatesim`` passes its 24 runs (run record quadrant_signoff_1)
-L5     every bench run passes with the copies, latency 23 cycles; flat timing of a routed
-       top with them is open, since run t14 has no detailed route
-L6     balanced at placement, top registers 7.346 ns and partitions' 7.374 ns (run t14);
-       the routed arrival by sink group and sign-off ``clocks`` are open, as for L5
-L7     the chains kept their marks through the repair of run t14 and their scan loads
-       went behind 128 tap buffers; the routed floorplan check is open, as for L5
-L8     the partition's own 15.89 mW is given to the top's sign-off (run q11); its
-       ``power`` and ``ir`` on a routed top are open, as for L5
+L5     every bench run passes with the copies, latency 23 cycles; flat timing of run t18
+       still finds ``pix_sof`` and ``pix_valid`` up to 8.05 ns into NE against 6.25 ns
+       (run record top_route_6)
+L6     routed arrival by sink group at ss (run t18): top registers 6.466 ns mean,
+       partitions 6.634 ns, SRAMs 6.418 ns, gated top registers 7.136 ns; a few top
+       registers up to 8.98 ns behind long level nets, so sign-off ``clocks`` is open
+L7     the routed floorplan check passes its 59 items on run t18, and the SRAM chains'
+       pins are not among sign-off's ``electrical`` misses
+L8     the partition's own 15.89 mW is given to the top's sign-off; ``power`` and ``ir``
+       pass on run t18 (drop 1.10% on VDD and 0.56% on VSS)
+L9     the detailed route of run t18 converged to no violation in 48 minutes; 680 nets
+       break the antenna rule without diodes, and 198 after one round (run t18a)
+L10    the ECO of run t18 held setup across its legalisation (+0.10 ns), with 100 buffers
+       returned to the channels
 =====  ====================================================================================
 
 3 Surviving mutants

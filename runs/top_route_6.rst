@@ -155,8 +155,9 @@ clocks        port register skew 0.968 ns at ss and 0.573 ns at tt, against
 The worst setup path runs from ``u_regfile.state_addr[5]`` through 19
 repeaters and 3 mm of wire, across the south-east area to the state
 memories and back, to ``u_regfile.pmt_write[8]``. The slew misses are
-the inputs of leaf buffers of the top's register tree behind a few long
-level nets, and the late leaves also give the port-register skew. The
+inputs of leaf buffers behind three long level nets, one of the top's
+register tree (up to 3.28 ns) and two of its clock-gate tree (up to 2.59
+ns), and the late leaves also give the port-register skew. The
 tree builder places its level buffers at the branch points of the sink
 clusters, and the top's registers surround the partition cluster, so
 some branch points fall in its channels. ``clkbuf_5_6_0_clk_top_net_regs``
