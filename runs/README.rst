@@ -122,6 +122,8 @@ t18     ECO, est.    +0.10       0.000       +0.14       --        --     --    
 t18     detail rte   --          --          --          --        0      --           ``top_route_6``
 t18     sign-off     -0.295      -2.088      +0.095      --        --     --           ``top_route_6``
 t18a    detail rte   --          --          --          --        0      --           ``top_route_6``
+t19     ECO, extr.   +0.12       --          +0.06       228       --     --           ``top_route_6``
+t19     detail rte   --          --          --          --        9      --           ``top_route_6``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -152,4 +154,6 @@ with the pin-access halo and antenna jumpers, stopped in its ECO, whose
 row is read after the ECO's legalisation and incremental global route.
 Run t18 adds the fine clock balance and the channel rule, and its ECO's
 detailed route is its only one. Run t18a is t18's routed database with
-1,974 antenna diodes and the whole top routed again.
+1,974 antenna diodes and the whole top routed again. Run t19 is the
+ECO's second round on t18a, on its extracted parasitics, and was stopped
+in its detailed route with 9 violations left.

@@ -195,9 +195,30 @@ The routed floorplan check (59 items), the layout measurements (13
 items), the scan shift of the top and the four-state reset simulation of
 its final netlist pass on t18.
 
-6 Not run
+6 Second ECO round, t19
+=======================
+
+Run t19 is the ECO's second round on t18a, with the parasitics extracted
+from its route. It put 11 repeaters on the long clock nets, among them
+the register tree's ``clknet_5_6_0`` and the clock-gate tree's
+``clknet_1_0_0`` and ``clknet_1_1_0``, and repaired setup from -0.65 ns
+to +0.12 ns and hold to +0.06 ns on those parasitics. Its new global
+route of the whole top kept 228 overflowing gcell edges (139 on met3),
+and its detailed route came down to 9 violations and stayed there:
+
+.. code-block:: text
+
+   Number of violations = 16696, 6733, 6207, 567, 46, 16, 16, 13, ... 10, 9, 9, 18, 9
+
+The markers are shorts of one net with the NE partition. Its guide runs
+from a repeater in the column channel into the partition's area on met1
+to met4, which the router cannot leave. The run was stopped after 23
+passes and was neither finished nor signed off.
+
+7 Not run
 =========
 
-An ECO round on the routed database of t18 for the setup, slew and skew
-misses was not run, nor a second round of diodes on t18a. Run t18a was
-judged by the sign-off's antenna group alone.
+A second round of diodes on t18a was not run, and t18a was judged by the
+sign-off's antenna group alone. The clock repeaters were not tried in the
+first ECO round, where an incremental global route of such nets had not
+ended in runs t13 and t14.
