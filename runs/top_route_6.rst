@@ -3,9 +3,9 @@
    top_route_6.rst                   Detailed route of the current top
    ----------------------------------------------------------------------
 
-=================================================
-Run top_route_6: diodes, halo and channels, t16 to t18
-=================================================
+======================================================
+Run top_route_6: diodes, halo and channels, t16 to t19
+======================================================
 
 1 Cause
 =======
@@ -48,8 +48,9 @@ repair buffers and registers, and the diodes stood beside those sinks.
 The ECO's first round on the same global route without diodes still
 began its route with 61,356 violations. The flow's detailed route of the
 ECO's database gave the same 61,356, and a new global route in the
-ECO's route stage gave as many at the same point of the first pass, so
-the cause lies in the ECO's database, not in its guides. That round
+ECO's route stage gave more at the same point of the first pass (18,517
+against 15,915 at half of it), so the cause lies in the ECO's database,
+not in its guides. That round
 added 906 repair buffers and 740 hold buffers to t14's placement, which
 had been repaired with the platform's wire values. Its legalisation, with
 the cluster channels blocked, moved a repeater of a net through the
@@ -73,8 +74,8 @@ Clock tree                       After the delay cells of about 1 ns, clock
                                  buffers of about 0.16 ns take up the rest of the
                                  balance between the top and the partitions
 Global route                     Antenna jumpers only, no diodes
-ECO route                        Up to three rounds of diodes and rerouting on the
-                                 detailed wires (``eco_antenna.tcl``)
+ECO route                        One round of diodes after the route, then the
+                                 whole top routed again (``eco_antenna.tcl``)
 ===============================  ===================================================
 
 3 Runs
@@ -145,9 +146,10 @@ antenna       680 nets over the rule, on met1 to met3 at repair-buffer and
               register inputs (t18a: 198 nets)
 slack         setup -0.295 ns at ss, 11 of 9,173 endpoints, -2.088 ns in all;
               hold +0.095 ns at ff
-electrical    20 clock pins over the 0.75 ns slew limit at ss (up to 3.275 ns),
-              17 at tt and 9 at ff; ``u_state_se.g_half[0].u_sram/dout1[17]``
-              at 30.3 fF against 27.56 fF
+electrical    20 pins over the 0.75 ns slew limit at ss, 19 of them clock pins
+              (up to 3.275 ns), 17 at tt and 9 at ff;
+              ``u_state_se.g_half[0].u_sram/dout1[17]`` at 30.3 fF against
+              27.56 fF
 clocks        port register skew 0.968 ns at ss and 0.573 ns at tt, against
               0.5 ns
 ============  ===================================================================
@@ -182,14 +184,15 @@ fast    shift    +9.143      0.000       +0.081      6
 fast    capture  +9.143      0.000       +0.081      6
 ======  =======  ==========  ==========  ==========  =============
 
-The budgets over at the slow corner are the frame controls (``pix_sof``
-up to 8.05 ns and ``pix_valid`` up to 7.48 ns into NE, against 6.25 ns),
-``scan_in``, ``st_rd_data`` into SW, ``st_wr_en`` and ``cand_done`` of
-NW. At the fast corner they are hold figures of the candidate outputs
-and ``scan_out``, up to 0.22 ns below the budget of zero. Flat hold is
-met everywhere, so those hold budgets are conservative. The frame
-controls still reach NE up to 1.8 ns after their budget, with the
-per-quadrant copies in place.
+At the slow corner, the setup budgets over are the frame controls
+(``pix_sof`` up to 8.05 ns and ``pix_valid`` up to 7.48 ns into NE,
+against 6.25 ns), ``pix_abort``, ``scan_in``, ``st_rd_data`` and
+``st_rd_en`` of SW, ``st_wr_en`` and ``cand_done``. The others, at both
+corners, are hold figures of the candidate outputs, ``st_rd_en`` and
+``scan_out``, up to 0.22 ns below the budget of zero. Flat hold is met
+everywhere, so those hold budgets are conservative. The frame controls
+still reach NE up to 1.8 ns after their budget, with the per-quadrant
+copies in place.
 
 The routed floorplan check (59 items), the layout measurements (13
 items), the scan shift of the top and the four-state reset simulation of
