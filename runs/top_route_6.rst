@@ -215,7 +215,10 @@ and its detailed route came down to 9 violations and stayed there:
 
 The markers are shorts of one net with the NE partition. Its guide runs
 from a repeater in the column channel into the partition's area on met1
-to met4, which the router cannot leave. The run was stopped after 23
+to met4, which the router cannot leave. The 50 regions of the global
+route's final congestion report all lie where the two cluster channels
+cross, between x = 850 and 1000 um and y = 800 and 1000 um, where the
+round's clock repeaters and the buffers returned to the channels meet. The run was stopped after 23
 passes and was neither finished nor signed off.
 
 7 Not run
