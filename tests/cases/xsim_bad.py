@@ -13,20 +13,22 @@ parser.add_argument("--damage", choices=["pready", "core_reset"], required=True)
 args = parser.parse_args()
 
 # pready: the register that drives apb_pready loses its reset. It holds its
-# value while the APB state machine is idle, so it stays unknown.
+# value while the APB state machine is idle, so it stays unknown. In a
+# routed netlist an output buffer stands between it and the port, so it is
+# also found by name.
 # core_reset: both flops of the clk reset synchroniser lose their reset, so
 # the clk domain is never reset and trig_valid stays unknown. Tying the
 # reset of the trig_valid register alone would not do, because that
 # register loads a reset value on the first clk edge inside the reset.
 if args.damage == "pready":
-    wanted = re.compile(r"\.Q\(apb_pready\)")
+    wanted = re.compile(r"\.Q\(apb_pready\)|^\s*sky130_fd_sc_hd__s?df\w+\s+\\u_apb\.apb_pready\$", re.M)
     expected = 1
 else:
-    wanted = re.compile(r"^\s*sky130_fd_sc_hd__df\w+\s+\\u_core_reset\.(meta|held)\S*\s", re.M)
+    wanted = re.compile(r"^\s*sky130_fd_sc_hd__s?df\w+\s+\\u_core_reset\.(meta|held)\S*\s", re.M)
     expected = 2
 
 text = open(args.netlist).read()
-cell = re.compile(r"^\s*sky130_fd_sc_hd__df\w+\s+(\\\S+\s|\w+)\s*\(.*?\);", re.M | re.S)
+cell = re.compile(r"^\s*sky130_fd_sc_hd__s?df\w+\s+(\\\S+\s|\w+)\s*\(.*?\);", re.M | re.S)
 
 damaged = 0
 pieces = []
