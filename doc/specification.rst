@@ -459,6 +459,43 @@ files of the partition take the budgets from one file,
 port's delay, found across both levels in every placement, corner and
 mode, with its budget.
 
+The delays that flat timing found on the routed top of run t18 in the
+``func`` mode are given in the following table, per placement NW, NE, SW
+and SE: the largest at the slow corner against ``D`` (6.25 ns), and the
+smallest at the fast corner against the minimum of zero. The ``shift``
+and ``capture`` modes give the same delays against their 50 ns period.
+
+==================  ==========================  ==========================
+Port                Slow maximum (ns)           Fast minimum (ns)
+==================  ==========================  ==========================
+``pix_valid``       6.80, 7.48, 5.47, 4.86      0.85, 0.73, 0.53, 0.49
+``pix_sof``         6.64, 8.05, 4.74, 7.27      0.86, 0.78, 0.56, 0.71
+``pix_abort``       5.83, 6.73, 5.02, 4.75      0.67, 0.52, 0.47, 0.48
+``pix_data``        1.71, 1.27, 1.19, 1.26      0.26, 0.21, 0.19, 0.12
+``cfg_gain``        1.80, 1.77, 2.02, 2.25      0.33, 0.35, 0.44, 0.51
+``cand_done``       8.26, --, 2.38, --          0.71, --, 0.42, --
+``cand_list``       3.06, 2.76, 3.10, 3.05      0.02, 0.01, -0.07, 0.07
+``cand_track``      2.11, 2.01, 2.51, 2.12      -0.01, -0.04, -0.07, -0.09
+``st_rd_data``      3.62, 1.41, 6.32, 2.56      0.53, 0.16, 1.10, 0.41
+``st_rd_en``        4.69, 3.93, 6.67, 4.22      0.47, -0.06, 0.92, 0.46
+``st_wr_en``        7.00, 5.63, 8.45, 5.26      0.46, 0.17, 0.57, 0.23
+``st_wr_data``      4.19, 4.36, 5.99, 3.46      0.35, -0.04, 0.38, 0.11
+``xd_in_pix``       2.59, 5.04, 2.59, 4.96      0.55, 0.55, 0.55, 0.61
+``xd_out_pix``      5.21, 2.71, 5.14, 2.71      0.42, 0.42, 0.42, 0.42
+``xh_*``, ``xv_*``  2.79 or less                0.32 or more
+``rst_n``           4.52, 4.09, 4.52, 3.72      1.34, 1.17, 1.34, 1.05
+``scan_in``         6.41, 8.14, 6.46, 7.44      0.31, 0.44, 0.40, 0.44
+``scan_out``        3.07, 2.64, 1.65, 2.44      0.21, 0.18, -0.06, 0.01
+==================  ==========================  ==========================
+
+The frame controls, ``cand_done`` of NW, ``st_rd_data`` and ``st_rd_en``
+of SW and ``st_wr_en`` exceed ``D`` at the slow corner, and the candidate
+outputs, ``st_rd_en``, ``st_wr_data`` and ``scan_out`` fall below zero,
+by up to 0.09 ns at the fast corner and up to 0.22 ns at the slow one. Flat timing itself meets hold, and
+misses setup by 0.333 ns on a path inside the top (run record
+top_route_6). ``scan_in`` is a shift path, which has 50 ns in its own
+mode.
+
 8 Resets
 =========
 
