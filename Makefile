@@ -263,11 +263,15 @@ OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
              check-floorplan-top-routed check-floorplan-top-routed-bad bench-extra \
              pin-order-check pin-order-bad check-views-bad gds-outline-bad
 
+# The views and own checks are built on the routed top whatever its
+# sign-off says, and the target fails if any of the three fails.
 .PHONY: signoff own-checks
 signoff: signoff-quadrant
-	$(MAKE) signoff-top
-	$(MAKE) views
-	$(MAKE) own-checks
+	status=0; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks:
 	@failed=0; for target in $(OWN_CHECKS); do \

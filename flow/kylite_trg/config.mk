@@ -110,6 +110,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = constraints/kylite_trg/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Clock nets whose loads lie further than TOP_CLOCK_REACH um by a path
+# round the macros get clkbuf_16 repeaters TOP_CLOCK_STEP um apart
+# (clock_repeaters.tcl); 0 turns the step off. With repeaters at a reach
+# of 350 um (run t20, 76 repeaters) and of 700 um (run t21, 18), the
+# global route kept 300 and 275 overflowing gcell edges at the mouths of
+# the cluster's column channel, where t18's tree had none, and t20's
+# detailed route stalled at 448 violations there (run record
+# top_route_7). The step stays off until the repeaters keep out of the
+# channels.
+export TOP_CLOCK_REACH = 0
+export TOP_CLOCK_STEP  = 450
+
 # ======================================================================
 # Routing
 # ======================================================================
@@ -131,7 +143,7 @@ export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export TOP_ANTENNA_ITERATIONS       = 3
-export TOP_ANTENNA_MARGIN           = 10
+export TOP_ANTENNA_MARGIN           = 30
 
 # ======================================================================
 # ECO on the routed database (eco.tcl, eco_route.tcl)
@@ -157,11 +169,19 @@ export ECO_CLOCK_SLEW            ?= 0.17
 export ECO_CLOCK_NET_SLEW        ?= 99
 export ECO_PORT_SPREAD           ?= 0.3
 export ECO_SLEW_MARGIN           ?= 20
-export ECO_CAP_MARGIN             = 20
+export ECO_CAP_MARGIN             = 35
 export ECO_SETUP_MARGIN          ?= 0.1
 export ECO_HOLD_MARGIN           ?= 0.15
 export ECO_ANTENNA_ROUNDS        ?= 0
-export ECO_ANTENNA_MARGIN         = 10
+export ECO_ANTENNA_MARGIN         = 30
+# In the first round, a clock net whose global route runs longer than
+# ECO_CLOCK_ROUTE_LENGTH um gets a clkbuf_16 on its route every
+# ECO_CLOCK_ROUTE_SPAN um (clock_guides.tcl); 0 turns it off.
+export ECO_CLOCK_ROUTE_LENGTH    ?= 0
+export ECO_CLOCK_ROUTE_SPAN      ?= 1000
+# A gate more than TOP_DETOUR um off the way of a critical path is copied
+# onto it (detours.tcl)
+export TOP_DETOUR                 = 1000
 
 # ======================================================================
 # Finishing

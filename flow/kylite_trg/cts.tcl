@@ -93,6 +93,17 @@ foreach pin $sram_clock_pins {
 global_connect
 
 # ======================================================================
+# Long clock nets
+# ======================================================================
+# Off where TOP_CLOCK_REACH is 0 (config.mk gives the reason)
+if {$::env(TOP_CLOCK_REACH) > 0} {
+  source [file join [file dirname [info script]] clock_repeaters.tcl]
+  estimate_parasitics -placement
+  repair_long_clock_nets {clk_top pclk_entry} {}
+  global_connect
+}
+
+# ======================================================================
 # Balance
 # ======================================================================
 # The builder gives the clock gates a tree of their own, shallower than
