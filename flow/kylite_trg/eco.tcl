@@ -102,6 +102,9 @@ if {$::env(ECO_PARASITICS) eq "extraction"} {
 set incremental [expr {$::env(ECO_PARASITICS) ne "extraction"}]
 source [file join [file dirname [info script]] sram_chains.tcl]
 if {$incremental} { global_route -start_incremental }
+# The clock edits file also copies gates off the detours of critical
+# paths (eco_clone, detours.tcl)
+source [file join [file dirname [info script]] detours.tcl]
 source $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_clock.tcl
 tap_sram_chains
 # Repeaters on clock nets whose global routes run long
@@ -137,16 +140,6 @@ eco_report "routed"
 # adds. Setup is repaired to the sign-off figure and hold with 0.1 ns
 # to spare, for the detailed route's coupling.
 hold_sram_chains 1
-
-# Gates that critical paths reach by a detour are copied onto the way,
-# on the global route's parasitics, which are estimated again for the
-# new nets.
-if {$::env(ECO_PARASITICS) ne "extraction"} {
-  source [file join [file dirname [info script]] detours.tcl]
-  clone_detour_gates $::env(ECO_SETUP_MARGIN) $::env(TOP_DETOUR)
-  estimate_parasitics -global_routing
-  eco_report "detours"
-}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "repair_design"

@@ -391,4 +391,12 @@ dict for {net_name iterms} $early {
   incr delays
 }
 puts "eco_clock: $delays clock buffers ahead of early port registers"
+# ======================================================================
+# Gates off the way of critical paths
+# ======================================================================
+source [file join [file dirname [info script]] detours.tcl]
+foreach clone [find_detour_gates $::env(ECO_SETUP_MARGIN) $::env(TOP_DETOUR)] {
+  puts $edits [list eco_clone {*}$clone]
+}
+
 close $edits
