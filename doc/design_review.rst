@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L10. Each finding, the fix that the specification now
+top added L1 to L12. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -115,6 +115,16 @@ L10    timing        Legalising with the cluster channels        A buffer pushed
                      blocked moved a repeater on a net through   back and is legalised with the channels     detailed route of the top
                      the column channel 714 um out of it, and    open
                      the ECO lost 0.73 ns of setup (run t16)
+L11    timing        Three clock nets whose drivers stand in     A clkbuf_16 every 1,000 um along the        sign-off ``electrical`` and
+                     the cluster channels were routed round a    global route of each clock net longer       ``clocks`` of the top
+                     partition on met1 and met2, 3.7 to 4.1      than 1,800 um, in the ECO's first round
+                     mm, and their loads saw up to 3.28 ns of
+                     slew (run t18)
+L12    timing        An inverter that drives the north SRAMs'    In the ECO, a gate more than 1,000 um off   sign-off ``slack`` of the top
+                     address and the register file's write       the way of a setup path within the margin
+                     strobes stood 1.5 mm from both ends of      is copied onto it
+                     the worst path, which missed setup by
+                     0.295 ns (run t18)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -169,6 +179,12 @@ L9     the detailed route of run t18 converged to no violation in 48 minutes; 68
        break the antenna rule without diodes, and 198 after one round (run t18a)
 L10    the ECO of run t18 held setup across its legalisation (+0.10 ns), with 100 buffers
        returned to the channels
+L11    run t22c: no clock pin is among sign-off's slew misses (t18: 19, up to 3.28 ns);
+       port-register skew 1.033 ns at ss stays open, now from the clock-gate tree's
+       repeaters (run record top_route_7)
+L12    runs t22 and t22c copied three inverters, and none of the 20 setup paths in
+       their sign-off reports passes the two on t18's worst path; t22c misses setup by
+       0.101 ns on one other endpoint (run record top_route_7)
 =====  ====================================================================================
 
 3 Surviving mutants

@@ -22,9 +22,9 @@ are derived in section 12 of the specification.
    :width: 420
    :alt: Routed top level with the notch, the partition cluster and the SRAM arms
 
-The picture shows the routed top of run t13, built on the partition of
-run q10 (661.02 x 666.40 um). The positions below are those that the
-scripts give for the partition outline of 649.06 x 647.36 um.
+The picture shows the routed top of run t22c, built on the partition of
+run q11 (649.06 x 647.36 um), whose outline the positions below are
+given for.
 
 2 Data flow and placement
 =========================

@@ -459,7 +459,7 @@ files of the partition take the budgets from one file,
 port's delay, found across both levels in every placement, corner and
 mode, with its budget.
 
-The delays that flat timing found on the routed top of run t18 in the
+The delays that flat timing found on the routed top of run t22c in the
 ``func`` mode are given in the following table, per placement NW, NE, SW
 and SE: the largest at the slow corner against ``D`` (6.25 ns), and the
 smallest at the fast corner against the minimum of zero. The ``shift``
@@ -468,32 +468,32 @@ and ``capture`` modes give the same delays against their 50 ns period.
 ==================  ==========================  ==========================
 Port                Slow maximum (ns)           Fast minimum (ns)
 ==================  ==========================  ==========================
-``pix_valid``       6.80, 7.48, 5.47, 4.86      0.85, 0.73, 0.53, 0.49
-``pix_sof``         6.64, 8.05, 4.74, 7.27      0.86, 0.78, 0.56, 0.71
-``pix_abort``       5.83, 6.73, 5.02, 4.75      0.67, 0.52, 0.47, 0.48
-``pix_data``        1.71, 1.27, 1.19, 1.26      0.26, 0.21, 0.19, 0.12
-``cfg_gain``        1.80, 1.77, 2.02, 2.25      0.33, 0.35, 0.44, 0.51
-``cand_done``       8.26, --, 2.38, --          0.71, --, 0.42, --
-``cand_list``       3.06, 2.76, 3.10, 3.05      0.02, 0.01, -0.07, 0.07
-``cand_track``      2.11, 2.01, 2.51, 2.12      -0.01, -0.04, -0.07, -0.09
-``st_rd_data``      3.62, 1.41, 6.32, 2.56      0.53, 0.16, 1.10, 0.41
-``st_rd_en``        4.69, 3.93, 6.67, 4.22      0.47, -0.06, 0.92, 0.46
-``st_wr_en``        7.00, 5.63, 8.45, 5.26      0.46, 0.17, 0.57, 0.23
-``st_wr_data``      4.19, 4.36, 5.99, 3.46      0.35, -0.04, 0.38, 0.11
-``xd_in_pix``       2.59, 5.04, 2.59, 4.96      0.55, 0.55, 0.55, 0.61
-``xd_out_pix``      5.21, 2.71, 5.14, 2.71      0.42, 0.42, 0.42, 0.42
+``pix_valid``       6.52, 7.37, 5.34, 4.74      0.80, 0.69, 0.49, 0.46
+``pix_sof``         6.40, 7.74, 4.54, 7.14      0.81, 0.72, 0.51, 0.68
+``pix_abort``       5.65, 6.46, 4.86, 4.42      0.62, 0.50, 0.42, 0.45
+``pix_data``        1.58, 1.19, 1.04, 0.99      0.22, 0.18, 0.14, 0.06
+``cfg_gain``        1.36, 2.02, 1.05, 1.73      0.23, 0.47, 0.18, 0.39
+``cand_done``       8.28, --, 2.80, --          0.79, --, 0.53, --
+``cand_list``       3.13, 3.11, 3.29, 3.23      -0.05, -0.05, -0.01, 0.19
+``cand_track``      2.21, 2.12, 2.94, 2.56      -0.04, -0.05, -0.02, -0.05
+``st_rd_data``      3.35, 1.97, 6.55, 3.09      0.43, 0.40, 1.25, 0.66
+``st_rd_en``        4.79, 4.03, 6.71, 4.36      0.52, 0.17, 0.97, 0.52
+``st_wr_en``        7.11, 5.92, 8.66, 5.53      0.52, 0.23, 0.59, 0.30
+``st_wr_data``      4.38, 4.52, 6.16, 3.85      0.40, 0.02, 0.41, 0.18
+``xd_in_pix``       2.59, 5.06, 2.59, 4.94      0.55, 0.55, 0.55, 0.61
+``xd_out_pix``      5.20, 2.71, 5.17, 2.71      0.42, 0.42, 0.42, 0.42
 ``xh_*``, ``xv_*``  2.79 or less                0.32 or more
-``rst_n``           4.52, 4.09, 4.52, 3.72      1.34, 1.17, 1.34, 1.05
-``scan_in``         6.41, 8.14, 6.46, 7.44      0.31, 0.44, 0.40, 0.44
-``scan_out``        3.07, 2.64, 1.65, 2.44      0.21, 0.18, -0.06, 0.01
+``rst_n``           4.34, 3.90, 4.34, 3.53      1.29, 1.12, 1.29, 1.00
+``scan_in``         6.34, 8.34, 6.40, 7.34      0.30, 0.44, 0.40, 0.44
+``scan_out``        2.97, 2.72, 2.17, 3.32      0.21, 0.21, -0.07, -0.01
 ==================  ==========================  ==========================
 
 The frame controls, ``cand_done`` of NW, ``st_rd_data`` and ``st_rd_en``
 of SW and ``st_wr_en`` exceed ``D`` at the slow corner, and the candidate
-outputs, ``st_rd_en``, ``st_wr_data`` and ``scan_out`` fall below zero,
-by up to 0.09 ns at the fast corner and up to 0.22 ns at the slow one. Flat timing itself meets hold, and
-misses setup by 0.333 ns on a path inside the top (run record
-top_route_6). ``scan_in`` is a shift path, which has 50 ns in its own
+outputs and ``scan_out`` fall below zero, by up to 0.07 ns at the fast
+corner and up to 0.15 ns at the slow one. Flat timing itself meets hold,
+and misses setup by 0.101 ns on a path inside the top (run record
+top_route_7). ``scan_in`` is a shift path, which has 50 ns in its own
 mode.
 
 8 Resets
@@ -533,6 +533,14 @@ registers, where the root of the top's tree stands. The top's own
 registers and the SRAM clock pins hang on that tree, which is balanced to
 the partitions' internal insertion delay, so that the port registers on
 both sides of every boundary see nearly the same arrival.
+The tree builder places some level buffers in the cluster channels, and
+the global route takes a few of their nets round a partition on met1 and
+met2, up to 4.1 mm. The ECO's first round therefore puts a clkbuf_16
+every 1,000 um along the global route of each clock net that runs
+longer than 1,800 um, on the route itself, before timing is repaired
+(run record top_route_7). Repeaters placed by distance at the tree
+stage drew the clock wires into the channels, whose mouths then
+overflowed, and are not used.
 ``pclk`` serves only the APB slave. Wide register banks with one enable are
 clock-gated by the kit's integrated gate, whose test enable is
 ``test_mode``.

@@ -131,8 +131,12 @@ scan-shift-bad:
 # build/signoff, so it follows them.
 .PHONY: flat-timing flat-timing-dev flat-timing-bad
 
+# The top's netlist is the sign-off's export of the routed layout, which
+# holds the antenna diodes that its SPEF connects; the flow's 6_final.v
+# leaves them out, and 433 nets of run t22c were then only partly
+# annotated.
 flat-timing:
-	python3 scripts/flat_timing.py --top-netlist $(TOP_BUILD)/results/6_final.v --out build/flat/final
+	python3 scripts/flat_timing.py --top-netlist build/signoff/kylite_trg/layout/final.v --out build/flat/final
 
 # A development run on a clock-tree database, with placement estimates
 flat-timing-dev:

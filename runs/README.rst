@@ -124,6 +124,18 @@ t18     sign-off     -0.295      -2.088      +0.095      --        --     --    
 t18a    detail rte   --          --          --          --        0      --           ``top_route_6``
 t19     ECO, extr.   +0.12       --          +0.06       228       --     --           ``top_route_6``
 t19     detail rte   --          --          --          --        9      --           ``top_route_6``
+t20     clock tree   met         0.000       +0.050      --        --     --           ``top_route_7``
+t20     global rte   -1.77       --          -3.16       300       --     --           ``top_route_7``
+t20     ECO, est.    -0.31       --          +0.13       --        --     --           ``top_route_7``
+t20     detail rte   --          --          --          --        448    --           ``top_route_7``
+t21     clock tree   met         0.000       +0.050      --        --     --           ``top_route_7``
+t21     global rte   -2.08       --          -2.51       275       --     --           ``top_route_7``
+t22     ECO, est.    +0.22       0.000       +0.14       --        --     --           ``top_route_7``
+t22     detail rte   --          --          --          --        0      --           ``top_route_7``
+t22     sign-off     -0.784      -6.44       -0.058      --        --     --           ``top_route_7``
+t22c    ECO, est.    +0.25       0.000       +0.14       --        --     --           ``top_route_7``
+t22c    detail rte   --          --          --          --        0      --           ``top_route_7``
+t22c    sign-off     -0.101      -0.101      +0.059      --        --     --           ``top_route_7``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -156,4 +168,9 @@ Run t18 adds the fine clock balance and the channel rule, and its ECO's
 detailed route is its only one. Run t18a is t18's routed database with
 1,974 antenna diodes and the whole top routed again. Run t19 is the
 ECO's second round on t18a, on its extracted parasitics, and was stopped
-in its detailed route with 9 violations left.
+in its detailed route with 9 violations left. Runs t20 and t21 are t18's
+placement with repeaters on long clock nets after the tree; t20's
+detailed route was stopped at 448 violations after 9 passes, and t21 was
+stopped in its ECO. Runs t22 and t22c start from t18's global route with
+the ECO's copies of detoured gates, and t22c also with repeaters along
+the global routes of long clock nets.

@@ -33,7 +33,7 @@ def env_or(name, default):
 
 def arguments():
     parser = argparse.ArgumentParser(description="Flat timing of kylite_trg with trg_quadrant in all four placements")
-    parser.add_argument("--top-netlist", default=env_or("FLAT_TOP_NETLIST", "build/kylite_trg/results/6_final.v"))
+    parser.add_argument("--top-netlist", default=env_or("FLAT_TOP_NETLIST", "build/signoff/kylite_trg/layout/final.v"))
     for corner, name in CORNERS.items():
         parser.add_argument(f"--top-spef-{corner}",
                             default=env_or(f"FLAT_TOP_SPEF_{corner.upper()}", f"build/signoff/kylite_trg/parasitics/{name}.spef"))
