@@ -91,8 +91,11 @@ stood in the column channel, on the shortest path round the partitions,
 and their nets now had to use it. t20's detailed route was stopped at
 448 violations after 9 passes, with its markers at the same channel
 mouths. t21's ECO stopped at its first repair on a parasitics error
-after the copies of ``detours.tcl`` (fixed by estimating the new nets
-before the repair) and was not restarted.
+(EST-0104) after the copies of ``detours.tcl``, and was not restarted.
+Copies made after a parasitics estimate in the session stopped the
+repair whether they were made through the database or through the
+timer's commands; they are now made with the clock edits, before any
+estimate (``eco_clone``).
 
 Two more global routes place the overflow. t18's clock-tree database
 routed again on the current flow gives 0 overflow and the same met1 and

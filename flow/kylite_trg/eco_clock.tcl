@@ -16,6 +16,9 @@
 #   clkbuf_8 at its centre.
 # - Port registers of clk more than ECO_PORT_SPREAD ahead of their mean
 #   get a clkbuf_4 ahead of them.
+# - Gates that setup paths within ECO_SETUP_MARGIN reach by a detour of
+#   more than TOP_DETOUR um get an eco_clone call (detours.tcl), which
+#   eco.tcl makes with the clock edits.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
