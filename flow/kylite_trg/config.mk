@@ -179,6 +179,18 @@ export ECO_ANTENNA_MARGIN         = 30
 # ECO_CLOCK_ROUTE_SPAN um (clock_guides.tcl); 0 turns it off.
 export ECO_CLOCK_ROUTE_LENGTH    ?= 0
 export ECO_CLOCK_ROUTE_SPAN      ?= 1000
+# The last ECO (eco_final.tcl) reads the routed top without fillers and
+# the parasitics that sign-off extracted from it. Slew is repaired 30%
+# inside the limit, for the load of the diodes that come after; setup
+# and hold with 0.05 ns to spare, since the parasitics are sign-off's.
+# Up to five rounds of diodes follow, each routed incrementally: on
+# run t22d three rounds left 267, 20, 4 and 1 nets over the rule.
+export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
+export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
+export ECO_FINAL_SLEW_MARGIN     ?= 30
+export ECO_FINAL_SETUP_MARGIN    ?= 0.05
+export ECO_FINAL_HOLD_MARGIN     ?= 0.05
+export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
 # A gate more than TOP_DETOUR um off the way of a critical path is copied
 # onto it (detours.tcl)
 export TOP_DETOUR                 = 1000

@@ -21,19 +21,9 @@ set_propagated_clock [all_clocks]
 # ======================================================================
 # Cells and nets before the edits
 # ======================================================================
-# A net's signature lists its pins with their cells' masters and
-# places. A net whose signature changes loses its wire.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PORT [$bterm getName]]
-  }
-  return [lsort $pins]
-}
+# A net's signature (eco_procs.tcl) lists its pins with their cells'
+# masters and places. A net whose signature changes loses its wire.
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -48,41 +38,9 @@ foreach inst [$block getInsts] {
 # ======================================================================
 # Clock edits
 # ======================================================================
-# The edits are made inside an incremental global route, which routes
-# their nets again from the database's guides.
-proc eco_move {inst_name pin_name net_name} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  $iterm disconnect
-  $iterm connect [$block findNet $net_name]
-}
-proc eco_bypass {args} {
-  set block [ord::get_db_block]
-  foreach inst_name $args {
-    set inst [$block findInst $inst_name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-}
-proc eco_buffer {net_name name x y pins {master sky130_fd_sc_hd__clkbuf_8}} {
-  # One name a call, since get_pins loses the escapes of bracketed
-  # names given as a list
-  set loads {}
-  foreach pin $pins {
-    set load [get_pins $pin]
-    if {$load eq ""} { error "eco: no pin $pin" }
-    lappend loads $load
-  }
-  insert_buffer -net $net_name -load_pins $loads -buffer_cell $master \
-    -buffer_name $name -net_name ${name}_net -location [list $x $y]
-}
+# The edits (eco_move, eco_bypass and eco_buffer, eco_procs.tcl) are
+# made inside an incremental global route, which routes their nets
+# again from the database's guides.
 
 # The first round reads the global route's parasitics, which stand only
 # once the edits are made, and routes the changed nets again by an

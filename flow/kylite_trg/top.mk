@@ -298,8 +298,45 @@ picture-top-routed:
 	  -rd png=doc/images/kylite_trg_routed.png -r flow/trg_quadrant/picture.py
 
 # ======================================================================
+# Last ECO
+# ======================================================================
+# Sign-off extracts the finished top's parasitics (--only parasitics,
+# in a folder of its own), eco_final.tcl repairs the routed database on
+# them and routes what it changed, and the top is finished again.
+TOP_FINAL_PARASITICS := $(TOP_BUILD)/eco_parasitics
+TOP_FINAL_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) \
+	ECO_FINAL_SPEF_SLOW=$(abspath $(TOP_FINAL_PARASITICS)/parasitics/ss_100C_1v60.spef) \
+	ECO_FINAL_SPEF_FAST=$(abspath $(TOP_FINAL_PARASITICS)/parasitics/ff_n40C_1v95.spef)
+
+.PHONY: eco-top-final eco-top-final-stage
+eco-top-final: finish-top
+	signoff run signoff/kylite_trg.toml --only parasitics --out $(TOP_FINAL_PARASITICS) \
+	  -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
+	$(MAKE) --no-print-directory eco-top-final-stage
+	$(MAKE) --no-print-directory finish-top-stages
+
+# The stage saves the detailed route before the diodes, so that
+# eco-top-final-antenna starts again from there, or from its own result
+# with ECO_FINAL_ANTENNA_INPUT=5_5_eco_final_routed.odb. Each step gives the
+# router its own log, where it finds the pins of a stopped route.
+.PHONY: eco-top-final-antenna
+eco-top-final-stage:
+	rm -f $(TOP_BUILD)/results/5_4_eco_final.odb $(TOP_BUILD)/results/5_4_eco_final_route.odb
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
+	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final.log)
+	test -s $(TOP_BUILD)/results/5_4_eco_final_route.odb
+	$(MAKE) --no-print-directory eco-top-final-antenna
+
+eco-top-final-antenna:
+	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_final_antenna \
+	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log)
+	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
+	$(TOP_ORFS) do-5_route do-5_route.sdc
+
+# ======================================================================
 # Sign-off
 # ======================================================================
 .PHONY: signoff-top
-signoff-top: finish-top
+signoff-top: eco-top-final
 	signoff run signoff/kylite_trg.toml -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# eco_final.tcl                   Last ECO on the routed top, on sign-off's parasitics
+# ----------------------------------------------------------------------
+# Reads the routed top (ECO_FINAL_INPUT, without filler cells) with the
+# parasitics that sign-off extracted from it (ECO_FINAL_SPEF_SLOW and
+# ECO_FINAL_SPEF_FAST) and mends what that sign-off found:
+# - clock gates whose registers come late, once the repeaters on the long
+#   clock nets are in, lose delay cells that the tree stage put ahead of
+#   them (gate_balance.tcl);
+# - slew, capacitance, setup and hold are repaired on the extracted
+#   parasitics; the nets that the repair makes are estimated;
+# - only new and resized cells are legalised, and only the nets whose
+#   pins changed or moved lose their wires. An incremental global route
+#   gives them guides, and the detailed route routes them alone;
+# eco_final_antenna.tcl then adds the antenna diodes and the filler
+# cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables route
+load_design $::env(ECO_FINAL_INPUT) 5_1_grt.sdc
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source [file join [file dirname [info script]] route_pre.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] sram_chains.tcl]
+source [file join [file dirname [info script]] gate_balance.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+foreach {corner spef} [list slow $::env(ECO_FINAL_SPEF_SLOW) fast $::env(ECO_FINAL_SPEF_FAST)] {
+  if {![file exists $spef]} { error "eco_final: no parasitics $spef" }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+source $::env(TOP_SDC_FILE)
+
+proc eco_report {stage} {
+  puts "eco_final: ---- $stage ----"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach kind {slew capacitance} {
+    puts "eco_final: $stage: [sta::max_${kind}_violation_count] $kind violations"
+  }
+}
+eco_report "routed"
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# ======================================================================
+# Edits and repair
+# ======================================================================
+global_route -start_incremental
+
+set bypassed [gate_balance_bypass]
+if {[llength $bypassed]} { eco_bypass {*}$bypassed }
+puts "eco_final: [llength $bypassed] delay cells ahead of late clock gates taken out"
+eco_report "clock gates"
+
+# The SRAM chains stay whole
+hold_sram_chains 1
+repair_design -slew_margin $::env(ECO_FINAL_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+eco_report "repair_design"
+repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -repair_tns 100 -verbose
+eco_report "repair_timing -setup"
+repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -verbose
+eco_report "repair_timing -hold"
+
+# ======================================================================
+# Legalisation of the new and resized cells
+# ======================================================================
+set locked {}
+set ::eco_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+    dict set ::eco_cells $name 1
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco_final: [llength $locked] cells held, [dict size $::eco_cells] new or resized cells to legalise"
+source [file join [file dirname [info script]] clear_channels.tcl]
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Routes of the changed nets
+# ======================================================================
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
+  lappend changed $net
+}
+set destroyed [eco_take_up_wires $changed]
+puts "eco_final: [llength $changed] changed nets, wires of $destroyed taken up"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco_final.odb
+
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_final_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco_final.log -verbose 1 -drc_report_iter_step 5]
+eco_detailed_route "changed nets" $::env(ECO_FINAL_LOG)
+write_db $::env(RESULTS_DIR)/5_4_eco_final_route.odb
