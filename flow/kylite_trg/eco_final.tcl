@@ -8,7 +8,8 @@
 #   clock nets are in, lose delay cells that the tree stage put ahead of
 #   them (gate_balance.tcl);
 # - slew, capacitance, setup and hold are repaired on the extracted
-#   parasitics; the nets that the repair makes are estimated;
+#   parasitics; the nets that the repair makes are estimated from the
+#   placement;
 # - only new and resized cells are legalised, and only the nets whose
 #   pins changed or moved lose their wires. An incremental global route
 #   gives them guides, and the detailed route routes them alone;
@@ -29,12 +30,15 @@ set dbu   [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
-foreach {corner spef} [list slow $::env(ECO_FINAL_SPEF_SLOW) fast $::env(ECO_FINAL_SPEF_FAST)] {
-  if {![file exists $spef]} { error "eco_final: no parasitics $spef" }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+proc read_signoff_parasitics {} {
+  foreach {corner spef} [list slow $::env(ECO_FINAL_SPEF_SLOW) fast $::env(ECO_FINAL_SPEF_FAST)] {
+    if {![file exists $spef]} { error "eco_final: no parasitics $spef" }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
 }
+read_signoff_parasitics
 source $::env(TOP_SDC_FILE)
 
 proc eco_report {stage} {
@@ -66,6 +70,16 @@ global_route -start_incremental
 set bypassed [gate_balance_bypass]
 if {[llength $bypassed]} { eco_bypass {*}$bypassed }
 puts "eco_final: [llength $bypassed] delay cells ahead of late clock gates taken out"
+
+# The placement estimate comes next and the extracted parasitics, read
+# again, then replace it on every net that they hold, so that the
+# resizer estimates the nets that it makes. Without an estimate it gave
+# them no wire at all (EST-0027): run t22d's repair put a clkbuf_1 at
+# one end of an 800 um net, and 464 pins came out over the slew limit
+# at sign-off. The netlist is edited before the estimate, since edits
+# after it stop the repair (EST-0104).
+estimate_parasitics -placement
+read_signoff_parasitics
 eco_report "clock gates"
 
 # The SRAM chains stay whole

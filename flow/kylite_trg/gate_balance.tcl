@@ -5,8 +5,8 @@
 # registers came early against the ungated registers, on placement
 # parasitics (cts.tcl). The repeaters on the long clock nets come after
 # that, and the gates behind them then come late: run t22c had the
-# registers of 38 gates 0.5 to 1.5 ns after the ungated registers at the
-# slow corner, which put port registers behind them outside sign-off's
+# registers of 31 of its 50 gates 0.50 to 1.54 ns after the ungated
+# registers at the slow corner, which put port registers behind them outside sign-off's
 # 0.5 ns. gate_balance_bypass returns the delay cells to take out, the
 # cells nearest each gate first, as long as each one brings its gate's
 # registers nearer the ungated ones. The timer must hold the routed
