@@ -125,6 +125,15 @@ L12    timing        An inverter that drives the north SRAMs'    In the ECO, a g
                      strobes stood 1.5 mm from both ends of      is copied onto it
                      the worst path, which missed setup by
                      0.295 ns (run t18)
+L13    timing        The repeaters on the long clock nets made   The last ECO takes delay cells out ahead    sign-off ``clocks`` of the top
+                     31 of the 50 clock gates' registers 0.50    of late clock gates, on sign-off's
+                     to 1.54 ns late against the ungated ones,   parasitics
+                     and the port registers spread 1.033 ns
+                     about the mean (run t22c)
+L14    layout        One round of diodes with the whole top      Diode rounds on the routed wires, each      sign-off ``antenna``, ``drc`` and
+                     routed again left 208 nets over the         routing only the nets that the diodes       ``lvs`` of the top
+                     antenna rule, 162 of them without a diode,  join
+                     whose routes had changed (run t22c)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -146,8 +155,8 @@ R5     ``config`` passes
 R6     ``mask`` passes
 R7     ``flash_track`` passes
 R8     ``snapshot`` passes
-R9     open: the SRAM pin slew is 0.0377 ns at placement (run top_place_6); the routed
-       top's ``electrical`` check is listed in the pending items
+R9     the SRAM pin slew is 0.0377 ns at placement (run top_place_6) and at most
+       0.0394 ns at ss on the routed top of run t22f, whose ``electrical`` check passes
 R10    ``resets_core`` and ``state_access`` pass
 R11    the partition is 649.06 x 647.36 um at 49.9% when routed (run q11); the floorplan
        checks pass on the placed levels in continuous integration
@@ -180,11 +189,17 @@ L9     the detailed route of run t18 converged to no violation in 48 minutes; 68
 L10    the ECO of run t18 held setup across its legalisation (+0.10 ns), with 100 buffers
        returned to the channels
 L11    run t22c: no clock pin is among sign-off's slew misses (t18: 19, up to 3.28 ns);
-       port-register skew 1.033 ns at ss stays open, now from the clock-gate tree's
-       repeaters (run record top_route_7)
+       port-register skew 1.033 ns at ss, from the clock-gate tree's repeaters (run
+       record top_route_7), which L13 closes
 L12    runs t22 and t22c copied three inverters, and none of the 20 setup paths in
        their sign-off reports passes the two on t18's worst path; t22c misses setup by
-       0.101 ns on one other endpoint (run record top_route_7)
+       0.101 ns on one other endpoint (run record top_route_7); after the last ECO,
+       run t22f meets setup by 0.002 ns (run record top_route_8)
+L13    run t22f: 28 delay cells out; port-register skew 0.369 ns at ss, 0.218 ns at tt;
+       ``clocks`` passes (run record top_route_8)
+L14    run t22f: 247 nets over the rule after the ECO's route, 21, 2 and 0 after three
+       incremental rounds; ``antenna``, ``drc`` and ``lvs`` pass (run record
+       top_route_8)
 =====  ====================================================================================
 
 3 Surviving mutants

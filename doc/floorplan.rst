@@ -22,7 +22,7 @@ are derived in section 12 of the specification.
    :width: 420
    :alt: Routed top level with the notch, the partition cluster and the SRAM arms
 
-The picture shows the routed top of run t22c, built on the partition of
+The picture shows the routed top of run t22f, built on the partition of
 run q11 (649.06 x 647.36 um), whose outline the positions below are
 given for.
 

@@ -156,17 +156,17 @@ one net in the partition's SPEF.
 2.3 Results
 -----------
 
-The views of partition run q11 and top run t22c were built in about
-four minutes on 3 threads (``make views``, folder ``build/views_t22c``),
-as those of t18 had been in about three. The results of their checks
-are given in the following table.
+The views of partition run q11 and top run t22f were built in about
+two minutes on 3 threads (``make views``, folder
+``build/views_t22f``), as those of t22c had been in about four. The
+results of their checks are given in the following table.
 
 ========================  =======  ======  ==================================================
 Check                     Passed   Failed  Failures
 ========================  =======  ======  ==================================================
 ``timing``, top           143      1       ``apb_pready`` clock-to-output at the fast corner,
                                            0.910 ns in the view against 0.862 ns in the
-                                           netlist (t18: 0.907 against 0.859 ns)
+                                           netlist, as on t22c
 ``timing``, partition     117      0
 ``spef``                  6        0
 ``ports``, ``pins``       4        0

@@ -459,7 +459,7 @@ files of the partition take the budgets from one file,
 port's delay, found across both levels in every placement, corner and
 mode, with its budget.
 
-The delays that flat timing found on the routed top of run t22c in the
+The delays that flat timing found on the routed top of run t22f in the
 ``func`` mode are given in the following table, per placement NW, NE, SW
 and SE: the largest at the slow corner against ``D`` (6.25 ns), and the
 smallest at the fast corner against the minimum of zero. The ``shift``
@@ -468,33 +468,32 @@ and ``capture`` modes give the same delays against their 50 ns period.
 ==================  ==========================  ==========================
 Port                Slow maximum (ns)           Fast minimum (ns)
 ==================  ==========================  ==========================
-``pix_valid``       6.52, 7.37, 5.34, 4.74      0.80, 0.69, 0.49, 0.46
-``pix_sof``         6.40, 7.74, 4.54, 7.14      0.81, 0.72, 0.51, 0.68
-``pix_abort``       5.65, 6.46, 4.86, 4.42      0.62, 0.50, 0.42, 0.45
-``pix_data``        1.58, 1.19, 1.04, 0.99      0.22, 0.18, 0.14, 0.06
-``cfg_gain``        1.36, 2.02, 1.05, 1.73      0.23, 0.47, 0.18, 0.39
-``cand_done``       8.28, --, 2.80, --          0.79, --, 0.53, --
-``cand_list``       3.13, 3.11, 3.29, 3.23      -0.05, -0.05, -0.01, 0.19
-``cand_track``      2.21, 2.12, 2.94, 2.56      -0.04, -0.05, -0.02, -0.05
-``st_rd_data``      3.35, 1.97, 6.55, 3.09      0.43, 0.40, 1.25, 0.66
-``st_rd_en``        4.79, 4.03, 6.71, 4.36      0.52, 0.17, 0.97, 0.52
-``st_wr_en``        7.11, 5.92, 8.66, 5.53      0.52, 0.23, 0.59, 0.30
-``st_wr_data``      4.38, 4.52, 6.16, 3.85      0.40, 0.02, 0.41, 0.18
-``xd_in_pix``       2.59, 5.06, 2.59, 4.94      0.55, 0.55, 0.55, 0.61
-``xd_out_pix``      5.20, 2.71, 5.17, 2.71      0.42, 0.42, 0.42, 0.42
+``pix_valid``       6.46, 7.33, 5.31, 4.91      0.78, 0.68, 0.48, 0.45
+``pix_sof``         6.33, 7.59, 4.49, 7.30      0.80, 0.69, 0.50, 0.66
+``pix_abort``       5.60, 6.47, 4.81, 4.39      0.61, 0.50, 0.42, 0.43
+``pix_data``        1.36, 1.07, 1.03, 1.00      0.20, 0.16, 0.14, 0.06
+``cfg_gain``        1.25, 1.08, 1.04, 0.79      0.22, 0.15, 0.17, 0.07
+``cand_done``       7.90, --, 2.76, --          0.78, --, 0.52, --
+``cand_list``       3.17, 3.07, 3.30, 3.07      -0.05, -0.05, -0.05, -0.02
+``cand_track``      2.24, 2.14, 2.11, 2.52      -0.03, -0.05, -0.03, -0.03
+``st_rd_data``      3.01, 1.95, 6.61, 3.12      0.41, 0.38, 1.26, 0.65
+``st_rd_en``        4.79, 4.02, 6.80, 4.38      0.51, 0.17, 0.98, 0.53
+``st_wr_en``        6.95, 5.82, 8.68, 5.33      0.53, 0.24, 0.60, 0.32
+``st_wr_data``      4.68, 4.58, 6.18, 3.74      0.39, 0.03, 0.42, 0.18
+``xd_in_pix``       2.59, 5.04, 2.59, 4.92      0.55, 0.55, 0.55, 0.61
+``xd_out_pix``      5.18, 2.71, 5.17, 2.71      0.42, 0.42, 0.42, 0.42
 ``xh_*``, ``xv_*``  2.79 or less                0.32 or more
-``rst_n``           4.34, 3.90, 4.34, 3.53      1.29, 1.12, 1.29, 1.00
-``scan_in``         6.34, 8.34, 6.40, 7.34      0.30, 0.44, 0.40, 0.44
-``scan_out``        2.97, 2.72, 2.17, 3.32      0.21, 0.21, -0.07, -0.01
+``rst_n``           4.32, 3.88, 4.32, 3.51      1.28, 1.11, 1.28, 0.99
+``scan_in``         6.31, 7.85, 6.35, 7.36      0.29, 0.44, 0.38, 0.44
+``scan_out``        2.99, 2.75, 3.02, 3.32      0.21, 0.21, 0.21, 0.21
 ==================  ==========================  ==========================
 
 The frame controls, ``cand_done`` of NW, ``st_rd_data`` and ``st_rd_en``
 of SW and ``st_wr_en`` exceed ``D`` at the slow corner, and the candidate
-outputs and ``scan_out`` fall below zero, by up to 0.07 ns at the fast
-corner and up to 0.15 ns at the slow one. Flat timing itself meets hold,
-and misses setup by 0.101 ns on a path inside the top (run record
-top_route_7). ``scan_in`` is a shift path, which has 50 ns in its own
-mode.
+outputs fall below zero, by up to 0.05 ns at the fast corner and up to
+0.15 ns at the slow one. Flat timing itself meets setup (+0.002 ns) and
+hold (+0.058 ns) in every mode (run record top_route_8). ``scan_in`` is
+a shift path, which has 50 ns in its own mode.
 
 8 Resets
 =========
@@ -541,6 +540,11 @@ longer than 1,800 um, on the route itself, before timing is repaired
 (run record top_route_7). Repeaters placed by distance at the tree
 stage drew the clock wires into the channels, whose mouths then
 overflowed, and are not used.
+The tree stage puts delay cells ahead of early clock gates, on
+placement parasitics. Where the repeaters then make a gate's registers
+late, the last ECO takes those delay cells out on sign-off's
+parasitics, so that the gated registers come back to the ungated ones'
+mean arrival (run record top_route_8).
 ``pclk`` serves only the APB slave. Wide register banks with one enable are
 clock-gated by the kit's integrated gate, whose test enable is
 ``test_mode``.

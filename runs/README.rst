@@ -136,6 +136,11 @@ t22     sign-off     -0.784      -6.44       -0.058      --        --     --    
 t22c    ECO, est.    +0.25       0.000       +0.14       --        --     --           ``top_route_7``
 t22c    detail rte   --          --          --          --        0      --           ``top_route_7``
 t22c    sign-off     -0.101      -0.101      +0.059      --        --     --           ``top_route_7``
+t22d    last ECO     +0.12       0.000       +0.05       --        0      --           ``top_route_8``
+t22d    sign-off     -1.380      -4.466      +0.048      --        --     --           ``top_route_8``
+t22e    antenna      --          --          --          --        0      --           ``top_route_8``
+t22f    last ECO     +0.06       0.000       +0.05       --        0      --           ``top_route_8``
+t22f    sign-off     +0.002      0.000       +0.062      --        --     --           ``top_route_8``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -173,4 +178,10 @@ placement with repeaters on long clock nets after the tree; t20's
 detailed route was stopped at 448 violations after 9 passes, and t21 was
 stopped in its ECO. Runs t22 and t22c start from t18's global route with
 the ECO's copies of detoured gates, and t22c also with repeaters along
-the global routes of long clock nets.
+the global routes of long clock nets. Runs t22d and t22f are the last
+ECO on t22c's routed database and sign-off parasitics; their last-ECO
+rows are the stage's own figures before its route, and the DRC column
+the incremental route's count. t22d gave the nets that its repair made
+no wire, and t22f estimates them. Run t22e is t22d's result with one
+more antenna round, finished to GDS and not signed off. Run t22f is the
+top of record, signed off with ``SIGNOFF PASS``.
