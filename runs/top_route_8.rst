@@ -77,13 +77,18 @@ t22d
    diode pin at 5.57 ns), 40 over capacitance, setup -1.380 ns on 8
    endpoints, 1 antenna net; the port skew passed (only the stale
    pending row failed the group), and DRC, LVS and routing passed on
-   the incrementally routed layout.
+   the incrementally routed layout. Its first antenna try took the
+   diodes off the failing nets that had diodes before the repair, and
+   stopped with signal 11 in ``RepairAntennas::setDiodeLoc``; the stage
+   now puts a diode beside each failing pin of such a net instead.
 t22e
    t22d's result with one more antenna round (1 net to 0). Finished to
    GDS, not signed off.
 t22f
    As t22d, with the placement estimate made after the clock-gate
-   edits and the extracted parasitics read again over it.
+   edits and the extracted parasitics read again over it. Its first try
+   made the estimate before the edits, and the repair stopped with
+   EST-0104, as in run t21 (run record top_route_7).
 
 The last ECO's own figures on t22f are given in the following table,
 with t22c's sign-off parasitics for the nets that the ECO left alone
