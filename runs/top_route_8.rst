@@ -158,11 +158,31 @@ bench-extra, the pin order, and each damaged input is rejected. The
 views (``build/views_t22f``) pass 277 of their 278 checks; the miss is
 ``apb_pready``'s fast clock-to-output, as on t18 and t22c.
 
-5 Next
+5 Clean checkout
+================
+
+``make signoff`` was started on a clean clone of commit 11fec8a with an
+empty home folder and 8 cores (``NUM_CORES=8``). The partition level
+finished in about an hour with ``SIGNOFF PASS`` (28 groups; lock not
+applicable outside the project's folder), and its figures equal run
+q11's: setup +0.564 ns, hold +0.081 ns, cell area 201,104 um2, wire
+length 691,328 um, power 15.88 mW. The top level's databases up to
+the first ECO round's detailed route are byte for byte those of t22c's
+build (``3_place.odb``, ``4_cts.odb``, ``5_1_grt_global.odb``,
+``5_1_grt.odb``, the ECO's clock edits, ``5_4_eco1.odb`` and
+``5_4_eco1_route.odb``, by their SHA-1), and its detailed route took the
+same passes to no violation. The run was then in the first round's
+antenna stage, and it stops with the session: the antenna round, the
+finish, the last ECO, the top's sign-off, the views and the own checks
+did not run from the clean checkout.
+
+6 Next
 ======
 
 - The partition port budgets that flat timing finds over: the frame
   controls into NE (7.59 ns against 6.25 ns), ``st_wr_en`` of SW
   (8.68 ns) and the candidate outputs' hold.
-- ``make signoff`` from a clean checkout, which now runs the
-  parasitics-only sign-off and the last ECO after the finish.
+- ``make signoff`` from a clean checkout to its end, which now runs the
+  parasitics-only sign-off and the last ECO after the finish; the top
+  level is expected to take about four and a half hours of it, by the
+  stage times of t22c and t22f.
