@@ -79,17 +79,23 @@ The SRAM has a typical Liberty view only, so the top's slow and fast
 Liberty views, and every top timing figure at those corners, are
 estimates.
 
-The top's Liberty views are timed with the ``func`` constraints after
-the clock tree, with propagated clocks. The constraints drive every input
-from a ``buf_4``, and the clock ports are left out of that while the view
-session reads them, because the model would count the driver into each
-arc and the chip's own clock buffer would be counted again. The data
-inputs keep the driver, so their setup and hold arcs include its delay.
-The arcs are written without the 5% derates, which the user of a view
-applies. Each output's clock-to-output table already holds the wire
-inside the block, and the view also gives that wire's capacitance as the
-pin's, so a timer that adds it reads the arrival up to 0.2 ns later at
-the slow corner than flat timing does (top run top17r1, ``trig_valid``).
+The top's Liberty views are timed with the ``func`` constraints and
+propagated clocks. The constraints drive every input from a ``buf_4``;
+no port gets that driver while the view session reads them, because the
+model would count it into each arc and the chip's own driver of the pin
+would be counted again. The constraints are read as before the clock
+tree, with plain port delays, the clocks are then propagated, and the
+ports' 20 fF loads are set to 0 before the model is written. Read as
+after the tree, the constraints time the design while they are read,
+and the model then kept the port loads: each output's table counted
+20 fF on top of the load that it is read at (``trig_valid`` 0.18 ns late
+at the slow corner on run t22f, ``apb_pready`` 48 ps at the fast one),
+and each input's capacitance held them too. The arcs are written without
+the 5% derates, which the user of a view applies. Each output's table is
+indexed by the whole load, the wire inside the block included, and the
+view gives that wire's capacitance as the pin's, so a timer that adds
+the pin's capacitance to its own load reads the table as flat timing
+does.
 
 The LEF view has the pins, the power pins on met5 and one obstruction a
 layer, nwell to met5, in the shape of the L. The notch is therefore free
@@ -126,11 +132,11 @@ cannot run. The checks are given in the following table.
 Check            Pass condition
 ===============  ============================================================================
 ``timing``       At each corner, each Liberty view, timed as a cell in a wrapper, agrees with
-                 its level's netlist and SPEF within 20 ps or 5%, whichever is larger. The
-                 netlist is timed with the view session's constraints, without derates, with
-                 an input delay of 0 on one clock at a time and the constraints' 20 fF
-                 loads. The setup and hold values of each input and the clock-to-output time
-                 of each output are compared, on the first and last bit of the port groups
+                 its level's netlist and SPEF within 10 ps. The netlist is timed with the
+                 view session's constraints, without derates or input drivers, with an
+                 input delay of 0 on one clock at a time and the constraints' 20 fF loads,
+                 which the wrapper's ports take as well. The setup and hold values of each
+                 input and the clock-to-output time of each output are compared, on the first and last bit of the port groups
                  listed in ``flow/views.mk``, for ``clk`` and ``pclk``.
 ``spef``         Reading the SPEF on the netlist gives no warning, and no driver is
                  partially annotated.
@@ -157,22 +163,32 @@ one net in the partition's SPEF.
 -----------
 
 The views of partition run q11 and top run t22f were built in about
-two minutes on 3 threads (``make views``, folder
-``build/views_t22f``), as those of t22c had been in about four. The
-results of their checks are given in the following table.
+three minutes on 3 threads (``make views``, folder ``build/views_fix``),
+with the view scripts of this section. All 278 checks pass; the largest
+difference between a view and its netlist is 4.9 ps (top,
+``apb_prdata[0]`` clock-to-output at the slow corner), and 0.8 ps in
+the partition. The results are given in the following table.
 
-========================  =======  ======  ==================================================
-Check                     Passed   Failed  Failures
-========================  =======  ======  ==================================================
-``timing``, top           143      1       ``apb_pready`` clock-to-output at the fast corner,
-                                           0.910 ns in the view against 0.862 ns in the
-                                           netlist, as on t22c
+========================  =======  ======
+Check                     Passed   Failed
+========================  =======  ======
+``timing``, top           144      0
 ``timing``, partition     117      0
 ``spef``                  6        0
 ``ports``, ``pins``       4        0
 ``instances``, ``same``   6        0
 ``outline``               1        0
-========================  =======  ======  ==================================================
+========================  =======  ======
+
+The top's earlier views of t22f (``build/views_t22f``), written with
+the data inputs' drivers and with the port loads kept, pass only 212 of
+the 278 checks against the same netlists under the 10 ps limit: their
+input arcs hold the driver's delay, up to 0.37 ns (``pix_se_valid`` hold
+at the slow corner), and their outputs are up to 0.21 ns late
+(``trig_valid``). Under the former limit of 20 ps or 5% they had failed
+only ``apb_pready`` at the fast corner, and the wrapper, which read each
+output's table below the netlist's load where the wire inside the block
+exceeded 20 fF, had also hidden part of the output error.
 
 Earlier views of runs q10 and t13 failed the partition's input timing,
 because its views were timed on one SPEF at every corner, and the

@@ -118,8 +118,8 @@ VIEWS_CHECK         ?= $(VIEWS_DIR)/check
 VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_LAYERS        := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-# Timing agrees within 20 ps or 5%, whichever is larger
-VIEWS_TOLERANCE := 0.020 5
+# Timing agrees within 10 ps; the views of run t22f agree within 5 ps
+VIEWS_TOLERANCE := 0.010 0
 
 # First and last bit of each group
 VIEWS_TOP_PORTS      := pix_nw_data pix_se_valid apb_paddr apb_pwdata apb_psel \

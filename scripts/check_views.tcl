@@ -168,11 +168,11 @@ foreach row $rows {
       set arcs {setup hold}
     }
     output {
-      # The view gives the output the capacitance of its own wire, which
-      # its table already holds. The table is read at the netlist's load.
+      # The view gives the output the capacitance of its own wire, and
+      # its table is indexed by the whole load, that wire included, so
+      # the wrapper's port takes the netlist's external load as it is.
       set netlist [lrange $row 4 4]
-      set wire [get_property [get_lib_pins */$::env(CHECK_TOP)/$name] capacitance]
-      set_load [expr {max(0.0, [lindex $row 3] - $wire)}] [get_ports $name]
+      set_load [lindex $row 3] [get_ports $name]
       set model [list [output_value [get_ports $name] $clock]]
       set arcs {clock-to-output}
     }

@@ -44,10 +44,19 @@ if {$::env(VIEW_NETLIST) ne ""} {
 }
 
 # ---- Timing model ------------------------------------------------
-# Functional mode on the built clock tree
+# Functional mode on the built clock tree. The SDC is read as before the
+# tree, so that its port delays take no reference pin, and the clocks are
+# propagated after it. Read as after the tree, the SDC times the design
+# while it is read, with its port loads on the wires; write_timing_model
+# then kept those loads: the output tables counted the 0.020 pF of the
+# SDC on top of the load that they are read at (apb_pready 48 ps late at
+# the fast corner) and each input's capacitance held it as well. Ports
+# get no load here, and nothing is timed before the model is written.
 if {$::env(VIEW_LIB) ne ""} {
-  set ::clock_tree_built 1
+  set ::clock_tree_built 0
   source [file join [file dirname [info script]] views_sdc.tcl]
+  set_load 0 [all_outputs]
+  set_load 0 [all_inputs]
   set_propagated_clock [all_clocks]
   write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
 }

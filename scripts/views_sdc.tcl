@@ -1,25 +1,15 @@
 # ------------------------------------------------------------------
-# views_sdc.tcl                     Mode SDC with undriven clock ports
+# views_sdc.tcl                     Mode SDC with undriven ports
 # ------------------------------------------------------------------
 
-# The top's SDC drives every input from a buf_4, the clock ports too. A
-# timing model would count that driver into each arc, and the chip's own
-# clock buffer would then be counted twice. OpenSTA cannot remove a
-# driving cell, so the clock ports are left out while the SDC is read.
+# The top's SDC drives every input from a buf_4. A timing model counts
+# that driver into each arc, and the chip's own driver of the pin would
+# then be counted twice: for a clock port in every arc, for a data port
+# in its setup and hold. OpenSTA cannot remove a driving cell, so no
+# port gets one while the SDC is read, and the routed netlist that the
+# views are checked against is timed the same way.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set data_ports {}
-  foreach port [all_inputs -no_clocks] {
-    dict set data_ports [get_full_name $port] 1
-  }
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[dict exists $data_ports [get_full_name $port]]} {
-      lappend kept $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
 
 read_sdc $::env(VIEW_SDC)
 
