@@ -134,6 +134,12 @@ L14    layout        One round of diodes with the whole top      Diode rounds on
                      routed again left 208 nets over the         routing only the nets that the diodes       ``lvs`` of the top
                      antenna rule, 162 of them without a diode,  join
                      whose routes had changed (run t22c)
+L15    views         The top's Liberty views kept the SDC's      The view session reads the SDC as before    ``make check-views`` and
+                     20 fF port loads in their output tables     the tree, with no port driver, and sets     ``check-views-bad``
+                     and the inputs' ``buf_4`` in their setup    the port loads to 0; the check reads each
+                     and hold (``trig_valid`` 0.18 ns late at    table at the netlist's whole load, within
+                     ss), and the check, within 20 ps or 5%,     10 ps
+                     failed only ``apb_pready`` (run t22f)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -200,6 +206,8 @@ L13    run t22f: 28 delay cells out; port-register skew 0.369 ns at ss, 0.218 ns
 L14    run t22f: 247 nets over the rule after the ECO's route, 21, 2 and 0 after three
        incremental rounds; ``antenna``, ``drc`` and ``lvs`` pass (run record
        top_route_8)
+L15    views of run t22f: 278 of 278 checks pass, the largest difference 4.9 ps; the former
+       views fail 66 of them under the same check (integration notes, section 2.3)
 =====  ====================================================================================
 
 3 Surviving mutants
