@@ -185,3 +185,20 @@ the incremental route's count. t22d gave the nets that its repair made
 no wire, and t22f estimates them. Run t22e is t22d's result with one
 more antenna round, finished to GDS and not signed off. Run t22f is the
 top of record, signed off with ``SIGNOFF PASS``.
+
+3 Both levels from a clean checkout
+===================================
+
+``make signoff`` builds both levels from a clean checkout. Its runs are
+given in the following table.
+
+==========  =======  ==============  ==============  =========================  ======================
+Run         Commit   Partition       Top             Result                     Record
+==========  =======  ==============  ==============  =========================  ======================
+--          11fec8a  PASS, as q11    stopped         the top's databases equal  ``top_route_8``
+                                                     t22c's up to its first
+                                                     detailed route
+c1          b5c2a6b  PASS, as q11    PASS, as t22f   both levels' databases     ``clean_checkout_1``
+                                                     equal those of q11 and
+                                                     t22f
+==========  =======  ==============  ==============  =========================  ======================
