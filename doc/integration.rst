@@ -167,7 +167,10 @@ three minutes on 3 threads (``make views``, folder ``build/views_fix``),
 with the view scripts of this section. All 278 checks pass; the largest
 difference between a view and its netlist is 4.9 ps (top,
 ``apb_prdata[0]`` clock-to-output at the slow corner), and 0.8 ps in
-the partition. The results are given in the following table.
+the partition. The clean-checkout ``make signoff`` of commit b5c2a6b
+built the same Liberty, LEF and netlist views, byte for byte, and they
+pass the same 278 checks (run record clean_checkout_1). The results are
+given in the following table.
 
 ========================  =======  ======
 Check                     Passed   Failed

@@ -30,7 +30,7 @@ Top finish                                          02:08     7
 Sign-off parasitics and the last ECO's route        02:30     22
 Last ECO's antenna rounds and the finish            03:06     36
 Top sign-off, ``SIGNOFF PASS``                      03:53     47
-Hand-off views and own checks                       --        --
+Hand-off views and own checks                       04:31     38
 ==================================================  ========  =======
 
 2 Result
@@ -62,8 +62,27 @@ Power (mW)                    15.885           15.885           148.25          
 3 Views and own checks
 ======================
 
-The hand-off views and the own checks of the run had not ended when
-this record was written.
+The hand-off views pass all 278 of their checks, and their Liberty, LEF
+and netlist files equal, byte for byte, those built from t22f by the
+same scripts. The own checks are given in the following table. Every
+one passes but ``flat-timing``, whose summary equals t22f's but for the
+run times, so ``make signoff`` ended with exit status 2 at 04:31, after
+6 hours and 44 minutes.
+
+==========================================  ======  ===================================
+Own check                                   Result  Note
+==========================================  ======  ===================================
+``scan-shift-quadrant``, ``scan-shift-top`` PASS
+``xsim``                                    PASS
+``flat-timing``                             FAIL    11 port budgets over at ss, 3 to 4
+                                                    at ff; setup +0.002 ns, hold
+                                                    +0.058 ns
+``measure-targets``                         PASS
+``check-floorplan-quadrant-routed``,        PASS
+``check-floorplan-top-routed``
+``bench-extra``, ``pin-order-check``        PASS
+Each damaged input (``*-bad``)              PASS    every one rejected
+==========================================  ======  ===================================
 
 4 Port budgets over
 ===================
