@@ -463,7 +463,12 @@ The delays that flat timing found on the routed top of run t22f in the
 ``func`` mode are given in the following table, per placement NW, NE, SW
 and SE: the largest at the slow corner against ``D`` (6.25 ns), and the
 smallest at the fast corner against the minimum of zero. The ``shift``
-and ``capture`` modes give the same delays against their 50 ns period.
+and ``capture`` modes give the same delays against the same budgets,
+but for ``scan_in``, whose delay there is 21.31, 22.85, 21.35 and
+22.36 ns at the slow corner (20.45 to 20.96 ns at the fast one), and
+``rst_n``, whose path in those modes runs through the reset
+synchronisers' bypass and has no minimum delay (clean-checkout run of commit b5c2a6b, the same
+as t22f).
 
 ==================  ==========================  ==========================
 Port                Slow maximum (ns)           Fast minimum (ns)
@@ -493,7 +498,8 @@ of SW and ``st_wr_en`` exceed ``D`` at the slow corner, and the candidate
 outputs fall below zero, by up to 0.05 ns at the fast corner and up to
 0.15 ns at the slow one. Flat timing itself meets setup (+0.002 ns) and
 hold (+0.058 ns) in every mode (run record top_route_8). ``scan_in`` is
-a shift path, which has 50 ns in its own mode.
+over in every mode, because its budget of 6.25 ns is smaller than the
+top's path through its port (run record clean_checkout_1, section 4).
 
 8 Resets
 =========
