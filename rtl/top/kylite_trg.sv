@@ -146,6 +146,8 @@ module kylite_trg
   // Ingress
   // ----------------------------------------------------------------
   logic        run;
+  logic        run_load;
+  logic        run_value;
   logic        init_done;
   logic        commit_pending;
   logic        clear_frame_error;
@@ -168,7 +170,8 @@ module kylite_trg
     .pix_sof           (pix_sof),
     .pix_abort         (pix_abort),
     .pix_data          (pix_data),
-    .run               (run),
+    .run_load          (run_load),
+    .run_value         (run_value),
     .init_done         (init_done),
     .commit_pending    (commit_pending),
     .clear_frame_error (clear_frame_error),
@@ -720,6 +723,8 @@ module kylite_trg
     .reg_rdata         (reg_rdata),
     .reg_error         (reg_error),
     .run               (run),
+    .run_load          (run_load),
+    .run_value         (run_value),
     .snap_hold         (snap_hold),
     .commit_pending    (commit_pending),
     .commit_apply      (commit_apply),

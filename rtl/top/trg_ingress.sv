@@ -19,7 +19,8 @@ module trg_ingress
   output logic [3:0][31:0] pix_data,
 
   // Control and status
-  input  logic             run,
+  input  logic             run_load,
+  input  logic             run_value,
   input  logic             init_done,
   input  logic             commit_pending,
   input  logic             clear_frame_error,
@@ -67,6 +68,10 @@ module trg_ingress
   // their input budget. The copies see the same inputs and reset and so
   // stay in step. Copy 0 also drives the status below. The registers are
   // kept, because synthesis would otherwise merge the equal copies.
+  //
+  // Each copy holds its own run register, loaded with the register
+  // file's run by the same write, so that run reaches the pixel controls
+  // from beside the partition and not across the die.
   ingress_state_t [3:0] copy_state;
   ingress_state_t [3:0] copy_state_next;
   logic [3:0]           copy_open;
@@ -86,6 +91,7 @@ module trg_ingress
     logic [7:0]     beat_count;
     logic [3:0]     prime_left;
     logic           init_done_q;
+    logic           run;
     logic           restart;
     logic           open_frame;
     logic           accept_beat;
@@ -178,9 +184,13 @@ module trg_ingress
         beat_count  <= '0;
         prime_left  <= '0;
         init_done_q <= 1'b0;
+        run         <= 1'b0;
       end else begin
         state       <= state_next;
         init_done_q <= init_done;
+        if (run_load) begin
+          run <= run_value;
+        end
         if (open_frame) begin
           beat_count <= 8'd1;
         end else if (accept_beat) begin

@@ -20,6 +20,8 @@ module trg_regfile
 
   // Control
   output logic              run,
+  output logic              run_load,
+  output logic              run_value,
   output logic              snap_hold,
   output logic              commit_pending,
   input  logic              commit_apply,
@@ -322,6 +324,10 @@ module trg_regfile
 
   assign write_ok = accept && reg_write && !error;
 
+  // Load and value of run for the ingress's own copies of it
+  assign run_load  = write_ok && (byte_addr == ADDR_CTRL);
+  assign run_value = reg_wdata[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run               <= 1'b0;
@@ -347,8 +353,8 @@ module trg_regfile
         commit_pending <= 1'b0;
       end
 
-      if (write_ok && (byte_addr == ADDR_CTRL)) begin
-        run       <= reg_wdata[0];
+      if (run_load) begin
+        run       <= run_value;
         snap_hold <= reg_wdata[1];
       end
 
