@@ -140,6 +140,12 @@ L15    views         The top's Liberty views kept the SDC's      The view sessio
                      and hold (``trig_valid`` 0.18 ns late at    table at the netlist's whole load, within
                      ss), and the check, within 20 ps or 5%,     10 ps
                      failed only ``apb_pready`` (run t22f)
+L16    timing        Flat timing of run t22f: 11 partition       Each frame-control copy holds its own       every bench run; flat timing
+                     ports over a single budget of 6.25 ns.      ``run`` register; budgets by group from     (``make flat-timing``) on both
+                     ``run`` crossed the die into the copies     the outside paths of t22f and the inside    routed levels
+                     (NE frame controls 1.34 ns over); the       paths of q11 (specification, section 7.4),
+                     state bus, ``cand_done`` and ``scan_in``    a minimum of -0.25 ns for the candidates
+                     paths are long by the floorplan
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

@@ -230,7 +230,10 @@ Each partition takes its frame controls (``pix_valid``, ``pix_sof`` and
 ``pix_abort``) from a copy of its own of the ``valid`` and ``sof`` input
 registers and of the state machine, placed beside its pixel pins, since
 one copy cannot reach the four partitions within their input budget
-(section 7.4). The four copies see the same inputs and reset, so they are
+(section 7.4). Each copy also holds its own ``run`` register, which the
+write of the control register loads together with the register file's
+``run``, so that ``run`` reaches the frame controls from beside the
+partition. The four copies see the same inputs and reset, so they are
 always in the same state. The first copy gives the status bits.
 
 5.2 Dropped frames
@@ -413,46 +416,53 @@ mean clock arrival at the partition's registers, and the partition keeps
 ``U`` (0.375 ns). One set of budgets serves all four placements, since the
 mirrored layouts have the same paths inside.
 
-The exchange sets the budgets. An exchange path leaves one partition by an
-output and enters its neighbour by an input across a channel of about
+The exchange sets the first budgets. An exchange path leaves one partition
+by an output and enters its neighbour by an input across a channel of about
 0.05 ns, so ``D_in + D_out`` must be at least ``T - U`` + 0.05 ns, which
 is 12.18 ns. Half the period on each side, 6.25 ns, meets it with 0.32 ns
-to spare. Every other group is held to the same 6.25 ns, because the
-floorplan puts the top's end of each path close enough that its estimate
-at the slow corner stays within it. The groups, the top's end of their
-paths and that estimate are given in the following table. The estimates
-count 0.3 ns per 100 um of buffered wire at the slow corner and 0.3 ns for
-the skew between the top's register and the partition's mean arrival.
+to spare. Every other group starts from the same 6.25 ns. A group whose
+top end lies far from the pins, or behind a wide fan-out, gets a larger
+``D``, set from the outside path that flat timing found on the routed top
+of run t22f with about 0.6 to 1.4 ns of margin for a new build. The
+partition's own side of every port then stays at least 0.5 ns inside what
+``D`` leaves it, measured on the routed partition of run q11. The frame
+controls cannot take more than 6.25 ns, because ``pix_abort`` needs 5.17 ns
+inside the partition, so the fix for them is at the top (section 5.1).
 
-==============  ======  ===================================  ================================  ========
-Group           Dir     Top's end of the path                Outside path, slow estimate       ``D``
-==============  ======  ===================================  ================================  ========
-``pix_valid``,  in      the quadrant's own copy of the       1.0 ns clock to output, 1.5 ns    6.25 ns
-``pix_sof``,            ingress registers and state          state machine, 0.6 ns wire,
-``pix_abort``           machine, beside the pixel pins       3.4 ns in all
-``pix_data``    in      the ingress data register, between   1.0 ns and up to 1.0 mm of        6.25 ns
-                        the west pins and the partition      repeaters, 4.3 ns
-``cfg_*``       in      the quadrant's configuration bank    1.0 ns and up to 600 um,          6.25 ns
-                        in the channels beside it            3.1 ns
-``cand_*``      out     the candidate register beside the    a 40 um channel and one           6.25 ns
-                        first merge                          register's setup, 0.6 ns
-``st_rd_data``  in      the read data register beside the    1.0 ns and up to 3.0 mm of        6.25 ns
-                        pair's ``dout1`` edge                ``buf_16``, 4.3 ns
-``st_rd_*``,    out     the SRAM pin driver registers        up to 3.0 mm of ``buf_16``,       6.25 ns
-``st_wr_*``             beside the pair                      3.3 ns
-``x*_in_*``     in      the neighbour's output register      the neighbour's own share,        6.25 ns
-                                                             by the exchange bound
-``x*_out_*``    out     the neighbour's input register       as for the inputs                 6.25 ns
-``rst_n``       in      the core reset synchroniser          up to 1.0 mm of repeaters,        6.25 ns
-                                                             4.3 ns
-``scan_*``      both    the top's chain links and ports      shift only, at 50 ns              6.25 ns
-==============  ======  ===================================  ================================  ========
+The budgets are given in the following table. The outside path is t22f's
+worst over the four placements at the slow corner in ``func``, and the
+inside path is q11's, both in ns.
 
-The ``shift`` and ``capture`` modes keep the functional budgets at their
-50 ns period, which every group meets with room. ``scan_en`` and
-``test_mode`` are held by case analysis in those modes and have no budget.
-The minimum delays are zero, so each partition meets hold on its own side
-of every port. Every input is driven by a ``buf_4`` and every output
+==============  ======  ===================================  =======  ======  ========  ========
+Group           Dir     Top's end of the path                Outside  Inside  ``D``     Minimum
+==============  ======  ===================================  =======  ======  ========  ========
+``pix_*``       in      the quadrant's own copy of the       7.59     5.17    6.25      0
+                        ingress registers and state machine
+``cfg_*``       in      the quadrant's configuration bank    2.33     2.25    6.25      0
+``cand_*``      out     the candidate register beside the    7.90     1.27    9.00      -0.25
+                        first merge, and the north merge's
+                        snapshot gate for ``cand_done``
+``st_rd_data``  in      the read data register beside the    6.61     2.21    8.00      0
+                        pair's ``dout1`` edge
+``st_rd_*``,    out     the SRAM pin driver registers and    8.68     2.28    9.25      0
+``st_wr_*``             both halves' data registers
+``x*_in_*``     in      the neighbour's output register      5.04     2.84    6.25      0
+``x*_out_*``    out     the neighbour's input register       5.18     2.57    6.25      0
+``rst_n``       in      the core reset synchroniser          4.32     5.32    6.25      0
+``scan_in``     in      the top's ``scan_in`` port (5.0 ns)  7.85     2.40    8.50      0
+                        and its wire
+``scan_out``    out     the top's chain links and ports      3.32     1.76    6.25      0
+==============  ======  ===================================  =======  ======  ========  ========
+
+The ``shift`` and ``capture`` modes keep these budgets at their 50 ns
+period, but for ``scan_in``, whose path through the top takes up to
+22.85 ns there and gets 25.0 ns. ``scan_en`` and ``test_mode`` are held by
+case analysis in those modes and have no budget. The minimum delays are
+zero, so each partition meets hold on its own side of every port, but for
+the candidates. Their top end is a register whose clock arrives up to
+0.2 ns after the partition's mean arrival, so the outside path falls to
+-0.15 ns, and the partition holds the candidate outputs 0.25 ns after its
+clock instead. Every input is driven by a ``buf_4`` and every output
 carries 20 fF, a ``buf_4`` and up to 80 um of channel wire. The three SDC
 files of the partition take the budgets from one file,
 ``constraints/trg_quadrant/budgets.tcl``. Flat timing compares each
@@ -461,14 +471,13 @@ mode, with its budget.
 
 The delays that flat timing found on the routed top of run t22f in the
 ``func`` mode are given in the following table, per placement NW, NE, SW
-and SE: the largest at the slow corner against ``D`` (6.25 ns), and the
-smallest at the fast corner against the minimum of zero. The ``shift``
-and ``capture`` modes give the same delays against the same budgets,
-but for ``scan_in``, whose delay there is 21.31, 22.85, 21.35 and
-22.36 ns at the slow corner (20.45 to 20.96 ns at the fast one), and
-``rst_n``, whose path in those modes runs through the reset
-synchronisers' bypass and has no minimum delay (clean-checkout run of commit b5c2a6b, the same
-as t22f).
+and SE: the largest at the slow corner, and the smallest at the fast
+corner. They were measured against a single budget of 6.25 ns for every
+group. The ``shift`` and ``capture`` modes give the same delays, but for
+``scan_in``, whose delay there is 21.31, 22.85, 21.35 and 22.36 ns at the
+slow corner (20.45 to 20.96 ns at the fast one), and ``rst_n``, whose path
+in those modes runs through the reset synchronisers' bypass and has no
+minimum delay (clean-checkout run of commit b5c2a6b, the same as t22f).
 
 ==================  ==========================  ==========================
 Port                Slow maximum (ns)           Fast minimum (ns)
@@ -493,13 +502,13 @@ Port                Slow maximum (ns)           Fast minimum (ns)
 ``scan_out``        2.99, 2.75, 3.02, 3.32      0.21, 0.21, 0.21, 0.21
 ==================  ==========================  ==========================
 
-The frame controls, ``cand_done`` of NW, ``st_rd_data`` and ``st_rd_en``
-of SW and ``st_wr_en`` exceed ``D`` at the slow corner, and the candidate
-outputs fall below zero, by up to 0.05 ns at the fast corner and up to
-0.15 ns at the slow one. Flat timing itself meets setup (+0.002 ns) and
-hold (+0.058 ns) in every mode (run record top_route_8). ``scan_in`` is
-over in every mode, because its budget of 6.25 ns is smaller than the
-top's path through its port (run record clean_checkout_1, section 4).
+Against the budgets above, only the frame controls of t22f stay over.
+Their worst path started at the register file's ``run`` and crossed the
+die through 11 repeaters (5.1 ns) into the quadrant's copy of the state
+machine, whose output then took 2.5 ns to the NE pins. Each copy now holds
+its own ``run`` register (section 5.1). Flat timing of t22f itself meets
+setup (+0.002 ns) and hold (+0.058 ns) in every mode (run record
+top_route_8).
 
 8 Resets
 =========
@@ -634,6 +643,14 @@ against the partition's 6.25 ns input budget. Each quadrant now has its
 own copy of the input registers and the state machine (section 5.1). The
 copies change no cycle of behaviour, and every bench run passes with a
 latency of 23 cycles.
+
+A third change answers the flat timing of run t22f (design review L16).
+The copies still took ``run`` from the register file, across the die and
+through their state machines, so the frame controls reached the NE
+partition up to 1.34 ns after their budget. Each copy now holds its own
+``run`` register, loaded by the same register write (section 5.1). It
+changes no cycle of behaviour, and the bench passes with a latency of 23
+cycles.
 
 12 Floorplan derivations
 ========================
