@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 TOP_BUILD  ?= build/kylite_trg
 TOP_CONFIG := flow/kylite_trg/config.mk
-TOP_CORES  := 4
+# Fixed whatever NUM_CORES says, so that a run repeats exactly
+TOP_CORES  := 8
 
 TOP_SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
 TOP_SRAM_KIT  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
