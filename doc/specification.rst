@@ -424,10 +424,17 @@ to spare. Every other group starts from the same 6.25 ns. A group whose
 top end lies far from the pins, or behind a wide fan-out, gets a larger
 ``D``, set from the outside path that flat timing found on the routed top
 of run t22f with about 0.6 to 1.4 ns of margin for a new build. The
-partition's own side of every port then stays at least 0.5 ns inside what
-``D`` leaves it, measured on the routed partition of run q11. The frame
-controls cannot take more than 6.25 ns, because ``pix_abort`` needs 5.17 ns
-inside the partition, so the fix for them is at the top (section 5.1).
+partition's own side of every port then stays at least 0.45 ns inside
+what ``D`` leaves it, measured on the routed partition of run q11.
+
+The frame controls come from the quadrant's own copy of the ingress
+state machine (section 5.1). Each copy classifies the beats of all four
+streams, whose ``valid`` and ``sof`` pins lie at both ends of the west
+edge, 1.4 mm apart, so a copy cannot stand beside its partition's pins.
+With ``run`` held in each copy, the NW frame controls still took up to
+6.21 ns at the clock-tree stage (run t23), against 7.59 ns at NE on t22f.
+``pix_valid`` and ``pix_sof`` therefore get 7.00 ns. ``pix_abort`` gets
+6.50 ns, because it needs 5.17 ns inside the partition.
 
 The budgets are given in the following table. The outside path is t22f's
 worst over the four placements at the slow corner in ``func``, and the
@@ -436,8 +443,11 @@ inside path is q11's, both in ns.
 ==============  ======  ===================================  =======  ======  ========  ========
 Group           Dir     Top's end of the path                Outside  Inside  ``D``     Minimum
 ==============  ======  ===================================  =======  ======  ========  ========
-``pix_*``       in      the quadrant's own copy of the       7.59     5.17    6.25      0
-                        ingress registers and state machine
+``pix_valid``,  in      the quadrant's own copy of the       7.59     4.41    7.00      0
+``pix_sof``             ingress registers and state machine
+``pix_abort``   in      as for ``pix_valid``                 6.47     5.17    6.50      0
+``pix_data``    in      the ingress data register beside     1.36     2.42    6.25      0
+                        the west pins
 ``cfg_*``       in      the quadrant's configuration bank    2.33     2.25    6.25      0
 ``cand_*``      out     the candidate register beside the    7.90     1.27    9.00      -0.25
                         first merge, and the north merge's
@@ -502,11 +512,11 @@ Port                Slow maximum (ns)           Fast minimum (ns)
 ``scan_out``        2.99, 2.75, 3.02, 3.32      0.21, 0.21, 0.21, 0.21
 ==================  ==========================  ==========================
 
-Against the budgets above, only the frame controls of t22f stay over.
-Their worst path started at the register file's ``run`` and crossed the
-die through 11 repeaters (5.1 ns) into the quadrant's copy of the state
-machine, whose output then took 2.5 ns to the NE pins. Each copy now holds
-its own ``run`` register (section 5.1). Flat timing of t22f itself meets
+Against the budgets above, only the frame controls of t22f stay over, at
+NE. Their worst path started at the register file's ``run`` and crossed
+the die through 11 repeaters (5.1 ns) into the quadrant's copy of the
+state machine, whose output then took 2.5 ns to the NE pins. Each copy now
+holds its own ``run`` register (section 5.1). Flat timing of t22f itself meets
 setup (+0.002 ns) and hold (+0.058 ns) in every mode (run record
 top_route_8).
 

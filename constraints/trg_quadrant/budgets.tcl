@@ -17,7 +17,9 @@
 # scan_en and test_mode are held by case analysis in the test modes and
 # have no budget there.
 set ::quadrant_budgets {
-  pixels        input  {pix_valid pix_sof pix_abort pix_data*}     {6.25  6.25  6.25}   0.00
+  frame_control input  {pix_valid pix_sof}                         {7.00  7.00  7.00}   0.00
+  frame_abort   input  {pix_abort}                                 {6.50  6.50  6.50}   0.00
+  pixel_data    input  {pix_data*}                                 {6.25  6.25  6.25}   0.00
   configuration input  {cfg_*}                                     {6.25  6.25  6.25}   0.00
   candidates    output {cand_*}                                    {9.00  9.00  9.00}  -0.25
   state_read    input  {st_rd_data*}                               {8.00  8.00  8.00}   0.00
