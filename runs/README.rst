@@ -45,6 +45,13 @@ q11     clock tree   +0.83       0.000       --          --        --     201,48
 q11     global rte   +0.32       0.000       --          0         --     206,563 (49.6%)  ``quadrant_route_4``
 q11     routed       +0.65       0.000       --          0         0      208,095 (49.9%)  ``quadrant_route_4``
 q11     sign-off     +0.564      0.000       +0.081      --        --     --               ``quadrant_route_4``
+q12     global rte   --          --          --          17        --     --               ``quadrant_route_5``
+q12a    global rte   --          --          --          15        --     --               ``quadrant_route_5``
+q13     placement    +1.054      0.000       -0.225      --        --     182,868 (43.9%)  ``quadrant_route_5``
+q13     clock tree   --          --          --          --        --     201,202 (48.3%)  ``quadrant_route_5``
+q13     global rte   +0.436      0.000       +0.101      0         --     206,355 (49.5%)  ``quadrant_route_5``
+q13     routed       +0.38       0.000       +0.08       0         0      209,333 (50.2%)  ``quadrant_route_5``
+q13     sign-off     +0.401      0.000       +0.080      --        --     --               ``quadrant_route_5``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
@@ -65,6 +72,13 @@ routing, and q10 continued from its placed database.
 The candidate depth was set from the first synthesis at three depths, in
 run ``quadrant_synth_depth``: 17,559, 18,616 and 22,301 cells at depths 2, 4
 and 8.
+
+Runs q12 to q13 carry the port budgets by group of the specification,
+section 7.4, and ran on 8 cores. Runs q12 and q12a were stopped at
+global routing with the overflow given, and q12a continued from q12's
+clock tree with more of met2 for the router. Run q13 also carries the
+frame-control budgets and more of met4. Its routed row is the repair's
+own report on its extraction, which changed no cell.
 
 2 Top kylite_trg
 ================
