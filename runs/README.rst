@@ -155,6 +155,12 @@ t22d    sign-off     -1.380      -4.466      +0.048      --        --     --    
 t22e    antenna      --          --          --          --        0      --           ``top_route_8``
 t22f    last ECO     +0.06       0.000       +0.05       --        0      --           ``top_route_8``
 t22f    sign-off     +0.002      0.000       +0.062      --        --     --           ``top_route_8``
+t23     clock tree   --          --          --          --        --     --           ``top_route_9``
+t24     placement    +0.382      0.000       +0.119      --        --     --           ``top_route_9``
+t24     global rte   --          --          --          0         --     --           ``top_route_9``
+t24     ECO, est.    +0.04       0.000       -0.05       --        --     --           ``top_route_9``
+t24     detail rte   --          --          --          --        0      --           ``top_route_9``
+t24     last ECO     +0.17       0.000       +0.05       --        0      --           ``top_route_9``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -198,7 +204,11 @@ rows are the stage's own figures before its route, and the DRC column
 the incremental route's count. t22d gave the nets that its repair made
 no wire, and t22f estimates them. Run t22e is t22d's result with one
 more antenna round, finished to GDS and not signed off. Run t22f is the
-top of record, signed off with ``SIGNOFF PASS``.
+top of record, signed off with ``SIGNOFF PASS``. Runs t23 and t24 carry the
+per-copy ``run`` registers and run on 8 threads. Run t23 is built on
+the views of q11 and stopped after its clock tree, where both levels
+were timed flat on placement parasitics. Run t24 is built on the views
+of q13, and its placement row gives hold at the fast corner.
 
 3 Both levels from a clean checkout
 ===================================
