@@ -161,6 +161,7 @@ t24     global rte   --          --          --          0         --     --    
 t24     ECO, est.    +0.04       0.000       -0.05       --        --     --           ``top_route_9``
 t24     detail rte   --          --          --          --        0      --           ``top_route_9``
 t24     last ECO     +0.17       0.000       +0.05       --        0      --           ``top_route_9``
+t24     sign-off     +0.393      0.000       +0.045      --        --     --           ``top_route_9``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
