@@ -214,6 +214,11 @@ L14    run t22f: 247 nets over the rule after the ECO's route, 21, 2 and 0 after
        top_route_8)
 L15    views of run t22f: 278 of 278 checks pass, the largest difference 4.9 ps; the former
        views fail 66 of them under the same check (integration notes, section 2.3)
+L16    open. Top bench 16 of 16 pass with the ``run`` registers, latency 23 cycles. Run
+       t24 on partition q13: flat timing +0.092 ns setup, +0.045 ns hold, 5 ports over
+       (NW frame controls 8.45 ns against 7.00 ns, candidates' minimum -1.15 ns against
+       -0.25 ns), against 11 on t22f; t24 itself signs off open on clocks and
+       electrical (run record top_route_9)
 =====  ====================================================================================
 
 3 Surviving mutants

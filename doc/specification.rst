@@ -520,6 +520,12 @@ holds its own ``run`` register (section 5.1). Flat timing of t22f itself meets
 setup (+0.002 ns) and hold (+0.058 ns) in every mode (run record
 top_route_8).
 
+On the top of run t24, built on these budgets, flat timing meets setup
+(+0.092 ns) and hold (+0.045 ns) but puts five ports over: the NW frame
+controls (``pix_valid`` 8.45 ns), the candidates' minimum (-1.15 ns at
+the slow corner), and ``scan_out`` and ``st_wr_data`` at the fast corner
+(-0.06 and -0.01 ns) (run record top_route_9).
+
 8 Resets
 =========
 

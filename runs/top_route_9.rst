@@ -120,8 +120,9 @@ area of 303,920 um2 and 148.48 mW:
 .. code-block:: text
 
    SIGNOFF FAIL kylite_trg (not signed off): 27 passed; failed: clocks, electrical, record;
-           not applicable: frozen, rebuilt, levels, faults The causes were read from the stage logs
-and sign-off's sink arrivals.
+           not applicable: frozen, rebuilt, levels, faults
+
+The causes were read from the stage logs and sign-off's sink arrivals.
 
 - Gated registers late. Before the last ECO the registers behind every
   clock gate of the configuration banks, the register file and the state
@@ -170,12 +171,12 @@ Port            Budget (ns)          t22f (ns)                   t24 (ns)
 ``cand_hits`` and ``cand_track`` fall with ``cand_list``, to -1.09 and
 -1.09 ns. Every other port, the state bus, ``cand_done`` and ``scan_in``
 among them, met its budget by group in every placement, corner and mode.
-The NE, SW and SE frame controls gained 1.5 to 3.6 ns, but the NW copy,
+The NE, SW and SE frame controls gained 0.9 to 3.6 ns, but the NW copy,
 halfway between the west pin groups, went from 6.21 ns at the clock tree
-to 8.45 ns routed. The candidates' minimum follows the late gated
-registers of section 4: their top end includes the north and south
-merges' snapshot registers, whose gate stood 1.0 and 1.3 ns late with no
-delay cell to take out.
+to 8.45 ns routed. The candidates' minimum was not traced path by path.
+Their top end includes the north and south merges' snapshot registers,
+whose gates stood 1.0 and 1.3 ns late with no delay cell to take out
+(section 4), which would give a fall of that size.
 
 6 Left open
 ===========
