@@ -96,7 +96,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
 
 # ======================================================================
@@ -154,6 +154,8 @@ export TOP_ANTENNA_MARGIN           = 30
 # clock slew limit is 0.15 ns (run t12). Clock buffer inputs over
 # ECO_CLOCK_NET_SLEW get a repeater. The clk port registers more than
 # 0.3 ns ahead of their mean get a clkbuf_4, inside sign-off's 0.5 ns.
+# A register on a branch net whose nearest leaf is over 450 um away gets
+# a clkbuf_4 of its own instead of the move (run t24 moved one 1,492 um).
 # Slew and capacitance are repaired 20% inside the limits. In the first
 # round, setup is repaired with 0.1 ns and hold with 0.15 ns to spare.
 # With the wire RC fitted to extraction the global route reads hold
@@ -166,6 +168,7 @@ export ECO_PARASITICS            ?= global_route
 export ECO_GLOBAL_ROUTE          ?= incremental
 export ECO_BALANCE               ?= 99
 export ECO_CLOCK_SLEW            ?= 0.17
+export ECO_CLOCK_MOVE_REACH      ?= 450
 export ECO_CLOCK_NET_SLEW        ?= 99
 export ECO_PORT_SPREAD           ?= 0.3
 export ECO_SLEW_MARGIN           ?= 20
@@ -180,14 +183,15 @@ export ECO_ANTENNA_MARGIN         = 30
 export ECO_CLOCK_ROUTE_LENGTH    ?= 0
 export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 # The last ECO (eco_final.tcl) reads the routed top without fillers and
-# the parasitics that sign-off extracted from it. Slew is repaired 30%
-# inside the limit, for the load of the diodes that come after; setup
+# the parasitics that sign-off extracted from it. Slew is repaired 50%
+# inside the limit, for the load of the diodes that come after: at 30%,
+# run t24 had 40 diodes and two repeater inputs up to 0.798 ns; setup
 # and hold with 0.05 ns to spare, since the parasitics are sign-off's.
 # Up to five rounds of diodes follow, each routed incrementally: on
 # run t22d three rounds left 267, 20, 4 and 1 nets over the rule.
 export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
 export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
-export ECO_FINAL_SLEW_MARGIN     ?= 30
+export ECO_FINAL_SLEW_MARGIN     ?= 50
 export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5

@@ -93,6 +93,24 @@ foreach pin $sram_clock_pins {
 global_connect
 
 # ======================================================================
+# Clock-gate tree
+# ======================================================================
+# Its upper buffers leave the partition cluster (gate_tree.tcl). The
+# tree's root is the buffer that clk_top drives beside the register
+# tree's root.
+source [file join [file dirname [info script]] gate_tree.tcl]
+set gate_root ""
+foreach iterm [[output_net [$block findInst clk_top]] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match *clkbuf* [[$inst getMaster] getName]] && ![string match clkbuf_regs* [$inst getName]]} {
+    set gate_root [$inst getName]
+  }
+}
+if {$gate_root eq ""} { error "clock: no clock-gate tree below clk_top" }
+relocate_gate_tree $gate_root
+
+# ======================================================================
 # Long clock nets
 # ======================================================================
 # Off where TOP_CLOCK_REACH is 0 (config.mk gives the reason)

@@ -10,7 +10,8 @@
 # - Register clock pins that the tree builder hung on the nets between
 #   its levels (buffers of an earlier ECO are no level), where the slew at typical reaches 0.7 ns and the
 #   registers come up to 0.7 ns ahead of the rest, go to the nearest
-#   leaf buffer that the same branch net drives.
+#   leaf buffer that the same branch net drives, or get a clkbuf_4 of
+#   their own where that leaf is over ECO_CLOCK_MOVE_REACH um away.
 # - Clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW on
 #   the long leaves are grouped within 150 um, and each group gets a
 #   clkbuf_8 at its centre.
@@ -46,6 +47,7 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 # Register clock pins on branch nets
 # ======================================================================
 set moves 0
+set own_buffers 0
 set moved_pins {}
 set pending {}
 foreach root {clk_top pclk_entry} {
@@ -88,14 +90,27 @@ while {[llength $pending]} {
     }
     set inst_name [[$iterm getInst] getName]
     set pin_name [[$iterm getMTerm] getName]
-    puts $edits [list eco_move $inst_name $pin_name [$best getName]]
     lappend moved_pins $inst_name/$pin_name
+    if {$best_distance > $::env(ECO_CLOCK_MOVE_REACH) * $dbu} {
+      # A leaf too far away for its wire: a clock buffer of its own
+      # beside the register, on the branch net (run t24 moved one
+      # register 1,492 um, and its clock pin saw 1.12 ns of slew)
+      set x_um [format %.2f [expr {$x / double($dbu)}]]
+      set y_um [format %.2f [expr {$y / double($dbu)}]]
+      puts $edits [list eco_buffer [$net getName] eco_clkreg_$own_buffers $x_um $y_um \
+        [list $inst_name/$pin_name] sky130_fd_sc_hd__clkbuf_4]
+      puts [format "eco_clock: %s/%s on %s gets eco_clkreg_%d, its nearest leaf %s is %.0f um away" \
+        $inst_name $pin_name [$net getName] $own_buffers [$best getName] [expr {$best_distance / double($dbu)}]]
+      incr own_buffers
+      continue
+    }
+    puts $edits [list eco_move $inst_name $pin_name [$best getName]]
     incr moves
     puts [format "eco_clock: %s/%s from %s to %s, %.0f um" $inst_name $pin_name \
       [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
 }
-puts "eco_clock: $moves register clock pins to move from branch nets to leaves"
+puts "eco_clock: $moves register clock pins to move from branch nets to leaves, $own_buffers with a buffer of their own"
 
 # ======================================================================
 # Long clock leaves
