@@ -109,6 +109,7 @@ foreach iterm [[output_net [$block findInst clk_top]] getITerms] {
 }
 if {$gate_root eq ""} { error "clock: no clock-gate tree below clk_top" }
 relocate_gate_tree $gate_root
+split_far_gates $gate_root 300
 
 # ======================================================================
 # Long clock nets
@@ -205,16 +206,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The delay of one cell is measured ahead of the first early gate.
+# The delay of one cell is measured ahead of the earliest gate, and only
+# where that gate is due a whole cell: measured ahead of the first gate
+# found early by 0.25 ns, it left that gate 0.5 to 0.7 ns late (runs
+# t22f, t24, t25).
+proc gate_offsets {level gates} {
+  set offsets {}
+  foreach gate $gates {
+    lassign $gate name pins
+    lappend offsets [list $name [expr {$level - [mean_arrival $pins]}]]
+  }
+  return [lsort -real -decreasing -index 1 $offsets]
+}
 set step 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set level [mean_arrival $ungated]
   set changed 0
-  foreach gate $gates {
-    lassign $gate name pins
-    set early [expr {$level - [mean_arrival $pins]}]
-    if {$early < 0.25} continue
+  foreach entry [gate_offsets $level $gates] {
+    lassign $entry name early
     if {$step == 0.0} {
+      if {$early < 0.5} break
       set before [pin_arrival $name/CLK]
       delay_pin $name CLK 1
       estimate_parasitics -placement
@@ -222,18 +233,45 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set step [expr {[pin_arrival $name/CLK] - $before}]
       puts [format "clock: one %s adds %.3f ns" $::delay_cell $step]
       set early [expr {$early - $step}]
+      incr changed
     }
     set count [expr {int(round($early / $step))}]
     if {$count > 0} {
       delay_pin $name CLK $count
       incr changed
     }
-    puts [format "clock: %s registers %.3f ns early, %d more delay cells" $name $early $count]
+    puts [format "clock: %s registers %+.3f ns early, %d more delay cells" $name $early [expr {max(0, $count)}]]
   }
   estimate_parasitics -placement
   if {!$changed} break
 }
-
+# What is left of each early gate, up to half a delay cell, is taken up
+# by clock buffers of about 0.2 ns: run t25 left the north configuration
+# banks' active registers 0.35 to 0.38 ns early, and their inputs in the
+# partitions then fell below the hold side of their budget.
+set gate_fine_cell sky130_fd_sc_hd__clkbuf_2
+set gate_fine_step 0.0
+set level [mean_arrival $ungated]
+foreach entry [gate_offsets $level $gates] {
+  lassign $entry name early
+  if {$gate_fine_step == 0.0} {
+    if {$early < 0.15} break
+    set before [pin_arrival $name/CLK]
+    delay_pin $name CLK 1 $gate_fine_cell
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set gate_fine_step [expr {[pin_arrival $name/CLK] - $before}]
+    puts [format "clock: one %s ahead of a gate adds %.3f ns" $gate_fine_cell $gate_fine_step]
+    set early [expr {$early - $gate_fine_step}]
+  }
+  set count [expr {min(3, int(round($early / $gate_fine_step)))}]
+  if {$count > 0} { delay_pin $name CLK $count $gate_fine_cell }
+  puts [format "clock: %s registers %+.3f ns early, %d clock buffers" $name $early [expr {max(0, $count)}]]
+}
+estimate_parasitics -placement
+foreach entry [gate_offsets [mean_arrival $ungated] $gates] {
+  puts [format "clock: %s registers %+.3f ns early after the balance" {*}$entry]
+}
 if {$step == 0.0} { set step 0.5 }
 set partition_pins {u_quad_nw/clk u_quad_ne/clk u_quad_sw/clk u_quad_se/clk}
 for {set round 0} {$round < 3} {incr round} {

@@ -124,3 +124,94 @@ proc relocate_gate_tree {root_name} {
   }
   puts "gate_tree: $moved buffers of the gate tree moved"
 }
+
+# The builder also clusters gates that lie far apart onto one leaf: in
+# run t25 one leaf in the cluster channel drove the north merge's
+# snapshot gate in the north band and a south configuration gate in the
+# south strip, 1.5 mm apart, and their registers came 0.9 and 0.6 ns
+# after the ungated ones. A gate more than reach_um from its leaf gets a
+# buffer of its own beside it, of the leaf's kind, fed from the net that
+# feeds the leaf nearest the gate, so that it keeps the tree's depth. A
+# leaf left with no gate goes, with its dummy loads.
+proc split_far_gates {root_name reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  # Leaves of the gate tree: its buffers that drive a gate
+  set leaves {}
+  set pending [list [$block findInst $root_name]]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [gate_tree_output $inst]
+    if {$net eq ""} continue
+    set drives_gate 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match *sdlclkp* $master]} {
+        set drives_gate 1
+      } elseif {[string match *clkbuf* $master] && [gate_tree_output $load] ne ""} {
+        lappend pending $load
+      }
+    }
+    if {$drives_gate} { lappend leaves $inst }
+  }
+  set count 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach iterm [[gate_tree_output $leaf] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set gate [$iterm getInst]
+      if {![string match *sdlclkp* [[$gate getMaster] getName]]} continue
+      lassign [$gate getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $reach} continue
+      set best ""
+      set best_distance 0
+      foreach other $leaves {
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      set feed [[$best findITerm A] getNet]
+      set name clk_gate_leaf_[incr ::gate_leaf_count]
+      set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$buffer findITerm X] connect $out
+      $iterm disconnect
+      $iterm connect $out
+      incr count
+      puts [format "gate_tree: %s %.0f um from %s gets %s, fed like %s" [$gate getName] \
+        [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] [$leaf getName] $name [$best getName]]
+    }
+  }
+  # Leaves left without a gate or any other real load
+  foreach leaf $leaves {
+    set net [gate_tree_output $leaf]
+    set real 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        set real 1
+      }
+    }
+    if {$real} continue
+    puts "gate_tree: [$leaf getName] drives no gate any more and goes, with [llength $dummies] dummy loads"
+    foreach dummy $dummies { odb::dbInst_destroy $dummy }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+  }
+  puts "gate_tree: $count gates with a leaf of their own"
+}
+set ::gate_leaf_count 0
