@@ -80,6 +80,23 @@ if {$::env(ECO_PARASITICS) ne "extraction"} {
   estimate_parasitics -global_routing
 }
 
+# Clock gates that the repeaters on long clock nets made late lose delay
+# cells that the tree stage put ahead of them (gate_balance.tcl), here on
+# the global route's parasitics, so that repair sees the balanced tree.
+# In run t25 two repeaters on the clock-gate tree's root net made every
+# gated register about 0.5 ns later than the tree stage had balanced it.
+if {$incremental && $::env(ECO_GATE_BALANCE)} {
+  source [file join [file dirname [info script]] gate_balance.tcl]
+  set bypassed [gate_balance_bypass]
+  if {[llength $bypassed]} {
+    global_route -start_incremental
+    eco_bypass {*}$bypassed
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_gates.rpt
+    estimate_parasitics -global_routing
+  }
+  puts "eco: [llength $bypassed] delay cells ahead of late clock gates taken out"
+}
+
 proc eco_report {stage} {
   puts "eco: ---- $stage ----"
   report_worst_slack -max
