@@ -70,6 +70,20 @@ if {$incremental && $::env(ECO_CLOCK_ROUTE_LENGTH) > 0} {
   source [file join [file dirname [info script]] clock_guides.tcl]
   repeat_long_clock_guides $::env(ECO_CLOCK_ROUTE_LENGTH) $::env(ECO_CLOCK_ROUTE_SPAN)
 }
+# Clock gates that the repeaters made late lose delay cells that the
+# tree stage put ahead of them (gate_balance.tcl), judged on placement
+# parasitics, inside the incremental route. In run t25 two repeaters on
+# the clock-gate tree's root net made the gated registers late. The
+# same edit after the global route's parasitics were estimated stopped
+# the repair that followed (EST-0104, run t26).
+if {$incremental && $::env(ECO_GATE_BALANCE)} {
+  source [file join [file dirname [info script]] gate_balance.tcl]
+  source $::env(TOP_SDC_FILE)
+  estimate_parasitics -placement
+  set bypassed [gate_balance_bypass]
+  if {[llength $bypassed]} { eco_bypass {*}$bypassed }
+  puts "eco: [llength $bypassed] delay cells ahead of late clock gates taken out"
+}
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
 }
@@ -78,23 +92,6 @@ if {$::env(ECO_PARASITICS) ne "extraction"} {
   estimate_parasitics -global_routing
   source $::env(TOP_SDC_FILE)
   estimate_parasitics -global_routing
-}
-
-# Clock gates that the repeaters on long clock nets made late lose delay
-# cells that the tree stage put ahead of them (gate_balance.tcl), here on
-# the global route's parasitics, so that repair sees the balanced tree.
-# In run t25 two repeaters on the clock-gate tree's root net made every
-# gated register about 0.5 ns later than the tree stage had balanced it.
-if {$incremental && $::env(ECO_GATE_BALANCE)} {
-  source [file join [file dirname [info script]] gate_balance.tcl]
-  set bypassed [gate_balance_bypass]
-  if {[llength $bypassed]} {
-    global_route -start_incremental
-    eco_bypass {*}$bypassed
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_gates.rpt
-    estimate_parasitics -global_routing
-  }
-  puts "eco: [llength $bypassed] delay cells ahead of late clock gates taken out"
 }
 
 proc eco_report {stage} {
