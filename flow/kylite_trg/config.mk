@@ -182,9 +182,6 @@ export ECO_ANTENNA_MARGIN         = 30
 # ECO_CLOCK_ROUTE_SPAN um (clock_guides.tcl); 0 turns it off.
 export ECO_CLOCK_ROUTE_LENGTH    ?= 0
 export ECO_CLOCK_ROUTE_SPAN      ?= 1000
-# In the first round, delay cells ahead of clock gates that came late on
-# the global route are taken out (gate_balance.tcl) before the repair.
-export ECO_GATE_BALANCE          ?= 0
 # The last ECO (eco_final.tcl) reads the routed top without fillers and
 # the parasitics that sign-off extracted from it. Slew is repaired 50%
 # inside the limit, for the load of the diodes that come after: at 30%,

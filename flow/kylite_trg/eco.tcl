@@ -70,20 +70,6 @@ if {$incremental && $::env(ECO_CLOCK_ROUTE_LENGTH) > 0} {
   source [file join [file dirname [info script]] clock_guides.tcl]
   repeat_long_clock_guides $::env(ECO_CLOCK_ROUTE_LENGTH) $::env(ECO_CLOCK_ROUTE_SPAN)
 }
-# Clock gates that the repeaters made late lose delay cells that the
-# tree stage put ahead of them (gate_balance.tcl), judged on placement
-# parasitics, inside the incremental route. In run t25 two repeaters on
-# the clock-gate tree's root net made the gated registers late. The
-# same edit after the global route's parasitics were estimated stopped
-# the repair that followed (EST-0104, run t26).
-if {$incremental && $::env(ECO_GATE_BALANCE)} {
-  source [file join [file dirname [info script]] gate_balance.tcl]
-  source $::env(TOP_SDC_FILE)
-  estimate_parasitics -placement
-  set bypassed [gate_balance_bypass]
-  if {[llength $bypassed]} { eco_bypass {*}$bypassed }
-  puts "eco: [llength $bypassed] delay cells ahead of late clock gates taken out"
-}
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::env(ECO_ROUND)_clock.rpt
 }
