@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # frame_copies.tcl                Frame-control copies beside their partitions
 # ----------------------------------------------------------------------
-# Sourced after global placement, ahead of the scan stitch.
+# Sourced ahead of global placement (PRE_GLOBAL_PLACE_TCL).
 #
 # Each of the ingress's four frame-control copies (u_ingress.g_frame[q])
 # registers the frame controls of all four pixel streams, whose pins
@@ -14,12 +14,17 @@
 # NW pix_valid came 8.45 ns after the clock against a budget of 7.00 ns
 # (run record top_route_9).
 #
-# Here each copy, its registers and the logic that only it uses, moves
-# beside its partition's frame-control pins, just outside the band round
-# the cluster. Its input registers then take the long way from the west
-# pins, where the input budget leaves about 6.5 ns; the partition's pins
-# are reached within a few gates. Cells that more than one copy uses
-# (the port drivers) stay where the placer put them.
+# Here each copy, its registers and the logic that only it uses, gets an
+# exclusive fence beside its partition's frame-control pins, just
+# outside the band round the cluster, of 2.5 times its cells' area, so
+# that the placer spreads the cells round it. Its input registers then
+# take the long way from the west pins, where the input budget leaves
+# about 6.5 ns; the partition's pins are reached within a few gates.
+# Cells that more than one copy uses (the port drivers) are not fenced.
+# Moved there after global placement without room made for them (run
+# t25), the copies stood at about 1.5 times the density round them, and
+# the detailed route of the first ECO kept 420 violations there after 11
+# passes (run record top_route_10).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -104,23 +109,10 @@ proc frame_find_cells {partitions} {
 }
 
 set frame_partitions {0 u_quad_nw 1 u_quad_ne 2 u_quad_sw 3 u_quad_se}
-# Buffers that timing-driven placement put on the copy's own long nets
-# would stand in series at the new place: they are taken out first.
-set frame_buffers {}
-dict for {copy entry} [frame_find_cells $frame_partitions] {
-  foreach inst [lindex $entry 1] {
-    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
-      lappend frame_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $frame_buffers]} {
-  puts "frame_copies: [llength $frame_buffers] placement buffers taken out of the copies' own nets"
-  remove_buffers {*}$frame_buffers
-}
 set frame_own [frame_find_cells $frame_partitions]
-
-set frame_moved 0
+set core [$block getCoreArea]
+set row [expr {round(2.72 * $dbu)}]
+set halo [expr {round(($::env(TOP_PARTITION_HALO) + 4) * $dbu)}]
 foreach {copy partition} $frame_partitions {
   lassign [dict get $frame_own $copy] registers cells
   # Target: beside the pins, outside the partition's halo
@@ -135,41 +127,30 @@ foreach {copy partition} $frame_partitions {
   }
   set pin_x [expr {$sum_x / 3.0}]
   set pin_y [expr {$sum_y / 3.0}]
-  set halo [expr {round(($::env(TOP_PARTITION_HALO) + 4) * $dbu)}]
-  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
-    set start_y [expr {[$box yMax] + $halo}]
-    set step_y 1
-  } else {
-    set start_y [expr {[$box yMin] - $halo}]
-    set step_y -1
-  }
-  # The cells are laid in rows of the site height, about as wide as the
-  # rows are many at half density, centred on the pins
-  set row [expr {round(2.72 * $dbu)}]
-  set area 0
+  # A fence of 2.5 times the cells' area, twice as wide as high, on
+  # whole rows, centred on the pins
+  set area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
-  set width [expr {round(sqrt(2.0 * $area))}]
+  set width [expr {round(sqrt(5.0 * $area))}]
+  set rows [expr {int(ceil(2.5 * $area / $width / $row))}]
   set x0 [expr {round($pin_x - $width / 2.0)}]
-  set x $x0
-  set y $start_y
-  set sorted [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells]
-  foreach inst $sorted {
-    set w [[$inst getMaster] getWidth]
-    if {$x + $w > $x0 + $width} {
-      set x $x0
-      set y [expr {$y + $step_y * $row}]
-    }
-    set place_y [expr {$step_y > 0 ? $y : $y - $row}]
-    $inst setLocation $x $place_y
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + $w}]
-    incr frame_moved
+  set x1 [expr {$x0 + $width}]
+  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+    set y0 [expr {[$core yMin] + int(ceil(([$box yMax] + $halo - [$core yMin]) / double($row))) * $row}]
+    set y1 [expr {$y0 + $rows * $row}]
+  } else {
+    set y1 [expr {[$core yMin] + int(floor(([$box yMin] - $halo - [$core yMin]) / double($row))) * $row}]
+    set y0 [expr {$y1 - $rows * $row}]
   }
-  puts [format "frame_copies: copy %d, %d registers and %d cells of logic beside %s's pins at (%.0f, %.0f), %.0f um wide" \
+  set region [odb::dbRegion_create $block frame_copy_$copy]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region frame_copy_$copy]
+  foreach inst $cells { $group addInst $inst }
+  puts [format "frame_copies: copy %d, %d registers and %d cells of logic fenced beside %s's pins in (%.1f, %.1f) - (%.1f, %.1f)" \
     $copy [llength $registers] [expr {[llength $cells] - [llength $registers]}] $partition \
-    [expr {$pin_x / double($dbu)}] [expr {$start_y / double($dbu)}] [expr {$width / double($dbu)}]]
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
-if {$frame_moved == 0} { error "frame_copies: nothing moved" }

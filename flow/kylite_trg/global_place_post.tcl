@@ -1,8 +1,0 @@
-# ----------------------------------------------------------------------
-# global_place_post.tcl           After global placement
-# ----------------------------------------------------------------------
-# The frame-control copies move beside their partitions first, so that
-# the scan stitch, which orders the top's registers by place, sees them
-# where they will stay.
-source [file join [file dirname [info script]] frame_copies.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]
