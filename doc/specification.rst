@@ -430,11 +430,19 @@ what ``D`` leaves it, measured on the routed partition of run q11.
 The frame controls come from the quadrant's own copy of the ingress
 state machine (section 5.1). Each copy classifies the beats of all four
 streams, whose ``valid`` and ``sof`` pins lie at both ends of the west
-edge, 1.4 mm apart, so a copy cannot stand beside its partition's pins.
-With ``run`` held in each copy, the NW frame controls still took up to
-6.21 ns at the clock-tree stage (run t23), against 7.59 ns at NE on t22f.
-``pix_valid`` and ``pix_sof`` therefore get 7.00 ns. ``pix_abort`` gets
-6.50 ns, because it needs 5.17 ns inside the partition.
+edge, 1.4 mm apart, so one side of each copy crosses the die. With
+``run`` held in each copy, the NW frame controls still took up to
+6.21 ns at the clock-tree stage (run t23), against 7.59 ns at NE on
+t22f, and 8.45 ns routed (run t24): the top's timing sees the
+partition's setup at these pins and not the budget, and the placer left
+the NW copy between the two west pin groups. ``pix_valid`` and
+``pix_sof`` get 7.00 ns, and ``pix_abort`` 6.50 ns, because it needs
+5.17 ns inside the partition. The top's flow then places each copy, its
+registers and the logic that no other copy uses, beside its partition's
+frame-control pins after global placement, so that the crossing falls
+on the copy's inputs from the far pin group, which have about 6.5 ns
+within the input budget. At the clock-tree stage of run t26 the frame
+controls took at most 3.35 ns.
 
 The budgets are given in the following table. The outside path is t22f's
 worst over the four placements at the slow corner in ``func``, and the
@@ -454,14 +462,14 @@ Group           Dir     Top's end of the path                Outside  Inside  ``
                         snapshot gate for ``cand_done``
 ``st_rd_data``  in      the read data register beside the    6.61     2.21    8.00      0
                         pair's ``dout1`` edge
-``st_rd_*``,    out     the SRAM pin driver registers and    8.68     2.28    9.25      0
+``st_rd_*``,    out     the SRAM pin driver registers and    8.68     2.28    9.25      -0.15
 ``st_wr_*``             both halves' data registers
 ``x*_in_*``     in      the neighbour's output register      5.04     2.84    6.25      0
 ``x*_out_*``    out     the neighbour's input register       5.18     2.57    6.25      0
 ``rst_n``       in      the core reset synchroniser          4.32     5.32    6.25      0
 ``scan_in``     in      the top's ``scan_in`` port (5.0 ns)  7.85     2.40    8.50      0
                         and its wire
-``scan_out``    out     the top's chain links and ports      3.32     1.76    6.25      0
+``scan_out``    out     the top's chain links and ports      3.32     1.76    6.25      -0.15
 ==============  ======  ===================================  =======  ======  ========  ========
 
 The ``shift`` and ``capture`` modes keep these budgets at their 50 ns
@@ -469,10 +477,18 @@ period, but for ``scan_in``, whose path through the top takes up to
 22.85 ns there and gets 25.0 ns. ``scan_en`` and ``test_mode`` are held by
 case analysis in those modes and have no budget. The minimum delays are
 zero, so each partition meets hold on its own side of every port, but for
-the candidates. Their top end is a register whose clock arrives up to
-0.2 ns after the partition's mean arrival, so the outside path falls to
--0.15 ns, and the partition holds the candidate outputs 0.25 ns after its
-clock instead. Every input is driven by a ``buf_4`` and every output
+three groups of outputs. The candidates' top end is a register whose
+clock arrives up to 0.2 ns after the partition's mean arrival, so the
+outside path falls to -0.15 ns, and the partition holds the candidate
+outputs 0.25 ns after its clock instead. The state requests and
+``scan_out`` end at the top's SRAM pin-driver and data registers and its
+chain links, a few um from the pins. The top's tree is balanced to the
+partitions' registers at the slow corner, and at the fast corner flat
+timing put the top's side of these outputs 0.01 to 0.07 ns under a zero
+minimum (runs t24, t25 and t26). The partition holds them 0.15 ns after
+its clock instead, which the routed partition q13 meets with 0.11 ns to
+spare at the fast corner (state requests) and 0.22 ns (``scan_out``).
+Every input is driven by a ``buf_4`` and every output
 carries 20 fF, a ``buf_4`` and up to 80 um of channel wire. The three SDC
 files of the partition take the budgets from one file,
 ``constraints/trg_quadrant/budgets.tcl``. Flat timing compares each
@@ -571,11 +587,25 @@ longer than 1,800 um, on the route itself, before timing is repaired
 (run record top_route_7). Repeaters placed by distance at the tree
 stage drew the clock wires into the channels, whose mouths then
 overflowed, and are not used.
-The tree stage puts delay cells ahead of early clock gates, on
-placement parasitics. Where the repeaters then make a gate's registers
-late, the last ECO takes those delay cells out on sign-off's
-parasitics, so that the gated registers come back to the ungated ones'
-mean arrival (run record top_route_8).
+The 50 clock gates hang on a tree of their own below the top's root.
+The builder puts that tree's upper buffers at their loads' centre, which
+for gates in the north band, the south strip and the south-east area is
+the middle of the cluster, and clusters gates up to 1.5 mm apart onto one
+leaf. The tree stage therefore moves each upper buffer of the gate tree
+to its loads' centre and, from inside the cluster's band, to the nearest
+point outside it, and gives a gate more than 300 um from its leaf a leaf
+of its own beside it, fed like the leaf nearest the gate. It then puts
+delay cells ahead of early gates on placement parasitics, whole cells of
+about 1 ns first and clock buffers of about 0.24 ns for the rest, up to
+three. The delay cell's step is measured ahead of the earliest gate,
+one that is due a whole cell. Where the repeaters make a gate's
+registers late, the ECO's first round on the global route and the last
+ECO on sign-off's parasitics take delay cells out ahead of it, nearest
+the gate first, so that the gated registers come back to the ungated
+ones' mean arrival (run records top_route_8 and top_route_10). A
+register that the builder hung on a branch net moves to the nearest leaf
+of that net, or gets a clock buffer of its own where that leaf is more
+than 450 um away.
 ``pclk`` serves only the APB slave. Wide register banks with one enable are
 clock-gated by the kit's integrated gate, whose test enable is
 ``test_mode``.

@@ -23,13 +23,13 @@ set ::quadrant_budgets {
   configuration input  {cfg_*}                                     {6.25  6.25  6.25}   0.00
   candidates    output {cand_*}                                    {9.00  9.00  9.00}  -0.25
   state_read    input  {st_rd_data*}                               {8.00  8.00  8.00}   0.00
-  state_request output {st_rd_en st_rd_addr* st_wr_*}              {9.25  9.25  9.25}   0.00
+  state_request output {st_rd_en st_rd_addr* st_wr_*}              {9.25  9.25  9.25}  -0.15
   exchange_in   input  {xh_in_* xv_in_* xd_in_*}                   {6.25  6.25  6.25}   0.00
   exchange_out  output {xh_out_* xv_out_* xd_out_*}                {6.25  6.25  6.25}   0.00
   reset         input  {rst_n}                                     {6.25  6.25  6.25}   0.00
   test_control  input  {scan_en test_mode}                         {6.25  -     -   }   0.00
   scan_in       input  {scan_in*}                                  {8.50  25.00 25.00}  0.00
-  scan_out      output {scan_out*}                                 {6.25  6.25  6.25}   0.00
+  scan_out      output {scan_out*}                                 {6.25  6.25  6.25}  -0.15
 }
 
 proc quadrant_apply_budgets {mode} {
