@@ -96,8 +96,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/frame_copies.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
 
 # ======================================================================

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # frame_copies.tcl                Frame-control copies beside their partitions
 # ----------------------------------------------------------------------
-# Sourced ahead of global placement (PRE_GLOBAL_PLACE_TCL).
+# Sourced after global placement, ahead of the scan stitch.
 #
 # Each of the ingress's four frame-control copies (u_ingress.g_frame[q])
 # registers the frame controls of all four pixel streams, whose pins
@@ -14,17 +14,18 @@
 # NW pix_valid came 8.45 ns after the clock against a budget of 7.00 ns
 # (run record top_route_9).
 #
-# Here each copy, its registers and the logic that only it uses, gets an
-# exclusive fence beside its partition's frame-control pins, just
-# outside the band round the cluster, of 2.5 times its cells' area, so
-# that the placer spreads the cells round it. Its input registers then
-# take the long way from the west pins, where the input budget leaves
-# about 6.5 ns; the partition's pins are reached within a few gates.
-# Cells that more than one copy uses (the port drivers) are not fenced.
-# Moved there after global placement without room made for them (run
-# t25), the copies stood at about 1.5 times the density round them, and
-# the detailed route of the first ECO kept 420 violations there after 11
-# passes (run record top_route_10).
+# Here each copy, its registers and the logic that only it uses, moves
+# into an exclusive fence beside its partition's frame-control pins,
+# just outside the band round the cluster, of 2.5 times its cells' area,
+# spread evenly; the detailed placement moves every other cell out of
+# the fence. Its input registers then take the long way from the west
+# pins, where the input budget leaves about 6.5 ns; the partition's pins
+# are reached within a few gates. Cells that more than one copy uses
+# (the port drivers) stay where the placer put them. Moved without a
+# fence and packed (run t25), the copies stood at about 1.5 times the
+# density round them, and the first ECO's detailed route kept 420
+# violations there after 11 passes. As a fence before global placement,
+# the placer stopped at its first step (GPL-0304, run t27).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -109,7 +110,22 @@ proc frame_find_cells {partitions} {
 }
 
 set frame_partitions {0 u_quad_nw 1 u_quad_ne 2 u_quad_sw 3 u_quad_se}
+# Buffers that timing-driven placement put on the copy's own long nets
+# would stand in series at the new place: they are taken out first.
+set frame_buffers {}
+dict for {copy entry} [frame_find_cells $frame_partitions] {
+  foreach inst [lindex $entry 1] {
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] && [string match place* [$inst getName]]} {
+      lappend frame_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $frame_buffers]} {
+  puts "frame_copies: [llength $frame_buffers] placement buffers taken out of the copies' own nets"
+  remove_buffers {*}$frame_buffers
+}
 set frame_own [frame_find_cells $frame_partitions]
+
 set core [$block getCoreArea]
 set row [expr {round(2.72 * $dbu)}]
 set halo [expr {round(($::env(TOP_PARTITION_HALO) + 4) * $dbu)}]
@@ -130,9 +146,11 @@ foreach {copy partition} $frame_partitions {
   # A fence of 2.5 times the cells' area, twice as wide as high, on
   # whole rows, centred on the pins
   set area 0.0
+  set length 0
   foreach inst $cells {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    incr length [$master getWidth]
   }
   set width [expr {round(sqrt(5.0 * $area))}]
   set rows [expr {int(ceil(2.5 * $area / $width / $row))}]
@@ -149,7 +167,22 @@ foreach {copy partition} $frame_partitions {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region frame_copy_$copy]
-  foreach inst $cells { $group addInst $inst }
+  # The cells are spread evenly along the fence's rows, each followed
+  # by its share of the free length
+  set pitch [expr {double($rows) * $width / $length}]
+  set x $x0
+  set y $y0
+  foreach inst $cells {
+    $group addInst $inst
+    set w [[$inst getMaster] getWidth]
+    if {$x + $w > $x1} {
+      set x $x0
+      set y [expr {min($y + $row, $y1 - $row)}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + round($w * $pitch)}]
+  }
   puts [format "frame_copies: copy %d, %d registers and %d cells of logic fenced beside %s's pins in (%.1f, %.1f) - (%.1f, %.1f)" \
     $copy [llength $registers] [expr {[llength $cells] - [llength $registers]}] $partition \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
