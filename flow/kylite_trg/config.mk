@@ -97,6 +97,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_post.tcl
+# The detailed placement's improver ignores the frame-control copies'
+# fences (frame_copies.tcl) and left three cells across them (DPL-0008,
+# run t27), so it is not run.
+export ENABLE_DPO             = 0
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place_hooks.tcl
 
 # ======================================================================
