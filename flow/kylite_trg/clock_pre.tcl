@@ -2,6 +2,7 @@
 # clock_pre.tcl                   clk trunk and top tree roots
 # ----------------------------------------------------------------------
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] fences_off.tcl]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -25,7 +25,8 @@
 # fence and packed (run t25), the copies stood at about 1.5 times the
 # density round them, and the first ECO's detailed route kept 420
 # violations there after 11 passes. As a fence before global placement,
-# the placer stopped at its first step (GPL-0304, run t27).
+# the placer stopped at its first step (GPL-0304, run t27). The fences
+# are taken off ahead of the clock tree (fences_off.tcl).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
