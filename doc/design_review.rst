@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L12. Each finding, the fix that the specification now
+top added L1 to L18. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -145,7 +145,19 @@ L16    timing        Flat timing of run t22f: 11 partition       Each frame-cont
                      ``run`` crossed the die into the copies     the outside paths of t22f and the inside    routed levels
                      (NE frame controls 1.34 ns over); the       paths of q11 (specification, section 7.4),
                      state bus, ``cand_done`` and ``scan_in``    a minimum of -0.25 ns for the candidates
-                     paths are long by the floorplan
+                     paths are long by the floorplan; on t24     and -0.15 ns for the state requests and
+                     the placer left the NW copy 750 um from     ``scan_out``; each copy fenced beside its
+                     its partition (8.45 ns)                     partition's pins in the top's placement
+L17    timing        The clock-gate tree's upper buffers stood   They move out of the cluster to their       sign-off ``clocks`` of the top;
+                     in the cluster channel and their nets       loads' centre; a gate more than 300 um      flat timing's candidate minimum
+                     were routed round a partition; one leaf     from its leaf gets its own; the delay
+                     drove gates 1.5 mm apart; the gated         step is measured on a gate due a whole
+                     registers came 1.4 to 2.9 ns late (run      cell, and clock buffers of 0.24 ns take
+                     t24)                                        up the rest (specification, section 9.1)
+L18    sign-off      The first ECO moved a register 1,492 um     A register whose leaf is over 450 um away   sign-off ``electrical`` of the top
+                     to a leaf (1.12 ns of clock slew), and      gets its own clock buffer; the last ECO
+                     diodes after the last repair left 42        repairs slew 50% inside the limit
+                     pins up to 0.80 ns (run t24)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -218,7 +230,13 @@ L16    open. Top bench 16 of 16 pass with the ``run`` registers, latency 23 cycl
        t24 on partition q13: flat timing +0.092 ns setup, +0.045 ns hold, 5 ports over
        (NW frame controls 8.45 ns against 7.00 ns, candidates' minimum -1.15 ns against
        -0.25 ns), against 11 on t22f; t24 itself signs off open on clocks and
-       electrical (run record top_route_9)
+       electrical (run record top_route_9). With the copies fenced, run t27's frame
+       controls take at most 3.45 ns at the clock tree; partition q14 passes sign-off on
+       the new minimum and is the same layout as q13 (run record top_route_10)
+L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late to
+       0.19 ns early on placement parasitics, against up to 0.92 ns late on t25;
+       t27 is not signed off (run record top_route_10)
+L18    open; t27 is not signed off (run record top_route_10)
 =====  ====================================================================================
 
 3 Surviving mutants

@@ -57,10 +57,10 @@ The regions are given in the following table.
 ================  ===========================  ==========================================
 Region            Extent (x, y)                Contents
 ================  ===========================  ==========================================
-West strip        10 to 210, 10 to 2603        Ingress registers, NW and SW state buses
-South strip       10 to 2660, 10 to 150        SW and SE ingress, banks, first merge
+West strip        10 to 210, 10 to 2603        Ingress data registers, NW and SW state buses
+South strip       10 to 2660, 10 to 150        SW and SE frame controls, banks, first merge
 Cluster           210 to 1547, 150 to 1484     Four partitions
-North band        210 to 1914, 1484 to 1688    NW and NE banks, first merge
+North band        210 to 1914, 1484 to 1688    NW and NE frame controls, banks, first merge
 North arm         190 to 1249, 1688 to 2603    NW and SW pairs
 Vertical channel  1547 to 1808, 150 to 1569    Clock trunks, NE and SE state buses
 East arm          1788 to 2847, 653 to 1569    SE and NE pairs
@@ -69,7 +69,9 @@ South-east area   1808 to 2859, 10 to 653      Final merge, APB, register file
 
 The channels between the partitions are 39.56 um wide between the columns
 and 39.44 um between the rows, and hold only repeaters and the clock
-trunk. A 30 um band round the cluster has no rows. The partitions block
+trunk. Each frame-control copy of the ingress has an exclusive fence of
+about 80 x 44 um just outside the band, centred on its partition's
+frame-control pins, taken off again once the placement is legal. A 30 um band round the cluster has no rows. The partitions block
 met1 to met4, so nets between the north and the south-east run along the
 west strip, the vertical channel, an SRAM pair's gap or the east margin.
 

@@ -437,12 +437,13 @@ t22f, and 8.45 ns routed (run t24): the top's timing sees the
 partition's setup at these pins and not the budget, and the placer left
 the NW copy between the two west pin groups. ``pix_valid`` and
 ``pix_sof`` get 7.00 ns, and ``pix_abort`` 6.50 ns, because it needs
-5.17 ns inside the partition. The top's flow then places each copy, its
-registers and the logic that no other copy uses, beside its partition's
-frame-control pins after global placement, so that the crossing falls
-on the copy's inputs from the far pin group, which have about 6.5 ns
-within the input budget. At the clock-tree stage of run t26 the frame
-controls took at most 3.35 ns.
+5.17 ns inside the partition. The top's flow then moves each copy, its
+registers and the logic that no other copy uses, after global placement
+into an exclusive fence of 2.5 times its area beside its partition's
+frame-control pins, so that the crossing falls on the copy's inputs from
+the far pin group, which have about 6.5 ns within the input budget. At
+the clock-tree stage of run t27 the frame controls took at most
+3.45 ns.
 
 The budgets are given in the following table. The outside path is t22f's
 worst over the four placements at the slow corner in ``func``, and the
@@ -596,13 +597,15 @@ to its loads' centre and, from inside the cluster's band, to the nearest
 point outside it, and gives a gate more than 300 um from its leaf a leaf
 of its own beside it, fed like the leaf nearest the gate. It then puts
 delay cells ahead of early gates on placement parasitics, whole cells of
-about 1 ns first and clock buffers of about 0.24 ns for the rest, up to
-three. The delay cell's step is measured ahead of the earliest gate,
+about 0.93 ns first and clock buffers of about 0.24 ns for the rest, up
+to three. The delay cell's step is measured ahead of the earliest gate,
 one that is due a whole cell. Where the repeaters make a gate's
-registers late, the ECO's first round on the global route and the last
-ECO on sign-off's parasitics take delay cells out ahead of it, nearest
-the gate first, so that the gated registers come back to the ungated
-ones' mean arrival (run records top_route_8 and top_route_10). A
+registers late, the last ECO takes delay cells out ahead of it on
+sign-off's parasitics, nearest the gate first, so that the gated
+registers come back to the ungated ones' mean arrival (run records
+top_route_8 and top_route_10). The same step in the first ECO, on the
+global route's parasitics, stopped the repair after it (EST-0104) and
+is not made. A
 register that the builder hung on a branch net moves to the nearest leaf
 of that net, or gets a clock buffer of its own where that leaf is more
 than 450 um away.

@@ -52,6 +52,7 @@ q13     clock tree   --          --          --          --        --     201,20
 q13     global rte   +0.436      0.000       +0.101      0         --     206,355 (49.5%)  ``quadrant_route_5``
 q13     routed       +0.38       0.000       +0.08       0         0      209,333 (50.2%)  ``quadrant_route_5``
 q13     sign-off     +0.401      0.000       +0.080      --        --     --               ``quadrant_route_5``
+q14     sign-off     +0.401      0.000       +0.080      --        --     --               ``top_route_10``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
@@ -78,7 +79,10 @@ section 7.4, and ran on 8 cores. Runs q12 and q12a were stopped at
 global routing with the overflow given, and q12a continued from q12's
 clock tree with more of met2 for the router. Run q13 also carries the
 frame-control budgets and more of met4. Its routed row is the repair's
-own report on its extraction, which changed no cell.
+own report on its extraction, which changed no cell. Run q14 is the
+partition rebuilt from a clean clone with a minimum of -0.15 ns on the
+state requests and ``scan_out``: its netlist, DEF and views are the same
+bytes as q13's, and it gives ``SIGNOFF PASS`` on the new budgets.
 
 2 Top kylite_trg
 ================
@@ -162,6 +166,16 @@ t24     ECO, est.    +0.04       0.000       -0.05       --        --     --    
 t24     detail rte   --          --          --          --        0      --           ``top_route_9``
 t24     last ECO     +0.17       0.000       +0.05       --        0      --           ``top_route_9``
 t24     sign-off     +0.393      0.000       +0.045      --        --     --           ``top_route_9``
+t25     placement    +1.872      0.000       +0.116      --        --     --           ``top_route_10``
+t25     clock tree   +0.050      0.000       --          --        --     --           ``top_route_10``
+t25     ECO, est.    +0.30       0.000       +0.13       --        --     --           ``top_route_10``
+t25     detail rte   --          --          --          --        420    --           ``top_route_10``
+t26     ECO          --          --          --          --        --     --           ``top_route_10``
+t27     placement    +1.786      0.000       +0.120      --        --     --           ``top_route_10``
+t27     clock tree   +0.050      0.000       --          --        --     --           ``top_route_10``
+t27     global rte   --          --          --          0         --     --           ``top_route_10``
+t27     ECO, est.    +0.33       0.000       +0.02       --        --     --           ``top_route_10``
+t27     detail rte   --          --          --          --        0      --           ``top_route_10``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -209,7 +223,17 @@ top of record, signed off with ``SIGNOFF PASS``. Runs t23 and t24 carry the
 per-copy ``run`` registers and run on 8 threads. Run t23 is built on
 the views of q11 and stopped after its clock tree, where both levels
 were timed flat on placement parasitics. Run t24 is built on the views
-of q13, and its placement row gives hold at the fast corner.
+of q13, and its placement row gives hold at the fast corner. Runs t25 to
+t27 are built on the views of q13 with the frame-control copies beside
+their partitions and the clock-gate tree out of the cluster (run record
+top_route_10). Run t25 was stopped in its first ECO's detailed route,
+whose row gives the count after 12 passes, and its clock-tree row is
+the repair's own final report. Run t26, on t25's placement, stopped in
+its first ECO (EST-0104). Run t27 carries the fences, and its clock-tree
+row is the repair's own final report. Its first ECO's detailed route
+reached no violation after 17 passes; its antenna round's route was in
+progress, at 22 violations after 14 passes, when the run was stopped
+with this record.
 
 3 Both levels from a clean checkout
 ===================================
