@@ -231,9 +231,8 @@ whose row gives the count after 12 passes, and its clock-tree row is
 the repair's own final report. Run t26, on t25's placement, stopped in
 its first ECO (EST-0104). Run t27 carries the fences, and its clock-tree
 row is the repair's own final report. Its first ECO's detailed route
-reached no violation after 17 passes; its antenna round's route was in
-progress, at 22 violations after 14 passes, when the run was stopped
-with this record.
+reached no violation after 17 passes, and its antenna round's after
+15; it was stopped before the last ECO.
 
 3 Both levels from a clean checkout
 ===================================

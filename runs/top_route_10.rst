@@ -163,10 +163,12 @@ ahead of the clock tree (commit bf32874). Run t27 went on from its
 routed database with the fences taken off by that same script, which is
 the only step of the continuation that the committed flow makes
 elsewhere. The antenna round's legalisation then passed, and its
-incremental route stood at 22 violations after 14 passes, with 29,527,
-13,461, 12,641, 2,758, 1,122, 796, 420, 316, 301, 300, 77, 27 and 22
-(t24: 0 after 11), when the run was stopped with this record. t27 has
-therefore no sign-off, no routed flat timing and no views.
+route reached no violation after 15 passes, with 29,527, 13,461, 12,641,
+2,758, 1,122, 796, 420, 316, 301, 300, 77, 27, 22, 22 and 0 (t24: 0
+after 11), leaving 186 nets over the antenna rule for the last ECO (194
+on t24). The run was stopped with this record in its finishing steps
+before the last ECO, so t27 has no sign-off, no routed flat timing and
+no views.
 
 4 Partition run q14
 ===================
