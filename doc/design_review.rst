@@ -231,8 +231,10 @@ L16    open. Top bench 16 of 16 pass with the ``run`` registers, latency 23 cycl
        (NW frame controls 8.45 ns against 7.00 ns, candidates' minimum -1.15 ns against
        -0.25 ns), against 11 on t22f; t24 itself signs off open on clocks and
        electrical (run record top_route_9). With the copies fenced, run t27's frame
-       controls take at most 3.45 ns at the clock tree; partition q14 passes sign-off on
-       the new minimum and is the same layout as q13 (run record top_route_10)
+       controls take at most 3.45 ns at the clock tree and 4.52 ns on its first ECO's
+       route, where flat timing puts 3 ports over in each corner; partition q14 passes
+       sign-off on the new minimum and is the same layout as q13 (run record
+       top_route_10)
 L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late to
        0.19 ns early on placement parasitics, against up to 0.92 ns late on t25;
        t27 is not signed off (run record top_route_10)

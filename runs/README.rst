@@ -232,7 +232,9 @@ the repair's own final report. Run t26, on t25's placement, stopped in
 its first ECO (EST-0104). Run t27 carries the fences, and its clock-tree
 row is the repair's own final report. Its first ECO's detailed route
 reached no violation after 17 passes, and its antenna round's after
-15; it was stopped before the last ECO.
+15; flat timing of that route on sign-off's extraction met setup by
+0.147 ns and hold by 0.022 ns with 3 ports over in each corner, and the
+run was stopped in its last ECO.
 
 3 Both levels from a clean checkout
 ===================================

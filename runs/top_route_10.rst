@@ -166,9 +166,27 @@ elsewhere. The antenna round's legalisation then passed, and its
 route reached no violation after 15 passes, with 29,527, 13,461, 12,641,
 2,758, 1,122, 796, 420, 316, 301, 300, 77, 27, 22, 22 and 0 (t24: 0
 after 11), leaving 186 nets over the antenna rule for the last ECO (194
-on t24). The run was stopped with this record in its finishing steps
-before the last ECO, so t27 has no sign-off, no routed flat timing and
-no views.
+on t24). Sign-off's extraction of that routed database (the
+parasitics step ahead of the last ECO) and flat timing on it, with q13,
+gave the following at ``func``.
+
+.. code-block:: text
+
+   corner mode        setup       TNS     hold       TNS  over  margin   skew  time
+   slow   func        0.147     0.000    0.122     0.000     3   -0.20   0.68   165
+   fast   func        4.020     0.000    0.022     0.000     3   -0.02   0.28   166
+
+The frame controls took at most 4.52 ns (NW ``pix_valid``) against
+7.00 ns, and ``scan_out`` and ``st_wr_data`` kept their new minimum
+(-0.04 ns at worst against -0.15 ns). Over their budgets were the
+candidates at NW and NE on the hold side at ss (``cand_list`` -0.45 ns
+against -0.25 ns) and three configuration inputs at SE on the hold side
+at ff (0.01 to 0.02 ns under zero). On the same parasitics the last ECO
+read the gated registers from 0.63 ns early to 0.47 ns late against the
+ungated ones, 20 gates more than 0.25 ns late and 9 more than 0.25 ns
+early, and took out no delay cell. It was in its legalisation when the
+run was stopped with this record, so t27 has no sign-off and no views,
+and its flat timing is that of the first ECO's route.
 
 4 Partition run q14
 ===================
@@ -206,6 +224,10 @@ or its clock tree on, with the flow of commit bf32874 or later.
   overshoots; these registers are no port registers, so sign-off's port
   skew does not see them. A coarse cell only up to the gate's early
   figure, with the clock buffers for the rest, would balance them.
-- The candidates' and the state requests' minimum, and ``st_rd_data``
-  at NE on its hold side, are to be judged on the routed top.
+- The candidates' minimum at NW and NE (-0.45 ns against -0.25 ns) and
+  the gated registers' spread after the route (0.63 ns early to 0.47 ns
+  late): the tree stage's balance on placement parasitics does not hold
+  through the route, and the last ECO can only take cells out. A
+  balance on the first ECO's extracted route, adding as well as taking
+  out delay, is the next step for both.
 
