@@ -199,6 +199,24 @@ export ECO_FINAL_SLEW_MARGIN     ?= 50
 export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
+# Its clock-gate balance (gate_balance.tcl) puts ECO_GATE_DELAY_CELL and
+# ECO_GATE_FINE_CELL ahead of early gates, or takes the tree stage's out
+# ahead of late ones, on a gate more than ECO_GATE_TOLERANCE ns off that
+# gains at least ECO_GATE_GAIN ns by it, each cell taken out or put in
+# counting as ECO_GATE_EDIT_COST ns against its choice, and may move a late gate's
+# clock pin up the tree to a buffer within ECO_GATE_REACH um. The
+# snapshot registers that capture the partitions' candidates stand
+# 0.15 ns before the ungated registers: the partitions' candidate
+# registers are clocked 0.31 ns before their mean register (run t27's
+# flat timing), and their hold-side budget is -0.25 ns (specification,
+# section 7.4).
+export ECO_GATE_DELAY_CELL       ?= sky130_fd_sc_hd__clkdlybuf4s50_2
+export ECO_GATE_FINE_CELL        ?= sky130_fd_sc_hd__clkbuf_2
+export ECO_GATE_TOLERANCE        ?= 0.10
+export ECO_GATE_GAIN             ?= 0.05
+export ECO_GATE_EDIT_COST        ?= 0.025
+export ECO_GATE_REACH            ?= 100
+export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.15
 # A gate more than TOP_DETOUR um off the way of a critical path is copied
 # onto it (detours.tcl)
 export TOP_DETOUR                 = 1000

@@ -4,9 +4,10 @@
 # Reads the routed top (ECO_FINAL_INPUT, without filler cells) with the
 # parasitics that sign-off extracted from it (ECO_FINAL_SPEF_SLOW and
 # ECO_FINAL_SPEF_FAST) and mends what that sign-off found:
-# - clock gates whose registers come late, once the repeaters on the long
-#   clock nets are in, lose delay cells that the tree stage put ahead of
-#   them (gate_balance.tcl);
+# - each clock gate whose registers come early or late against the
+#   ungated registers, once the routes and the repeaters on the long
+#   clock nets are in, gets delay cells or clock buffers ahead of it, or
+#   loses some of those that the tree stage put there (gate_balance.tcl);
 # - slew, capacitance, setup and hold are repaired on the extracted
 #   parasitics; the nets that the repair makes are estimated from the
 #   placement;
@@ -67,9 +68,7 @@ foreach inst [$block getInsts] {
 # ======================================================================
 global_route -start_incremental
 
-set bypassed [gate_balance_bypass]
-if {[llength $bypassed]} { eco_bypass {*}$bypassed }
-puts "eco_final: [llength $bypassed] delay cells ahead of late clock gates taken out"
+gate_balance_edit
 
 # The placement estimate comes next and the extracted parasitics, read
 # again, then replace it on every net that they hold, so that the
@@ -81,6 +80,7 @@ puts "eco_final: [llength $bypassed] delay cells ahead of late clock gates taken
 estimate_parasitics -placement
 read_signoff_parasitics
 eco_report "clock gates"
+gate_balance_report "after the balance, new nets estimated"
 
 # The SRAM chains stay whole
 hold_sram_chains 1
