@@ -217,6 +217,14 @@ export ECO_GATE_GAIN             ?= 0.05
 export ECO_GATE_EDIT_COST        ?= 0.025
 export ECO_GATE_REACH            ?= 100
 export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.15
+# The registers beside the ports ECO_PORT_INPUTS and ECO_PORT_OUTPUTS
+# are brought within ECO_PORT_SPAN ns of the latest group of them, a
+# group more than ECO_PORT_TOLERANCE ns early taking delay ahead of its
+# clock buffer (port_balance.tcl); sign-off allows 0.5 ns from the mean.
+export ECO_PORT_INPUTS           ?= pix_*
+export ECO_PORT_OUTPUTS          ?= trig_*
+export ECO_PORT_SPAN             ?= 0.25
+export ECO_PORT_TOLERANCE        ?= 0.10
 # A gate more than TOP_DETOUR um off the way of a critical path is copied
 # onto it (detours.tcl)
 export TOP_DETOUR                 = 1000

@@ -8,6 +8,9 @@
 #   ungated registers, once the routes and the repeaters on the long
 #   clock nets are in, gets delay cells or clock buffers ahead of it, or
 #   loses some of those that the tree stage put there (gate_balance.tcl);
+# - the clock buffers of the registers beside the pixel and trigger
+#   ports whose registers come early against the latest get delay ahead
+#   of them, for sign-off's port skew (port_balance.tcl);
 # - slew, capacitance, setup and hold are repaired on the extracted
 #   parasitics; the nets that the repair makes are estimated from the
 #   placement;
@@ -25,6 +28,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] sram_chains.tcl]
 source [file join [file dirname [info script]] gate_balance.tcl]
+source [file join [file dirname [info script]] port_balance.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -69,6 +73,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 gate_balance_edit
+port_balance_edit
 
 # The placement estimate comes next and the extracted parasitics, read
 # again, then replace it on every net that they hold, so that the
@@ -81,6 +86,7 @@ estimate_parasitics -placement
 read_signoff_parasitics
 eco_report "clock gates"
 gate_balance_report "after the balance, new nets estimated"
+port_balance_report "after the balance, new nets estimated"
 
 # The SRAM chains stay whole
 hold_sram_chains 1

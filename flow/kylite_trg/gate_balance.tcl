@@ -174,6 +174,8 @@ proc gate_balance_edit {} {
   set coarse [gate_balance_median [expr {[dict exists $measured $coarse_cell] ? [dict get $measured $coarse_cell] : {}}] 0.95]
   set fine   [gate_balance_median [expr {[dict exists $measured $fine_cell] ? [dict get $measured $fine_cell] : {}}] 0.20]
   puts [format "gate_balance: %s %.3f ns, %s %.3f ns" $coarse_cell $coarse $fine_cell $fine]
+  set ::gate_balance_coarse $coarse
+  set ::gate_balance_fine $fine
 
   # Every choice first, then the edits, so that each gate is judged on
   # the routed top as it came
