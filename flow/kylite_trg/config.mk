@@ -187,18 +187,24 @@ export ECO_ANTENNA_MARGIN         = 30
 export ECO_CLOCK_ROUTE_LENGTH    ?= 0
 export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 # The last ECO (eco_final.tcl) reads the routed top without fillers and
-# the parasitics that sign-off extracted from it. Slew is repaired 50%
-# inside the limit, for the load of the diodes that come after: at 30%,
-# run t24 had 40 diodes and two repeater inputs up to 0.798 ns; setup
-# and hold with 0.05 ns to spare, since the parasitics are sign-off's.
+# the parasitics that sign-off extracted from it. Slew is repaired 30%
+# inside the limit: at 50%, run t29's repair resized 3,011 cells and
+# added 1,056 buffers (17,771 pins of t27 lie over 0.375 ns, 2,852 over
+# 0.525 ns), and the incremental global route of its 7,912 changed nets
+# had not ended after 75 minutes. At 30%, run t24 had 40 diodes and two
+# repeater inputs up to 0.798 ns after the antenna rounds, which the
+# slew round after them mends (eco_final_antenna.tcl). Setup and hold
+# are repaired with 0.05 ns to spare, since the parasitics are
+# sign-off's.
 # Up to five rounds of diodes follow, each routed incrementally: on
 # run t22d three rounds left 267, 20, 4 and 1 nets over the rule.
 export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
 export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
-export ECO_FINAL_SLEW_MARGIN     ?= 50
+export ECO_FINAL_SLEW_MARGIN     ?= 30
 export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
+export ECO_FINAL_POST_SLEW_MARGIN ?= 10
 # Its clock-gate balance (gate_balance.tcl) puts ECO_GATE_DELAY_CELL and
 # ECO_GATE_FINE_CELL ahead of early gates, or takes the tree stage's out
 # ahead of late ones, on a gate more than ECO_GATE_TOLERANCE ns off that

@@ -331,7 +331,7 @@ eco-top-final-stage:
 eco-top-final-antenna:
 	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_final_antenna \
-	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log)
+	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log) ECO_FINAL_RCX_RULES=$(TOP_RCX_RULES).max.calibre
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
