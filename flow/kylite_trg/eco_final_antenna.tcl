@@ -114,6 +114,9 @@ while {$failing && $round < $::env(ECO_FINAL_ANTENNA_ROUNDS)} {
 # nets that the repair changed are routed again. The SRAM chains stay
 # whole.
 source [file join [file dirname [info script]] sram_chains.tcl]
+# Without the list, the repair took a probe cell, whose output pin lies
+# above met4 (GRT-0029)
+set_dont_use $::env(DONT_USE_CELLS)
 proc slew_violations {} {
   return [sta::max_slew_violation_count]
 }
