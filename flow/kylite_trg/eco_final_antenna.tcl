@@ -10,8 +10,7 @@
 # repair stopped it (signal 11 in RepairAntennas::setDiodeLoc), so such a
 # net that still breaks the rule gets a diode beside each pin that the
 # check names, placed by detailed_placement with every other cell held.
-# A slew round on the extracted route follows, and then the filler
-# cells; the result takes the place of the flow's 5_3_fillcell.odb.
+# The slew round follows on the extracted route (eco_final_slew.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design $::env(ECO_FINAL_ANTENNA_INPUT) 5_1_grt.sdc
@@ -102,109 +101,5 @@ while {$failing && $round < $::env(ECO_FINAL_ANTENNA_ROUNDS)} {
   puts "eco_final_antenna: $failing nets break the antenna rule after round $round"
 }
 
-# ======================================================================
-# Slew on the routed wires
-# ======================================================================
-# The antenna rounds come after the last ECO's slew repair, and reroute
-# the nets that their diodes join: on run t24, 40 diodes and two
-# repeater inputs came out over the limit, up to 0.798 ns. The routed
-# top is extracted here at the slow corner, with the kit's cut
-# resistances as sign-off extracts it, slew is repaired
-# ECO_FINAL_POST_SLEW_MARGIN% inside the limit on those wires, and the
-# nets that the repair changed are routed again. The SRAM chains stay
-# whole.
-source [file join [file dirname [info script]] sram_chains.tcl]
-# Without the list, the repair took a probe cell, whose output pin lies
-# above met4 (GRT-0029)
-set_dont_use $::env(DONT_USE_CELLS)
-proc slew_violations {} {
-  return [sta::max_slew_violation_count]
-}
-set tech [ord::get_db_tech]
-set cut_resistance [dict create]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  dict set cut_resistance $layer [[$tech findLayer $layer] getResistance]
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_FINAL_RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_eco_final_slow.spef
-write_spef $spef
-dict for {layer ohms} $cut_resistance { [$tech findLayer $layer] setResistance $ohms }
-estimate_parasitics -placement
-read_spef -corner slow $spef
-puts "eco_final_antenna: [slew_violations] slew violations on the extracted route"
-
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_signature $net]
-}
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-hold_sram_chains 1
-repair_design -slew_margin $::env(ECO_FINAL_POST_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-puts "eco_final_antenna: [slew_violations] slew violations after the repair"
-set locked {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
-    incr changed_cells
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "eco_final_antenna: $changed_cells new or resized cells"
-if {$changed_cells} {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement {200 40}
-}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_connect
-check_placement
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
-  lappend changed $net
-}
-puts "eco_final_antenna: [llength $changed] changed nets, wires of [eco_take_up_wires $changed] taken up"
-global_route -end_incremental
-if {[llength $changed]} {
-  eco_detailed_route "slew round" $::env(ECO_FINAL_LOG)
-  set failing [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_slew.log]
-  puts "eco_final_antenna: $failing nets break the antenna rule after the slew round"
-  if {$failing} {
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
-    check_placement
-    eco_detailed_route "antenna round after the slew round" $::env(ECO_FINAL_LOG)
-    set failing [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_last.log]
-    puts "eco_final_antenna: $failing nets break the antenna rule at the end"
-  }
-}
 write_db $::env(RESULTS_DIR)/5_5_eco_final_routed.odb
 
-# ======================================================================
-# Fill
-# ======================================================================
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb

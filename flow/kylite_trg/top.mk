@@ -330,8 +330,24 @@ eco-top-final-stage:
 
 eco-top-final-antenna:
 	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb
+	rm -f $(TOP_BUILD)/results/5_5_eco_final_routed.odb $(TOP_BUILD)/results/5_5_eco_final_slow.spef
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_final_antenna \
-	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log) ECO_FINAL_RCX_RULES=$(TOP_RCX_RULES).max.calibre
+	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log)
+	test -s $(TOP_BUILD)/results/5_5_eco_final_routed.odb
+	$(MAKE) --no-print-directory eco-top-final-slew
+
+# The slew round reads the antenna rounds' result with the slow corner's
+# parasitics, extracted in a session of their own
+.PHONY: eco-top-final-slew
+eco-top-final-slew:
+	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb $(TOP_BUILD)/results/5_5_eco_final_slow.spef
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_final_extract \
+	  ECO_INPUT=5_5_eco_final_routed.odb ECO_EXTRACT_RULES=$(TOP_RCX_RULES).max.calibre \
+	  ECO_EXTRACT_SPEF=$(abspath $(TOP_BUILD)/results/5_5_eco_final_slow.spef)
+	test -s $(TOP_BUILD)/results/5_5_eco_final_slow.spef
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_final_slew \
+	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_slew.log) \
+	  ECO_FINAL_SLEW_SPEF=$(abspath $(TOP_BUILD)/results/5_5_eco_final_slow.spef)
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
