@@ -205,6 +205,9 @@ export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
+# Stops on a pin without access point before an ECO's detailed route
+# takes up every wire (eco_procs.tcl)
+export ECO_ROUTE_STOPS           ?= 8
 # Its clock-gate balance (gate_balance.tcl) puts ECO_GATE_DELAY_CELL and
 # ECO_GATE_FINE_CELL ahead of early gates, or takes the tree stage's out
 # ahead of late ones, on a gate more than ECO_GATE_TOLERANCE ns off that

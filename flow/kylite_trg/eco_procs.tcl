@@ -85,9 +85,12 @@ proc eco_take_up_wires {nets} {
 # are. The router can stop on a pin of an untouched net that the new
 # cells' wires leave without an access point (DRT-1231). The pins are
 # read from the stage's log, every net of their cells loses its wire,
-# and the route starts again; after three such stops, or on any other
-# error, or with no pin in the log, every signal wire is taken up and
-# the top is routed again on its guides.
+# and the route starts again; after ECO_ROUTE_STOPS such stops, or on
+# any other error, or with no pin in the log, every signal wire is taken
+# up and the top is routed again on its guides. Each stop names one or
+# two pins and costs about five minutes; the whole top's route takes an
+# hour (run t29's last ECO and its slew round's test on t27 each stopped
+# three times on RESET_B pins of registers).
 proc eco_detailed_route {label log} {
   set block [ord::get_db_block]
   for {set try 1} {1} {incr try} {
@@ -105,8 +108,9 @@ proc eco_detailed_route {label log} {
       }
     }
     puts "eco: detailed route, $label, stopped: $message; pins [join $pins {, }]"
-    if {$try > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-      if {$try > 4} { error "eco: detailed route, $label: $message" }
+    set stops [expr {[info exists ::env(ECO_ROUTE_STOPS)] ? $::env(ECO_ROUTE_STOPS) : 3}]
+    if {$try > $stops || ![string match *DRT-1231* $message] || ![llength $pins]} {
+      if {$try > $stops + 1} { error "eco: detailed route, $label: $message" }
       set nets {}
       foreach net [$block getNets] { lappend nets $net }
       puts "eco: wires of [eco_take_up_wires $nets] nets taken up; the top is routed again"
