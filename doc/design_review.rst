@@ -158,6 +158,16 @@ L18    sign-off      The first ECO moved a register 1,492 um     A register whos
                      to a leaf (1.12 ns of clock slew), and      gets its own clock buffer; the last ECO
                      diodes after the last repair left 42        repairs slew 50% inside the limit
                      pins up to 0.80 ns (run t24)
+L19    timing        On sign-off's extraction of t27's first     The last ECO balances each gate both ways:  sign-off ``clocks`` of the top;
+                     ECO the gated registers came 0.63 ns early  cells out or in ahead of it, or its clock   flat timing's candidate minimum
+                     to 0.47 ns late, and the NW port            pin moved up the tree; the snapshot gates
+                     registers 0.6 ns after the port             aim 0.15 ns early; the port registers'
+                     registers' mean (sign-off port skew         clock buffers get delay up to 0.25 ns of
+                     0.605 ns, run record top_route_11)          the latest group (specification, 9.1)
+L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit, then a slew round on  sign-off ``electrical`` of the top
+                     slew repair changed 4,159 cells and its     the antenna rounds' extracted route, 10%
+                     incremental global route had not ended      inside, routing only what it changed
+                     after 75 minutes (run t29)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -239,6 +249,8 @@ L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late t
        0.19 ns early on placement parasitics, against up to 0.92 ns late on t25;
        t27 is not signed off (run record top_route_10)
 L18    open; t27 is not signed off (run record top_route_10)
+L19    open (run record top_route_11)
+L20    open (run record top_route_11)
 =====  ====================================================================================
 
 3 Surviving mutants

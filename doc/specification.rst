@@ -599,13 +599,33 @@ of its own beside it, fed like the leaf nearest the gate. It then puts
 delay cells ahead of early gates on placement parasitics, whole cells of
 about 0.93 ns first and clock buffers of about 0.24 ns for the rest, up
 to three. The delay cell's step is measured ahead of the earliest gate,
-one that is due a whole cell. Where the repeaters make a gate's
-registers late, the last ECO takes delay cells out ahead of it on
-sign-off's parasitics, nearest the gate first, so that the gated
-registers come back to the ungated ones' mean arrival (run records
-top_route_8 and top_route_10). The same step in the first ECO, on the
-global route's parasitics, stopped the repair after it (EST-0104) and
-is not made. A
+one that is due a whole cell. The routed top reads otherwise: on
+sign-off's extraction of run t27's first ECO the gated registers came
+0.63 ns early to 0.47 ns late against the ungated ones. The last ECO
+therefore balances each gate again on sign-off's parasitics, both ways:
+it weighs taking out any of the delay cells and buffers ahead of the gate
+alone, or moving the gate's clock pin up the tree to a buffer within
+100 um, together with up to two new delay cells and four new clock
+buffers ahead of it, each cell's delay as the routed top's own cells of
+its kind give it, and makes the choice that brings the gate's registers
+nearest their place, each cell counting 0.025 ns against its choice. A
+gate's place is the ungated registers' mean arrival, except that the two
+snapshot gates of the merge, whose registers capture the partitions'
+candidates, aim 0.15 ns before it: the partitions' candidate registers
+are clocked 0.31 ns before their mean register (run t27's flat timing),
+and the candidates' hold-side budget is -0.25 ns (section 7.4). The same
+step in the first ECO, on the global route's parasitics, stopped the
+repair after it (EST-0104) and is not made (run records top_route_8,
+top_route_10 and top_route_11).
+The registers that take a pixel input or give a trigger output through
+logic alone are sign-off's port registers, held within 0.5 ns of their
+mean arrival. The NW pixel registers hang on leaves that a repeater feeds
+from a tree buffer 1.5 mm away, and on t27's extraction they came 0.6 ns
+after the mean, with no buffer nearer the root within reach. The last
+ECO therefore groups the port registers by the clock buffer that drives
+them and puts delay cells and clock buffers ahead of each buffer whose
+registers lie more than 0.1 ns before the latest group's mean less
+0.25 ns, so that every group comes within 0.25 ns of the latest. A
 register that the builder hung on a branch net moves to the nearest leaf
 of that net, or gets a clock buffer of its own where that leaf is more
 than 450 um away.

@@ -92,7 +92,10 @@ port_balance_report "after the balance, new nets estimated"
 hold_sram_chains 1
 repair_design -slew_margin $::env(ECO_FINAL_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "repair_design"
-repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -repair_tns 100 -verbose
+# Without buffer removal: on run t30 the repair stopped at its first
+# move, an unbuffering on the incremental global route (GRT-0703, no
+# segment to the pin's position)
+repair_timing -setup -setup_margin $::env(ECO_FINAL_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 eco_report "repair_timing -setup"
 repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -verbose
 eco_report "repair_timing -hold"
