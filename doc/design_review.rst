@@ -249,8 +249,15 @@ L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late t
        0.19 ns early on placement parasitics, against up to 0.92 ns late on t25;
        t27 is not signed off (run record top_route_10)
 L18    open; t27 is not signed off (run record top_route_10)
-L19    open (run record top_route_11)
-L20    open (run record top_route_11)
+L19    open. On sign-off's extraction of t27's route the last ECO's balance reads the
+       gated registers from -0.26 to +0.28 ns against the ungated ones (0.63 ns early to
+       0.47 ns late before it) and the port registers within 0.44 ns of their mean
+       (0.575 ns before), with the new nets estimated (run t29); its detailed route did
+       not converge, with or without the balances (runs t29 and t31, run record
+       top_route_11)
+L20    open. On run t29 the slew round found 85 pins over the limit after the antenna
+       rounds, 77 of them diodes' pins, and its repair left 12 (run record
+       top_route_11)
 =====  ====================================================================================
 
 3 Surviving mutants

@@ -176,6 +176,12 @@ t27     clock tree   +0.050      0.000       --          --        --     --    
 t27     global rte   --          --          --          0         --     --           ``top_route_10``
 t27     ECO, est.    +0.33       0.000       +0.02       --        --     --           ``top_route_10``
 t27     detail rte   --          --          --          --        0      --           ``top_route_10``
+t27     sign-off     +0.147      0.000       +0.022      --        --     --           ``top_route_11``
+t29     last ECO     +0.15       0.000       +0.02       --        18040  --           ``top_route_11``
+t30     clock tree   +0.050      0.000       --          --        --     --           ``top_route_11``
+t30     detail rte   --          --          --          --        0      --           ``top_route_11``
+t30     last ECO     +0.07       0.000       +0.05       --        17075  --           ``top_route_11``
+t31     last ECO     --          --          --          --        19387  --           ``top_route_11``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -234,7 +240,14 @@ row is the repair's own final report. Its first ECO's detailed route
 reached no violation after 17 passes, and its antenna round's after
 15; flat timing of that route on sign-off's extraction met setup by
 0.147 ns and hold by 0.022 ns with 3 ports over in each corner, and the
-run was stopped in its last ECO.
+run was stopped in its last ECO. Its sign-off row is that of its route
+ahead of the last ECO, finished to GDS, which failed on antenna,
+electrical, clocks and record. Runs t29 to t31 are the last ECO of the
+two-way clock balance (run record top_route_11): t29 and t31 on t27's
+first-ECO route, t31 with the balances off and stopped after its fifth
+pass, and t30 the flow from t27's placement. Their last-ECO rows give
+the stage's own figures before its route, and the DRC column the count
+where the route stopped converging (t31: after five passes).
 
 3 Both levels from a clean checkout
 ===================================
