@@ -170,3 +170,20 @@ one ``st_wr_data`` output)
 (the flow's reading of that extraction); its repair mended
 all but 12 with 16 cells, and 5 nets broke the antenna rule after its
 route.
+
+4 Left open
+===========
+
+- The last ECO's detailed route on t27's and t30's routes: its first
+  pass starts at about 33,000 violations for some 1,500 changed nets,
+  three times t24's for the same size of ECO, and its later passes
+  stop working at about 18,000. The violations gather in the NW corner
+  and along the north band, where the frame-control copies were
+  fenced and the first ECO's route had converged slowly (17 passes
+  against t24's 9). The next step is to read the first pass's markers
+  against the density there, and the ECO's new cells against the old
+  wires over them, before any change.
+- The slew round leaves the pins whose drivers its repair cannot reach
+  (12 on t29), and the diodes of the antenna rounds load nets with up
+  to 13 of them.
+- The clean-checkout ``make signoff`` waits for a top that signs off.
