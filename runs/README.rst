@@ -181,7 +181,7 @@ t29     last ECO     +0.15       0.000       +0.02       --        18040  --    
 t30     clock tree   +0.050      0.000       --          --        --     --           ``top_route_11``
 t30     detail rte   --          --          --          --        0      --           ``top_route_11``
 t30     last ECO     +0.07       0.000       +0.05       --        17075  --           ``top_route_11``
-t31     last ECO     --          --          --          --        19387  --           ``top_route_11``
+t31     last ECO     --          --          --          --        19167  --           ``top_route_11``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -244,10 +244,11 @@ run was stopped in its last ECO. Its sign-off row is that of its route
 ahead of the last ECO, finished to GDS, which failed on antenna,
 electrical, clocks and record. Runs t29 to t31 are the last ECO of the
 two-way clock balance (run record top_route_11): t29 and t31 on t27's
-first-ECO route, t31 with the balances off and stopped after its fifth
+first-ECO route, t31 with the balances off and stopped after its sixth
 pass, and t30 the flow from t27's placement. Their last-ECO rows give
 the stage's own figures before its route, and the DRC column the count
-where the route stopped converging (t31: after five passes).
+where the route stopped converging (t31: where it was stopped, after six
+passes).
 
 3 Both levels from a clean checkout
 ===================================

@@ -156,8 +156,8 @@ of them not among the ECO's. t30's stopped at 17,075 the same way. Both
 had stopped twice on a pin without access point (DRT-1231) before the
 try that routed. Run t31, the same ECO on t27's route without the
 balances (614 cells, 1,453 changed nets), went 34,054, 22,400, 21,583,
-20,010 and 19,387 in its first passes, as t29's, so the balances are
-not the cause. Run t24's last ECO (run record top_route_9), on a route
+20,010, 19,387 and 19,167 in its first passes, as t29's, and was
+stopped there, so the balances are not the cause. Run t24's last ECO (run record top_route_9), on a route
 that had converged in 9 passes, went from 11,609 to 0 in 9. The cause
 is not found in this record.
 
