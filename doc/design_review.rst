@@ -253,11 +253,12 @@ L19    open. On sign-off's extraction of t27's route the last ECO's balance read
        gated registers from -0.26 to +0.28 ns against the ungated ones (0.63 ns early to
        0.47 ns late before it) and the port registers within 0.44 ns of their mean
        (0.575 ns before), with the new nets estimated (run t29); its detailed route did
-       not converge, with or without the balances (runs t29 and t31, run record
+       not converge, with or without the balances (runs t29 and t31), and its sign-off
+       read the port skew at 0.724 ns, the balance overshooting (run record
        top_route_11)
 L20    open. On run t29 the slew round found 85 pins over the limit after the antenna
-       rounds, 77 of them diodes' pins, and its repair left 12 (run record
-       top_route_11)
+       rounds, 77 of them diodes' pins, and its repair left 12, the diodes of one net,
+       which sign-off's ``electrical`` also finds (run record top_route_11)
 =====  ====================================================================================
 
 3 Surviving mutants

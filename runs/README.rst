@@ -178,6 +178,7 @@ t27     ECO, est.    +0.33       0.000       +0.02       --        --     --    
 t27     detail rte   --          --          --          --        0      --           ``top_route_10``
 t27     sign-off     +0.147      0.000       +0.022      --        --     --           ``top_route_11``
 t29     last ECO     +0.15       0.000       +0.02       --        18040  --           ``top_route_11``
+t29     sign-off     --          --          --          --        --     --           ``top_route_11``
 t30     clock tree   +0.050      0.000       --          --        --     --           ``top_route_11``
 t30     detail rte   --          --          --          --        0      --           ``top_route_11``
 t30     last ECO     +0.07       0.000       +0.05       --        17075  --           ``top_route_11``
@@ -248,7 +249,9 @@ first-ECO route, t31 with the balances off and stopped after its sixth
 pass, and t30 the flow from t27's placement. Their last-ECO rows give
 the stage's own figures before its route, and the DRC column the count
 where the route stopped converging (t31: where it was stopped, after six
-passes).
+passes). t29's sign-off passed slack and failed antenna (1 net),
+electrical (12 pins) and clocks (port skew 0.724 ns); its DRC had not
+ended when the record was written.
 
 3 Both levels from a clean checkout
 ===================================

@@ -171,6 +171,32 @@ one ``st_wr_data`` output)
 all but 12 with 16 cells, and 5 nets broke the antenna rule after its
 route.
 
+Run t29 was finished to GDS and signed off on 14 cores with its figures
+recorded. The groups that had reported when this record was written
+gave the following; ``drc`` and ``lvs`` had not ended.
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: net138 on met1 at
+              u_ingress.pix_data[30]$_DFF_P_/D (ratio 682.35, at most 400.00)
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/ss_100C_1v60: 12 pins over; worst ANTENNA_4963/DIODE 0.9363 ns (at most 0.75)
+   PASS  slack        66 of 66 items passed
+   FAIL  clocks       23 of 24 items passed
+         fail port_skew/func/ss_100C_1v60/clk: 0.72369 ns (at most 0.5),
+              u_ingress.pix_data[63]$_DFF_P_/CLK at 7.089, mean 6.365; 11 of 200 port registers over
+   PASS  mutants, gatesim, grid, parasitics, corners, macros, power,
+         exceptions, constrained, sdc, routing
+
+The 12 slew pins are the diodes of one net, ``net25364``, which a
+``buf_16`` of the last ECO's repair drives into one ``buf_4`` and 12
+diodes. The port skew now has the NE pixel registers late: sign-off's
+mean of its 200 port registers moved from 6.324 to 6.365 ns, while the
+flow's measure of its 191 registers had read 0.575 ns before the
+balance and 0.438 ns after it, so the balance's register set or its
+measure does not match sign-off's, and it overshot by about 0.3 ns.
+
 4 Left open
 ===========
 
@@ -184,6 +210,9 @@ route.
   against the density there, and the ECO's new cells against the old
   wires over them, before any change.
 - The slew round leaves the pins whose drivers its repair cannot reach
-  (12 on t29), and the diodes of the antenna rounds load nets with up
-  to 13 of them.
+  (12 on t29, the diodes of one net), and the diodes of the antenna
+  rounds load nets with up to 13 of them.
+- The port balance must work on sign-off's set of port registers and
+  its mean, and leave the early groups short of the latest rather than
+  level with it.
 - The clean-checkout ``make signoff`` waits for a top that signs off.
