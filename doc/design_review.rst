@@ -156,7 +156,7 @@ L17    timing        The clock-gate tree's upper buffers stood   They move out o
                      t24)                                        up the rest (specification, section 9.1)
 L18    sign-off      The first ECO moved a register 1,492 um     A register whose leaf is over 450 um away   sign-off ``electrical`` of the top
                      to a leaf (1.12 ns of clock slew), and      gets its own clock buffer; the last ECO
-                     diodes after the last repair left 42        repairs slew 50% inside the limit
+                     diodes after the last repair left 42        repairs slew after the diodes (L20)
                      pins up to 0.80 ns (run t24)
 L19    timing        On sign-off's extraction of t27's first     The last ECO balances each gate both ways:  sign-off ``clocks`` of the top;
                      ECO the gated registers came 0.63 ns early  cells out or in ahead of it, or its clock   flat timing's candidate minimum
