@@ -249,9 +249,9 @@ first-ECO route, t31 with the balances off and stopped after its sixth
 pass, and t30 the flow from t27's placement. Their last-ECO rows give
 the stage's own figures before its route, and the DRC column the count
 where the route stopped converging (t31: where it was stopped, after six
-passes). t29's sign-off passed slack and failed antenna (1 net),
-electrical (12 pins) and clocks (port skew 0.724 ns); its DRC had not
-ended when the record was written.
+passes). t29's sign-off passed slack and DRC and failed antenna (1 net),
+electrical (12 pins) and clocks (port skew 0.724 ns); its LVS error is
+the clone's missing partition sign-off.
 
 3 Both levels from a clean checkout
 ===================================

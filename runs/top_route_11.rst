@@ -172,8 +172,8 @@ all but 12 with 16 cells, and 5 nets broke the antenna rule after its
 route.
 
 Run t29 was finished to GDS and signed off on 14 cores with its figures
-recorded. The groups that had reported when this record was written
-gave the following; ``drc`` and ``lvs`` had not ended.
+recorded (in its clone). It gave ``SIGNOFF FAIL``, 25 groups passed,
+with the following.
 
 .. code-block:: text
 
@@ -186,9 +186,19 @@ gave the following; ``drc`` and ``lvs`` had not ended.
    FAIL  clocks       23 of 24 items passed
          fail port_skew/func/ss_100C_1v60/clk: 0.72369 ns (at most 0.5),
               u_ingress.pix_data[63]$_DFF_P_/CLK at 7.089, mean 6.365; 11 of 200 port registers over
+   ERROR lvs          11 of 12 items passed
+         error inside/trg_quadrant: no subcircuit trg_quadrant in trg_quadrant.v
+   PASS  drc          3 of 3 items passed
    PASS  mutants, gatesim, grid, parasitics, corners, macros, power,
-         exceptions, constrained, sdc, routing
+         exceptions, constrained, sdc, routing, rtl, ir and the rest
 
+The LVS error is the clone's: its partition build, copied from t27's,
+holds no partition sign-off, so the check went inside the partition with
+a netlist that lacks it; the top's own LVS items passed. DRC and the
+top's LVS passing mean that the violations at which the last ECO's route
+had stopped did not reach the layout: the antenna rounds' routes, which
+ended at no violation, cleared them, and the cost of the stuck route
+was its time (about 45 minutes on t29).
 The 12 slew pins are the diodes of one net, ``net25364``, which a
 ``buf_16`` of the last ECO's repair drives into one ``buf_4`` and 12
 diodes. The port skew now has the NE pixel registers late: sign-off's
@@ -200,8 +210,8 @@ measure does not match sign-off's, and it overshot by about 0.3 ns.
 4 Left open
 ===========
 
-- The last ECO's detailed route on t27's and t30's routes: its first
-  pass starts at about 33,000 violations for some 1,500 changed nets,
+- The last ECO's detailed route on t27's and t30's routes (a cost in
+  time, not in the layout, on t29): its first pass starts at about 33,000 violations for some 1,500 changed nets,
   three times t24's for the same size of ECO, and its later passes
   stop working at about 18,000. The violations gather in the NW corner
   and along the north band, where the frame-control copies were
