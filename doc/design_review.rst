@@ -252,8 +252,9 @@ L18    open; t27 is not signed off (run record top_route_10)
 L19    open. On sign-off's extraction of t27's route the last ECO's balance reads the
        gated registers from -0.26 to +0.28 ns against the ungated ones (0.63 ns early to
        0.47 ns late before it) and the port registers within 0.44 ns of their mean
-       (0.575 ns before), with the new nets estimated (run t29); its detailed route did
-       not converge, with or without the balances (runs t29 and t31), and its sign-off
+       (0.575 ns before), with the new nets estimated (run t29); its detailed route
+       stopped at about 18,000 violations with or without the balances (runs t29 and
+       t31), which the antenna rounds' routes cleared (t29's DRC passes), and sign-off
        read the port skew at 0.724 ns, the balance overshooting (run record
        top_route_11)
 L20    open. On run t29 the slew round found 85 pins over the limit after the antenna

@@ -198,7 +198,7 @@ a netlist that lacks it; the top's own LVS items passed. DRC and the
 top's LVS passing mean that the violations at which the last ECO's route
 had stopped did not reach the layout: the antenna rounds' routes, which
 ended at no violation, cleared them, and the cost of the stuck route
-was its time (about 45 minutes on t29).
+was its time (about half an hour on t29).
 The 12 slew pins are the diodes of one net, ``net25364``, which a
 ``buf_16`` of the last ECO's repair drives into one ``buf_4`` and 12
 diodes. The port skew now has the NE pixel registers late: sign-off's
