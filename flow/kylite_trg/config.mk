@@ -205,6 +205,10 @@ export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
+# A net that the slew round leaves over the slew limit, or a pin that
+# the antenna rounds leave over the rule, is split by this buffer
+# halfway from its driver (eco_final_slew.tcl)
+export ECO_SPLIT_CELL            ?= sky130_fd_sc_hd__buf_8
 # Stops on a pin without access point before an ECO's detailed route
 # takes up every wire (eco_procs.tcl)
 export ECO_ROUTE_STOPS           ?= 8
@@ -226,14 +230,16 @@ export ECO_GATE_GAIN             ?= 0.05
 export ECO_GATE_EDIT_COST        ?= 0.025
 export ECO_GATE_REACH            ?= 100
 export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.15
-# The registers beside the ports ECO_PORT_INPUTS and ECO_PORT_OUTPUTS
-# are brought within ECO_PORT_SPAN ns of the latest group of them, a
-# group more than ECO_PORT_TOLERANCE ns early taking delay ahead of its
-# clock buffer (port_balance.tcl); sign-off allows 0.5 ns from the mean.
-export ECO_PORT_INPUTS           ?= pix_*
-export ECO_PORT_OUTPUTS          ?= trig_*
-export ECO_PORT_SPAN             ?= 0.25
-export ECO_PORT_TOLERANCE        ?= 0.10
+# The registers on port paths of clk are brought within ECO_PORT_WINDOW
+# ns of the mean arrival of all its registers (sign-off allows 0.5 ns):
+# an early one by delay ahead of its leaf, landing ECO_PORT_MARGIN ns
+# inside the window, a late one by hanging a buffer above it on its
+# driver's input net where the new wire is at most ECO_PORT_REACH um
+# longer (port_balance.tcl). The window leaves 0.15 ns for the route
+# and the antenna rounds that follow.
+export ECO_PORT_WINDOW           ?= 0.35
+export ECO_PORT_MARGIN           ?= 0.10
+export ECO_PORT_REACH            ?= 100
 # A gate more than TOP_DETOUR um off the way of a critical path is copied
 # onto it (detours.tcl)
 export TOP_DETOUR                 = 1000

@@ -8,9 +8,11 @@
 #   ungated registers, once the routes and the repeaters on the long
 #   clock nets are in, gets delay cells or clock buffers ahead of it, or
 #   loses some of those that the tree stage put there (gate_balance.tcl);
-# - the clock buffers of the registers beside the pixel and trigger
-#   ports whose registers come early against the latest get delay ahead
-#   of them, for sign-off's port skew (port_balance.tcl);
+# - the registers on port paths are brought within a window of the
+#   mean arrival of all the clock's registers, the early ones by delay
+#   ahead of their leaves, the late ones by hanging a buffer above them
+#   on its driver's input net, for sign-off's port skew
+#   (port_balance.tcl);
 # - slew, capacitance, setup and hold are repaired on the extracted
 #   parasitics; the nets that the repair makes are estimated from the
 #   placement;
@@ -72,6 +74,7 @@ foreach inst [$block getInsts] {
 # ======================================================================
 global_route -start_incremental
 
+port_balance_report "routed"
 gate_balance_edit
 port_balance_edit
 

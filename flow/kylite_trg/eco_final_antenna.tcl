@@ -23,24 +23,6 @@ set block [ord::get_db_block]
 set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_final_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco_final.log -verbose 1 -drc_report_iter_step 5]
 
-# Pins that break the rule in a check_antennas report, as net and pin
-proc antenna_pins {report} {
-  set channel [open $report]
-  set found {}
-  set net ""
-  set pin ""
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^Net: (\S+)} $line -> net]} continue
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
-    if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} {
-      lappend found [list $net $pin]
-    }
-  }
-  close $channel
-  return $found
-}
-proc is_diode {inst} { string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName] }
-
 # Diodes keep one free site on each side where they can, and placed
 # cells hold still. The placement check is made without that padding,
 # since a diode beside a held cell may have less.

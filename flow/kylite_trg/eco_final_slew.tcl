@@ -37,6 +37,10 @@ if {![file exists $spef]} { error "eco_final_slew: no parasitics $spef" }
 estimate_parasitics -placement
 read_spef -corner slow $spef
 puts "eco_final_slew: [slew_violations] slew violations on the extracted route"
+set report $::env(REPORTS_DIR)/eco_final_antennas_before_slew.log
+set failing [check_antennas -report_file $report]
+puts "eco_final_slew: $failing nets break the antenna rule before the slew round"
+set antenna_left [expr {$failing ? [antenna_pins $report] : {}}]
 
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -51,6 +55,69 @@ global_route -start_incremental
 hold_sram_chains 1
 repair_design -slew_margin $::env(ECO_FINAL_POST_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 puts "eco_final_slew: [slew_violations] slew violations after the repair"
+
+# A net that the repair leaves over the limit gets a buffer halfway
+# between its driver and its loads, which then drives every load
+# (eco_split_net). On run t29 the repair left one: a buf_16 drove a
+# buf_4 and 12 antenna diodes 700 um away over a routed wire of
+# 0.31 pF, and every load saw 0.936 ns at the slow corner against 0.75.
+proc slew_violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {[string first "\\" $name] < 0} { set name [string map {[ \\[ ] \\]} $name] }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "eco_final_slew: no pin $name in the slew report" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return [dict values $nets]
+}
+set split 0
+foreach net [slew_violating_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+  if {[eco_split_net $net $loads eco_split_$split] eq ""} {
+    puts "eco_final_slew: [$net getName] left over the slew limit: no driver cell, no load or no free point"
+    continue
+  }
+  incr split
+}
+puts "eco_final_slew: $split nets over the slew limit split"
+
+# A pin that still breaks the antenna rule after the antenna rounds,
+# where diodes beside it have not helped, gets a buffer halfway from
+# its driver, which then drives the pin and the diodes within 30 um of
+# it. On run t29 the D pin of a pixel register kept a met1 wire of side
+# area ratio 682 against 400 through five rounds, with ten diodes on
+# its net that joined it on other layers.
+foreach entry $antenna_left {
+  lassign $entry net_name pin_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { error "eco_final_slew: no net $net_name from the antenna check" }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco_final_slew: no cell for pin $pin_name" }
+  set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  lassign [$pin getAvgXY] ok px py
+  set loads [list $pin]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $pin || ![is_diode [$iterm getInst]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $px) + abs($y - $py) <= 30000} { lappend loads $iterm }
+  }
+  if {[eco_split_net $net $loads eco_split_$split] eq ""} {
+    puts "eco_final_slew: $net_name left over the antenna rule: no driver cell or no free point"
+    continue
+  }
+  incr split
+}
+puts "eco_final_slew: $split nets split in all"
 set locked {}
 set changed_cells 0
 foreach inst [$block getInsts] {

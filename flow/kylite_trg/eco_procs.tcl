@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------
 # eco_procs.tcl                   Netlist edits shared by the ECO stages
 # ----------------------------------------------------------------------
-# Sourced by eco_clock.tcl, eco.tcl and eco_final.tcl.
+# Sourced by eco_clock.tcl, eco.tcl, eco_final.tcl, eco_final_antenna.tcl
+# and eco_final_slew.tcl.
 
 # A net's signature lists its pins with their cells' masters and
 # places. A net whose signature changes loses its wire.
@@ -127,4 +128,84 @@ proc eco_detailed_route {label log} {
     puts "eco: wires of [eco_take_up_wires $nets] nets at those pins taken up"
   }
   if {![design_is_routed]} { error "eco: unrouted nets after the detailed route, $label" }
+}
+
+# ======================================================================
+# Antenna reports and net splits
+# ======================================================================
+# Pins that break the rule in a check_antennas report, as net and pin
+proc antenna_pins {report} {
+  set channel [open $report]
+  set found {}
+  set net ""
+  set pin ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [lsearch -exact $found [list $net $pin]] < 0} {
+      lappend found [list $net $pin]
+    }
+  }
+  close $channel
+  return $found
+}
+proc is_diode {inst} { string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName] }
+
+# A point outside every macro (by 5 um) and inside the core, in DBU
+proc eco_free_point {x y} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - 5000 && $x <= [$box xMax] + 5000 && $y >= [$box yMin] - 5000 && $y <= [$box yMax] + 5000} { return 0 }
+  }
+  set core [$block getCoreArea]
+  return [expr {$x > [$core xMin] + 5000 && $x < [$core xMax] - 5000 && $y > [$core yMin] + 5000 && $y < [$core yMax] - 5000}]
+}
+
+# A buffer (ECO_SPLIT_CELL) halfway between a net's driver and the
+# centre of the given loads, which it then drives. The point slides
+# along the line towards the driver, then towards the loads, in steps of
+# 10 um, to the first place outside every macro; the caller legalises
+# the buffer. The net keeps its name and loses its wire. Returns the
+# length from driver to loads in um, or "" where there is no driver
+# cell or no free point.
+proc eco_split_net {net load_iterms name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] ok dx dy; set driver $iterm }
+  }
+  if {$driver eq "" || ![llength $load_iterms]} { return "" }
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $load_iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set lx [expr {$sum_x / [llength $loads]}]
+  set ly [expr {$sum_y / [llength $loads]}]
+  set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  set steps [expr {max(2, int($length / 10000.0))}]
+  set point ""
+  for {set k 0} {2 * $k <= $steps && $point eq ""} {incr k} {
+    foreach f [list [expr {0.5 - double($k) / $steps}] [expr {0.5 + double($k) / $steps}]] {
+      set x [expr {$dx + $f * ($lx - $dx)}]
+      set y [expr {$dy + $f * ($ly - $dy)}]
+      if {[eco_free_point $x $y]} { set point [list $x $y]; break }
+    }
+  }
+  if {$point eq ""} { return "" }
+  lassign $point x y
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::env(ECO_SPLIT_CELL) \
+    -buffer_name $name -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  puts [format "eco: %s split by %s at %.0f, %.0f, %d loads %.0f um from the driver" \
+          [$net getName] $name [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads] [expr {$length / $dbu}]]
+  return [expr {$length / $dbu}]
 }
