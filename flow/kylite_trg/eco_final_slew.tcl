@@ -57,8 +57,7 @@ repair_design -slew_margin $::env(ECO_FINAL_POST_SLEW_MARGIN) -cap_margin $::env
 puts "eco_final_slew: [slew_violations] slew violations after the repair"
 
 # A net that the repair leaves over the limit gets a buffer halfway
-# between its driver and its loads, which then drives every load
-# (eco_split_net). On run t29 the repair left one: a buf_16 drove a
+# along its route, which then drives every load (eco_split_net). On run t29 the repair left one: a buf_16 drove a
 # buf_4 and 12 antenna diodes 700 um away over a routed wire of
 # 0.31 pF, and every load saw 0.936 ns at the slow corner against 0.75.
 proc slew_violating_nets {} {

@@ -151,22 +151,61 @@ proc antenna_pins {report} {
 }
 proc is_diode {inst} { string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName] }
 
-# A point outside every macro (by 5 um) and inside the core, in DBU
+# A point outside every macro (by 1 um) and inside the core (by 5 um), in DBU
 proc eco_free_point {x y} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] - 5000 && $x <= [$box xMax] + 5000 && $y >= [$box yMin] - 5000 && $y <= [$box yMax] + 5000} { return 0 }
+  if {![info exists ::eco_macro_boxes]} {
+    set block [ord::get_db_block]
+    set ::eco_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::eco_macro_boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+        [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+    }
+    set core [$block getCoreArea]
+    set ::eco_core_box [list [expr {[$core xMin] + 5000}] [expr {[$core yMin] + 5000}] \
+      [expr {[$core xMax] - 5000}] [expr {[$core yMax] - 5000}]]
   }
-  set core [$block getCoreArea]
-  return [expr {$x > [$core xMin] + 5000 && $x < [$core xMax] - 5000 && $y > [$core yMin] + 5000 && $y < [$core yMax] - 5000}]
+  foreach box $::eco_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+  }
+  lassign $::eco_core_box x0 y0 x1 y1
+  return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
 }
 
-# A buffer (ECO_SPLIT_CELL) halfway between a net's driver and the
-# centre of the given loads, which it then drives. The point slides
-# along the line towards the driver, then towards the loads, in steps of
-# 10 um, to the first place outside every macro; the caller legalises
+# Points every 10 um along a routed wire's segments, in DBU
+proc eco_wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op <= 3} { set previous ""; continue }
+    if {$op != 4 && $op != 5} continue
+    lassign [$decoder getPoint] x y
+    if {$previous ne ""} {
+      lassign $previous px py
+      set length [expr {abs($x - $px) + abs($y - $py)}]
+      set steps [expr {max(1, int($length / 10000))}]
+      for {set k 0} {$k <= $steps} {incr k} {
+        lappend points [list [expr {$px + ($x - $px) * $k / double($steps)}] [expr {$py + ($y - $py) * $k / double($steps)}]]
+      }
+    }
+    set previous [list $x $y]
+  }
+  return $points
+}
+
+# A buffer (ECO_SPLIT_CELL) between a net's driver and the given loads,
+# which it then drives. Where the net is routed, the buffer stands on
+# its route, at the point outside every macro that lies as far from the
+# driver as from the loads' centre, so that a route that goes round a
+# macro is split halfway along it; else it stands on the straight line
+# halfway, sliding towards the driver and then the loads in steps of
+# 10 um to the first place outside every macro. The caller legalises
 # the buffer. The net keeps its name and loses its wire. Returns the
 # length from driver to loads in um, or "" where there is no driver
 # cell or no free point.
@@ -190,18 +229,29 @@ proc eco_split_net {net load_iterms name} {
   set lx [expr {$sum_x / [llength $loads]}]
   set ly [expr {$sum_y / [llength $loads]}]
   set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
-  set steps [expr {max(2, int($length / 10000.0))}]
   set point ""
-  for {set k 0} {2 * $k <= $steps && $point eq ""} {incr k} {
-    foreach f [list [expr {0.5 - double($k) / $steps}] [expr {0.5 + double($k) / $steps}]] {
-      set x [expr {$dx + $f * ($lx - $dx)}]
-      set y [expr {$dy + $f * ($ly - $dy)}]
-      if {[eco_free_point $x $y]} { set point [list $x $y]; break }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set best ""
+    foreach candidate [eco_wire_points $wire] {
+      lassign $candidate x y
+      if {![eco_free_point $x $y]} continue
+      set off [expr {abs((abs($x - $dx) + abs($y - $dy)) - (abs($x - $lx) + abs($y - $ly)))}]
+      if {$best eq "" || $off < $best} { set best $off; set point $candidate }
+    }
+  }
+  if {$point eq ""} {
+    set steps [expr {max(2, int($length / 10000.0))}]
+    for {set k 0} {2 * $k <= $steps && $point eq ""} {incr k} {
+      foreach f [list [expr {0.5 - double($k) / $steps}] [expr {0.5 + double($k) / $steps}]] {
+        set x [expr {$dx + $f * ($lx - $dx)}]
+        set y [expr {$dy + $f * ($ly - $dy)}]
+        if {[eco_free_point $x $y]} { set point [list $x $y]; break }
+      }
     }
   }
   if {$point eq ""} { return "" }
   lassign $point x y
-  set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::env(ECO_SPLIT_CELL) \
     -buffer_name $name -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
