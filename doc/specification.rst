@@ -617,15 +617,24 @@ and the candidates' hold-side budget is -0.25 ns (section 7.4). The same
 step in the first ECO, on the global route's parasitics, stopped the
 repair after it (EST-0104) and is not made (run records top_route_8,
 top_route_10 and top_route_11).
-The registers that take a pixel input or give a trigger output through
-logic alone are sign-off's port registers, held within 0.5 ns of their
-mean arrival. The NW pixel registers hang on leaves that a repeater feeds
-from a tree buffer 1.5 mm away, and on t27's extraction they came 0.6 ns
-after the mean, with no buffer nearer the root within reach. The last
-ECO therefore groups the port registers by the clock buffer that drives
-them and puts delay cells and clock buffers ahead of each buffer whose
-registers lie more than 0.1 ns before the latest group's mean less
-0.25 ns, so that every group comes within 0.25 ns of the latest. A
+The registers on a path from an input port or to an output port of
+``clk`` are sign-off's port registers, held within 0.5 ns of the mean
+arrival of all the clock's registers, each arrival taken midway between
+early and late. The NW pixel and frame registers hang on leaves that two
+repeaters on the die's west edge feed from level-5 tree buffers 0.8 mm
+away, and on sign-off's extraction of run t27's first ECO they came
+0.605 ns after the mean. The last ECO therefore reads every port register
+against that mean as the constraints' clock-arrival helper gives it, and
+edits, worst register first, until all lie within 0.35 ns of it: a late
+register's nearest buffer whose driver is a clock buffer is hung on that
+driver's input net, where the new wire is at most 100 um longer than the
+old, which takes the driver's delay off every register below; an early
+register's leaf gets delay cells and clock buffers ahead of it, so that
+its earliest port register lands 0.1 ns inside the window. Each edit's
+shift counts once for every register below it. On t27's route the two
+west-edge repeaters moved up one level, 0.51 and 0.56 ns earlier, and
+the worst port register came 0.331 ns from the mean with the new nets
+estimated (run t32, run record top_route_12). A
 register that the builder hung on a branch net moves to the nearest leaf
 of that net, or gets a clock buffer of its own where that leaf is more
 than 450 um away.

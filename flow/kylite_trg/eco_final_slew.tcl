@@ -150,22 +150,9 @@ if {[llength $changed]} {
   eco_detailed_route "slew round" $::env(ECO_FINAL_LOG)
   set failing [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_slew.log]
   puts "eco_final_slew: $failing nets break the antenna rule after the slew round"
-  if {$failing} {
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
-    check_placement
-    eco_detailed_route "antenna round after the slew round" $::env(ECO_FINAL_LOG)
-    set failing [check_antennas -report_file $::env(REPORTS_DIR)/eco_final_antennas_last.log]
-    puts "eco_final_slew: $failing nets break the antenna rule at the end"
-  }
+  set failing [eco_antenna_rounds $failing $::env(REPORTS_DIR)/eco_final_antennas_slew.log \
+    eco_final_antennas_slew $::env(ECO_FINAL_ANTENNA_ROUNDS) _S eco_final_slew]
+  puts "eco_final_slew: $failing nets break the antenna rule at the end"
 }
 write_db $::env(RESULTS_DIR)/5_5_eco_final_slew.odb
 

@@ -259,3 +259,71 @@ proc eco_split_net {net load_iterms name} {
           [$net getName] $name [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads] [expr {$length / $dbu}]]
   return [expr {$length / $dbu}]
 }
+
+# ======================================================================
+# Antenna rounds
+# ======================================================================
+# Rounds of diodes, each routed incrementally, until no net breaks the
+# rule or the rounds run out: the repair adds diodes to nets that have
+# none; a net that already has diodes (which the repair leaves alone,
+# GRT-0243) gets a diode beside each pin that the check names, placed
+# by detailed_placement with every other cell held. Diodes keep one free
+# site on each side where they can; the placement check is made without
+# that padding, since a diode beside a held cell may have less. Each
+# round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes and
+# the log lines. Returns the nets that break the rule at the end.
+proc eco_antenna_rounds {failing report prefix rounds tag label} {
+  set block [ord::get_db_block]
+  set round 0
+  while {$failing && $round < $rounds} {
+    incr round
+    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set added {}
+    set rewired [dict create]
+    foreach entry [antenna_pins $report] {
+      lassign $entry net_name pin_name
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} { error "$label: no net $net_name from $report" }
+      set has_diode 0
+      foreach iterm [$net getITerms] {
+        if {[is_diode [$iterm getInst]]} { set has_diode 1 }
+      }
+      if {!$has_diode} continue
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "$label: no cell for pin $pin_name" }
+      lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
+      set diode [odb::dbInst_create $block $master ANTENNA_ECO${tag}_${round}_[llength $added]]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend added $diode
+      dict set rewired $net_name $net
+    }
+    puts "$label: round $round, [llength $added] diodes beside pins of [dict size $rewired] nets that have diodes"
+    if {[llength $added]} {
+      detailed_placement -max_displacement {200 40}
+      foreach diode $added { $diode setPlacementStatus LOCKED }
+      lappend locked {*}$added
+      global_connect
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
+    check_placement
+
+    puts "$label: wires of [eco_take_up_wires [dict values $rewired]] nets with new diodes beside pins taken up"
+    eco_detailed_route "antenna round $round" $::env(ECO_FINAL_LOG)
+    set report $::env(REPORTS_DIR)/${prefix}_$round.log
+    set failing [check_antennas -report_file $report]
+    puts "$label: $failing nets break the antenna rule after round $round"
+  }
+  return $failing
+}
