@@ -10,10 +10,11 @@
 set utilisation_target 42.9
 set utilisation_margin 2.0
 
-# A routed database is the frozen layout, which may not pass 50%. More
-# than 5 points under it means an outline larger than needed.
-set freeze_max 50.0
-set freeze_min 45.0
+# A routed database is the frozen layout, whose outline is sized for
+# 50% utilisation: it holds 50% within one point, as measure_targets.py
+# does (the partition's outline limit in the sign-off limits).
+set freeze_max 51.0
+set freeze_min 49.0
 
 # Outline square within 1%. The core is flush with the die on the
 # west and east, and one row inside it on the south and north, where

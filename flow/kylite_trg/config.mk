@@ -219,17 +219,21 @@ export ECO_ROUTE_STOPS           ?= 8
 # counting as ECO_GATE_EDIT_COST ns against its choice, and may move a late gate's
 # clock pin up the tree to a buffer within ECO_GATE_REACH um. The
 # snapshot registers that capture the partitions' candidates stand
-# 0.15 ns before the ungated registers: the partitions' candidate
+# 0.30 ns before the ungated registers: the partitions' candidate
 # registers are clocked 0.31 ns before their mean register (run t27's
 # flat timing), and their hold-side budget is -0.25 ns (specification,
-# section 7.4).
+# section 7.4). At 0.15 ns, flat timing of run t32 put NW's candidate
+# list at -0.32 ns and NE's at -0.25 ns, with the north snapshot gate
+# 0.03 ns from its place by the balance's estimate, and run t34's all
+# four at -0.34 to -0.56 ns, with both gates late (run record
+# top_route_12).
 export ECO_GATE_DELAY_CELL       ?= sky130_fd_sc_hd__clkdlybuf4s50_2
 export ECO_GATE_FINE_CELL        ?= sky130_fd_sc_hd__clkbuf_2
 export ECO_GATE_TOLERANCE        ?= 0.10
 export ECO_GATE_GAIN             ?= 0.05
 export ECO_GATE_EDIT_COST        ?= 0.025
 export ECO_GATE_REACH            ?= 100
-export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.15
+export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.30
 # The registers on port paths of clk are brought within ECO_PORT_WINDOW
 # ns of the mean arrival of all its registers (sign-off allows 0.5 ns):
 # an early one by delay ahead of its leaf, landing ECO_PORT_MARGIN ns
