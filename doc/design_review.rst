@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L18. Each finding, the fix that the specification now
+top added L1 to L22. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -161,13 +161,27 @@ L18    sign-off      The first ECO moved a register 1,492 um     A register whos
 L19    timing        On sign-off's extraction of t27's first     The last ECO balances each gate both ways:  sign-off ``clocks`` of the top;
                      ECO the gated registers came 0.63 ns early  cells out or in ahead of it, or its clock   flat timing's candidate minimum
                      to 0.47 ns late, and the NW port            pin moved up the tree; the snapshot gates
-                     registers 0.6 ns after the port             aim 0.15 ns early; the port registers'
-                     registers' mean (sign-off port skew         clock buffers get delay up to 0.25 ns of
-                     0.605 ns, run record top_route_11)          the latest group (specification, 9.1)
+                     registers 0.6 ns after the port             aim 0.15 ns early; the port registers as
+                     registers' mean (sign-off port skew         L21 gives (specification, 9.1)
+                     0.605 ns, run record top_route_11)
 L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit, then a slew round on  sign-off ``electrical`` of the top
                      slew repair changed 4,159 cells and its     the antenna rounds' extracted route, 10%
                      incremental global route had not ended      inside, routing only what it changed
                      after 75 minutes (run t29)
+L21    timing        Run t29's port balance brought the early    The port registers are those of the port    sign-off ``clocks`` of the top
+                     groups up to the latest one and counted a   paths as timed, each read against the mean
+                     nested group's delay twice: sign-off read   of all the clock's registers, midway
+                     a pixel register 0.724 ns after the mean    between early and late; a late one's
+                     of all the clock's registers, which is the  buffer is hung one level up the tree, an
+                     mean that it holds port registers to (run   early one's leaf gets delay, each shift
+                     record top_route_11)                        counted once for every register below it
+                                                                 (specification, 9.1)
+L22    sign-off      After t29's slew round the 12 diode pins    The slew round splits each net left over    sign-off ``electrical`` and
+                     of one net stayed at 0.936 ns, its route    the slew limit, and each pin left over the  ``antenna`` of the top
+                     running round the NW partition, and one     antenna rule, with a buffer halfway along
+                     register's D pin kept a met1 side ratio of  the route, and runs up to five antenna
+                     682 through five antenna rounds, its ten    rounds after its route instead of one
+                     diodes joining on other layers
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results
@@ -236,30 +250,40 @@ L14    run t22f: 247 nets over the rule after the ECO's route, 21, 2 and 0 after
        top_route_8)
 L15    views of run t22f: 278 of 278 checks pass, the largest difference 4.9 ps; the former
        views fail 66 of them under the same check (integration notes, section 2.3)
-L16    open. Top bench 16 of 16 pass with the ``run`` registers, latency 23 cycles. Run
-       t24 on partition q13: flat timing +0.092 ns setup, +0.045 ns hold, 5 ports over
-       (NW frame controls 8.45 ns against 7.00 ns, candidates' minimum -1.15 ns against
-       -0.25 ns), against 11 on t22f; t24 itself signs off open on clocks and
-       electrical (run record top_route_9). With the copies fenced, run t27's frame
-       controls take at most 3.45 ns at the clock tree and 4.52 ns on its first ECO's
-       route, where flat timing puts 3 ports over in each corner; partition q14 passes
-       sign-off on the new minimum and is the same layout as q13 (run record
-       top_route_10)
-L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late to
-       0.19 ns early on placement parasitics, against up to 0.92 ns late on t25;
-       t27 is not signed off (run record top_route_10)
-L18    open; t27 is not signed off (run record top_route_10)
-L19    open. On sign-off's extraction of t27's route the last ECO's balance reads the
-       gated registers from -0.26 to +0.28 ns against the ungated ones (0.63 ns early to
-       0.47 ns late before it) and the port registers within 0.44 ns of their mean
-       (0.575 ns before), with the new nets estimated (run t29); its detailed route
-       stopped at about 18,000 violations with or without the balances (runs t29 and
-       t31), which the antenna rounds' routes cleared (t29's DRC passes), and sign-off
-       read the port skew at 0.724 ns, the balance overshooting (run record
-       top_route_11)
-L20    open. On run t29 the slew round found 85 pins over the limit after the antenna
-       rounds, 77 of them diodes' pins, and its repair left 12, the diodes of one net,
-       which sign-off's ``electrical`` also finds (run record top_route_11)
+L16    open. Top bench 16 of 16 pass with the ``run`` registers, latency 23 cycles. Run t24
+       on partition q13: flat timing +0.092 ns setup, +0.045 ns hold, 5 ports over (NW
+       frame controls 8.45 ns against 7.00 ns, candidates' minimum -1.15 ns against -0.25
+       ns), against 11 on t22f; t24 itself signs off open on clocks and electrical (run
+       record top_route_9). With the copies fenced, run t27's frame controls take at most
+       3.45 ns at the clock tree and 4.52 ns on its first ECO's route, where flat timing
+       puts 3 ports over in each corner; partition q14 passes sign-off on the new minimum
+       and is the same layout as q13 (run record top_route_10). Run t32 (run record
+       top_route_12): flat timing meets setup (+0.264 ns) and hold (+0.060 ns) and puts one
+       port over, NW's candidate list at -0.32 ns; run t34 puts four over, the candidates
+       of all four partitions down to -0.56 ns and NE's state write data at -0.19 ns
+       against -0.15 ns; the snapshot gates now aim 0.30 ns early (run t35)
+L17    open. Run t27's tree stage leaves the gated registers from 0.46 ns late to 0.19 ns
+       early on placement parasitics, against up to 0.92 ns late on t25 (run record
+       top_route_10); runs t32 and t34 pass sign-off's ``clocks`` after the last ECO, and
+       flat timing's candidate minimum is open as in L16 (run record top_route_12)
+L18    run t32: sign-off's ``electrical`` passes, no pin over the slew limit at any corner;
+       the worst, an SRAM address pin, at 0.03866 ns against 0.04 (run record top_route_12)
+L19    open. On sign-off's extraction of t27's route the last ECO's balance reads the gated
+       registers from -0.16 to +0.37 ns against the ungated ones (0.63 ns early to 0.47 ns
+       late before it), with the new nets estimated (run t32); its detailed route still
+       stops at about 18,000 violations, which the antenna rounds' routes clear; runs t32
+       and t34 pass sign-off's ``clocks``, and the candidate minimum of flat timing is open
+       as in L16 (run record top_route_12)
+L20    run t32: the slew round found 75 pins over the limit on its own extraction, its
+       repair left 12 and three splits (L22) mended them; sign-off's ``electrical`` passes
+       (run record top_route_12)
+L21    run t32: the balance reads sign-off's 200 port registers and its mean (0.605 ns
+       worst on t27's route, as sign-off), moves two west-edge repeaters up one level, and
+       sign-off reads 0.355 ns (t34: 0.331 ns) (run record top_route_12)
+L22    run t32: three nets split in its slew round, and its antenna rounds after the route
+       left 1, 1, 1 and 0 nets; sign-off's ``electrical`` and ``antenna`` pass on t32 and
+       t34, and on t29's result the split nets routed with DRC clean (run t29s, run record
+       top_route_12)
 =====  ====================================================================================
 
 3 Surviving mutants

@@ -183,6 +183,10 @@ t30     clock tree   +0.050      0.000       --          --        --     --    
 t30     detail rte   --          --          --          --        0      --           ``top_route_11``
 t30     last ECO     +0.07       0.000       +0.05       --        17075  --           ``top_route_11``
 t31     last ECO     --          --          --          --        19167  --           ``top_route_11``
+t32     last ECO     +0.15       0.000       +0.06       --        18035  --           ``top_route_12``
+t32     sign-off     +0.359      0.000       +0.060      --        0      --           ``top_route_12``
+t34     last ECO     +0.07       0.000       +0.05       --        17117  --           ``top_route_12``
+t34     sign-off     +0.255      0.000       +0.057      --        0      --           ``top_route_12``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
@@ -252,6 +256,11 @@ where the route stopped converging (t31: where it was stopped, after six
 passes). t29's sign-off passed slack and DRC and failed antenna (1 net),
 electrical (12 pins) and clocks (port skew 0.724 ns); its LVS error is
 the clone's missing partition sign-off.
+Runs t32 and t34 are the last ECO with the port balance on sign-off's
+measure and the slew round's net splits (run record top_route_12), t32
+on t27's first-ECO route and t34 on t30's; their last-ECO rows are as
+t29's, and their sign-off rows ``SIGNOFF PASS`` with the DRC deck's
+count. t32 is the top of record (runs/signoff.csv holds its figures).
 
 3 Both levels from a clean checkout
 ===================================
