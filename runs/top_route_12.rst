@@ -210,8 +210,22 @@ left the south one 0.16 ns after it, as no edit could move it earlier.
   y = 1,600 um, most at x = 180 to 260 um, the NW partition's west
   corner, where the NW pixel registers, the NW frame-control copy and
   the west-edge pixel pins meet, and at x = 1,400 to 1,600 um above
-  the NE partition. The cause is the cell and wire density of that
-  band, which the floorplan and the placement would have to relieve;
-  it costs time (about half an hour), not layout.
+  the NE partition. The cells are not dense there: on t32's first-ECO
+  route they fill 22% of the free area in the 100 um bin at (200,
+  1,500) um and 11 to 15% in the bins west of it, against up to 55% in
+  the north band further east and 62% in the south strip; the markers
+  lie where the nets from the west-edge pixel pins meet the NW
+  registers and the partition's corner pins. The cause is not found; it
+  costs time (about half an hour on t32), not layout.
+- Flat timing of the top of record, t32, puts NW's candidate list
+  0.07 ns over its hold-side budget, so the own check ``flat-timing``
+  fails. The snapshot gates' aim of 0.30 ns (commit 411686a) is meant to
+  close it; t35, which carries it, had not ended.
+- The SRAM address pins' slew is 1 ps inside the kit's 0.04 ns at the
+  slow corner on t32 and t34 (design review R9 asks for margin).
+- The last ECO's balance cannot move a late gate that has no cell of
+  its own ahead of it and no tree buffer within 100 um: it left the
+  south snapshot gate 0.27 ns late on t34 and 0.16 ns late of its new
+  place on t35.
 - The clean-checkout ``make signoff`` has not been run on these
   commits.
