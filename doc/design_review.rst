@@ -161,7 +161,7 @@ L18    sign-off      The first ECO moved a register 1,492 um     A register whos
 L19    timing        On sign-off's extraction of t27's first     The last ECO balances each gate both ways:  sign-off ``clocks`` of the top;
                      ECO the gated registers came 0.63 ns early  cells out or in ahead of it, or its clock   flat timing's candidate minimum
                      to 0.47 ns late, and the NW port            pin moved up the tree; the snapshot gates
-                     registers 0.6 ns after the port             aim 0.15 ns early; the port registers as
+                     registers 0.6 ns after the port             aim 0.30 ns early; the port registers as
                      registers' mean (sign-off port skew         L21 gives (specification, 9.1)
                      0.605 ns, run record top_route_11)
 L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit, then a slew round on  sign-off ``electrical`` of the top

@@ -611,9 +611,13 @@ its kind give it, and makes the choice that brings the gate's registers
 nearest their place, each cell counting 0.025 ns against its choice. A
 gate's place is the ungated registers' mean arrival, except that the two
 snapshot gates of the merge, whose registers capture the partitions'
-candidates, aim 0.15 ns before it: the partitions' candidate registers
+candidates, aim 0.30 ns before it: the partitions' candidate registers
 are clocked 0.31 ns before their mean register (run t27's flat timing),
-and the candidates' hold-side budget is -0.25 ns (section 7.4). The same
+and the candidates' hold-side budget is -0.25 ns (section 7.4). At
+0.15 ns, flat timing of run t32 put NW's candidate list at -0.32 ns,
+0.07 ns over, with the north gate 0.03 ns from its place by the
+balance's estimate (run record top_route_12); the aim of 0.30 ns is not
+yet in a signed-off run. The same
 step in the first ECO, on the global route's parasitics, stopped the
 repair after it (EST-0104) and is not made (run records top_route_8,
 top_route_10 and top_route_11).
@@ -634,7 +638,7 @@ its earliest port register lands 0.1 ns inside the window. Each edit's
 shift counts once for every register below it. On t27's route the two
 west-edge repeaters moved up one level, 0.51 and 0.56 ns earlier, and
 the worst port register came 0.331 ns from the mean with the new nets
-estimated (run t32, run record top_route_12). A
+estimated; sign-off read 0.355 ns (run t32, run record top_route_12). A
 register that the builder hung on a branch net moves to the nearest leaf
 of that net, or gets a clock buffer of its own where that leaf is more
 than 450 um away.
