@@ -217,23 +217,33 @@ export ECO_ROUTE_STOPS           ?= 8
 # ahead of late ones, on a gate more than ECO_GATE_TOLERANCE ns off that
 # gains at least ECO_GATE_GAIN ns by it, each cell taken out or put in
 # counting as ECO_GATE_EDIT_COST ns against its choice, and may move a late gate's
-# clock pin up the tree to a buffer within ECO_GATE_REACH um. The
-# snapshot registers that capture the partitions' candidates stand
-# 0.30 ns before the ungated registers: the partitions' candidate
-# registers are clocked 0.31 ns before their mean register (run t27's
-# flat timing), and their hold-side budget is -0.25 ns (specification,
-# section 7.4). At 0.15 ns, flat timing of run t32 put NW's candidate
-# list at -0.32 ns and NE's at -0.25 ns, with the north snapshot gate
-# 0.03 ns from its place by the balance's estimate, and run t34's all
-# four at -0.34 to -0.56 ns, with both gates late (run record
-# top_route_12).
+# clock pin up the tree to a buffer within ECO_GATE_REACH um. A gate's
+# place is the ungated registers' mean arrival, less ECO_GATE_EARLY for
+# the gates that it names, or the mean arrival of the partitions'
+# registers (ECO_GATE_PARTITION's clock pins and the insertion delay of
+# its slow view) less ECO_GATE_PARTITION_EARLY. The snapshot registers
+# capture the partitions' candidates, whose registers are clocked
+# 0.11 ns before the partitions' mean, and the candidates' hold-side
+# budget is -0.25 ns (specification, section 7.4). On the flat timing of
+# runs t32 and t34 the worst candidate's hold-side figure was -0.37 ns
+# less the snapshot registers' arrival after the candidate registers'
+# (-0.32 ns at -0.05 ns, -0.55 ns at +0.13 ns), while the ungated
+# registers stood 0.18 ns before the partitions' registers on t32 and
+# 0.02 ns after them on t34 (run record top_route_13). The snapshot
+# registers therefore aim 0.33 ns before the partitions' registers, for
+# a figure of about -0.15 ns.
 export ECO_GATE_DELAY_CELL       ?= sky130_fd_sc_hd__clkdlybuf4s50_2
 export ECO_GATE_FINE_CELL        ?= sky130_fd_sc_hd__clkbuf_2
 export ECO_GATE_TOLERANCE        ?= 0.10
 export ECO_GATE_GAIN             ?= 0.05
 export ECO_GATE_EDIT_COST        ?= 0.025
-export ECO_GATE_REACH            ?= 100
-export ECO_GATE_EARLY            ?= u_merge_*.u_snap_gate.u_icg 0.30
+export ECO_GATE_REACH            ?= 200
+export ECO_GATE_EARLY            ?=
+export ECO_GATE_PARTITION        ?= trg_quadrant
+export ECO_GATE_PARTITION_EARLY  ?= u_merge_*.u_snap_gate.u_icg 0.33
+# The balance of the gates and port registers runs this many passes,
+# each after the last one's new nets are estimated (eco_final.tcl)
+export ECO_GATE_PASSES           ?= 2
 # The registers on port paths of clk are brought within ECO_PORT_WINDOW
 # ns of the mean arrival of all its registers (sign-off allows 0.5 ns):
 # an early one by delay ahead of its leaf, landing ECO_PORT_MARGIN ns

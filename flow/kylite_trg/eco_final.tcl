@@ -75,21 +75,31 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 port_balance_report "routed"
-gate_balance_edit
-port_balance_edit
 
-# The placement estimate comes next and the extracted parasitics, read
-# again, then replace it on every net that they hold, so that the
-# resizer estimates the nets that it makes. Without an estimate it gave
-# them no wire at all (EST-0027): run t22d's repair put a clkbuf_1 at
-# one end of an 800 um net, and 464 pins came out over the slew limit
-# at sign-off. The netlist is edited before the estimate, since edits
-# after it stop the repair (EST-0104).
-estimate_parasitics -placement
-read_signoff_parasitics
-eco_report "clock gates"
-gate_balance_report "after the balance, new nets estimated"
-port_balance_report "after the balance, new nets estimated"
+# The placement estimate comes after each pass and the extracted
+# parasitics, read again, then replace it on every net that they hold,
+# so that the resizer estimates the nets that it makes. Without an
+# estimate it gave them no wire at all (EST-0027): run t22d's repair put
+# a clkbuf_1 at one end of an 800 um net, and 464 pins came out over the
+# slew limit at sign-off. The netlist is edited before each estimate,
+# since edits after it stop the repair (EST-0104).
+# A second pass reads the first pass's nets on that estimate. On run
+# t27's first-ECO route the first pass moved the north snapshot gate up
+# to a level-1 tree net and put three clock buffers ahead of it, whose
+# first, fed by that net's slow edge, took 0.43 ns instead of the 0.21 ns
+# that the buffers of the gates' own chains take: the estimate put the
+# gate's registers 0.17 ns after their place, and sign-off's extraction
+# of run t32 0.16 ns after (run record top_route_13).
+for {set pass 1} {$pass <= $::env(ECO_GATE_PASSES)} {incr pass} {
+  puts "eco_final: ---- clock balance, pass $pass ----"
+  gate_balance_edit
+  port_balance_edit
+  estimate_parasitics -placement
+  read_signoff_parasitics
+  eco_report "clock gates, pass $pass"
+  gate_balance_report "after pass $pass, new nets estimated"
+  port_balance_report "after pass $pass, new nets estimated"
+}
 
 # The SRAM chains stay whole
 hold_sram_chains 1

@@ -70,6 +70,45 @@ proc eco_buffer {net_name name x y pins {master sky130_fd_sc_hd__clkbuf_8}} {
 # ======================================================================
 # Wires and detailed route
 # ======================================================================
+# A clock cell ahead of the given load pins, centred on (x, y) in um,
+# made in the database itself. insert_buffer stops once the parasitics
+# have been estimated (EST-0104, inconsistent parasitics state), which a
+# second pass of the last ECO's clock balance meets (eco_final.tcl);
+# the timer follows the database's edits. Returns the new instance.
+proc eco_insert_cell {load_iterms master_name name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no cell $master_name" }
+  if {[$block findInst $name] ne "NULL"} { error "eco: $name exists" }
+  set old [[lindex $load_iterms 0] getNet]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  if {$net eq "NULL"} { error "eco: net ${name}_net exists" }
+  $net setSigType CLOCK
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  $inst setLocation [expr {round($x * $dbu - $width / 2.0)}] [expr {round($y * $dbu - $height / 2.0)}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach mterm [$master getMTerms] {
+    set iterm [$inst findITerm [$mterm getName]]
+    switch -- [$mterm getSigType] {
+      POWER  { continue }
+      GROUND { continue }
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $net
+    } elseif {[$mterm getIoType] eq "INPUT"} {
+      $iterm connect $old
+    }
+  }
+  return $inst
+}
+
 proc eco_take_up_wires {nets} {
   set count 0
   foreach net $nets {

@@ -15,12 +15,12 @@
 # with up to two new delay cells and four new clock buffers (put in
 # ahead of its clock pin), with each cell's delay as the routed top's
 # own cells of that kind measure it. It makes the choice that brings the
-# gate's registers nearest their place, the ungated registers' mean less
-# the gate's ECO_GATE_EARLY, as long as that gains at least
+# gate's registers nearest their place against the ungated registers' mean
+# (gate_balance_place), as long as that gains at least
 # ECO_GATE_GAIN ns on a gate more than ECO_GATE_TOLERANCE ns off, each
 # edit counting ECO_GATE_EDIT_COST ns against its choice. The
-# timer must hold the routed parasitics; the edits come before the
-# placement estimate (eco_final.tcl).
+# timer must hold the routed parasitics, with the nets of an earlier
+# pass estimated from the placement (eco_final.tcl).
 
 # Register clock pins below a net, through clock buffers but not gates
 proc gate_balance_registers {net} {
@@ -94,15 +94,20 @@ proc gate_balance_report {label} {
   set block [ord::get_db_block]
   report_worst_slack -max
   set level [gate_balance_mean [gate_balance_registers [output_net [$block findInst clk_top]]]]
+  set shift [gate_balance_partition_shift]
   set offsets {}
   foreach gate [gate_balance_gates] {
     lassign $gate inst pins
-    lappend offsets [expr {[gate_balance_mean $pins] - $level}]
+    set off [expr {[gate_balance_mean $pins] - $level - [gate_balance_place [$inst getName] $shift]}]
+    lappend offsets $off
+    if {[llength $::env(ECO_GATE_PARTITION_EARLY)] && [string match [lindex $::env(ECO_GATE_PARTITION_EARLY) 0] [$inst getName]]} {
+      puts [format "gate_balance: %s: %s %+.3f ns against its place" $label [$inst getName] $off]
+    }
   }
   set offsets [lsort -real $offsets]
   set far 0
   foreach offset $offsets { if {abs($offset) > 0.25} { incr far } }
-  puts [format "gate_balance: %s: %d gates, registers %+.3f to %+.3f ns against the ungated ones, %d more than 0.25 ns off" \
+  puts [format "gate_balance: %s: %d gates, registers %+.3f to %+.3f ns against their place, %d more than 0.25 ns off" \
           $label [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $far]
 }
 
@@ -142,11 +147,79 @@ proc gate_balance_upstream {gate chain} {
   return $found
 }
 
-# The registers that a gate's registers should stand before the ungated
-# ones, from ECO_GATE_EARLY (pairs of a gate pattern and ns)
-proc gate_balance_early {name} {
-  foreach {pattern early} $::env(ECO_GATE_EARLY) {
-    if {[string match $pattern $name]} { return $early }
+# The partitions' registers against the ungated registers of the top,
+# at the slow corner, each arrival midway between early and late as the
+# constraints' clock-arrival helper gives it (in seconds, which
+# sta::time_sta_ui turns into ns): the partitions' mean is
+# the mean arrival at their clock pins plus the insertion delay that
+# their slow view gives (midway between its min_clock_tree_path and
+# max_clock_tree_path). The top's tree is balanced to the ungated
+# registers, which stood 0.18 ns before the partitions' registers on run
+# t32 and 0.02 ns after them on run t34 (run record top_route_13).
+proc gate_balance_view_insertion {} {
+  set partition $::env(ECO_GATE_PARTITION)
+  set found ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] eq "${partition}_slow.lib"} { set found $lib }
+  }
+  if {$found eq ""} { error "gate_balance: no ${partition}_slow.lib in SLOW_LIB_FILES" }
+  set file [open $found]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \x7b\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "gate_balance: no ${kind}_clock_tree_path rise in $found"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc gate_balance_partition_shift {} {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk] name pins means
+  set ungated [dict create]
+  foreach pin [gate_balance_registers [output_net [$block findInst clk_top]]] { dict set ungated $pin 1 }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![dict exists $ungated [get_full_name $pin]]} continue
+    if {![dict exists $corners slow]} { error "gate_balance: no slow-corner arrival at [get_full_name $pin]" }
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $corners slow]]}]
+    incr count
+  }
+  if {$count == 0} { error "gate_balance: no ungated register found by the clock-arrival helper" }
+  set top [expr {$sum / $count}]
+  set sum 0.0
+  set quads 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_GATE_PARTITION)} continue
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    set at [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $at clk slow]} { error "gate_balance: no slow-corner clk arrival at [$inst getName]/clk" }
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $at clk slow]]}]
+    incr quads
+  }
+  if {$quads == 0} { error "gate_balance: no instance of $::env(ECO_GATE_PARTITION)" }
+  set insertion [gate_balance_view_insertion]
+  set partitions [expr {$sum / $quads + $insertion}]
+  puts [format "gate_balance: ungated registers at %.3f ns and %d partitions' registers at %.3f ns (clock pins %.3f ns and insertion %.3f ns), midway at the slow corner" \
+          $top $quads $partitions [expr {$sum / $quads}] $insertion]
+  return [expr {$partitions - $top}]
+}
+
+# Where a gate's registers should stand against the ungated registers:
+# ECO_GATE_PARTITION_EARLY (pairs of a gate pattern and ns) before the
+# partitions' registers, ECO_GATE_EARLY (the same) before the ungated
+# ones, or with them
+proc gate_balance_place {name shift} {
+  foreach {pattern early} $::env(ECO_GATE_PARTITION_EARLY) {
+    if {[string match $pattern $name]} { return [expr {$shift - $early}] }
+  }
+  foreach {pattern early} [expr {[info exists ::env(ECO_GATE_EARLY)] ? $::env(ECO_GATE_EARLY) : ""}] {
+    if {[string match $pattern $name]} { return [expr {-$early}] }
   }
   return 0.0
 }
@@ -160,6 +233,7 @@ proc gate_balance_edit {} {
   report_worst_slack -max
   set level [gate_balance_mean [gate_balance_registers [output_net [$block findInst clk_top]]]]
   puts [format "gate_balance: ungated registers at %.3f ns" $level]
+  set shift [gate_balance_partition_shift]
 
   # Each kind of cell's delay as the routed top's own cells give it
   set gates [gate_balance_gates]
@@ -183,37 +257,61 @@ proc gate_balance_edit {} {
   foreach gate $gates {
     lassign $gate inst pins
     set name  [$inst getName]
-    set early [gate_balance_early $name]
-    set late  [expr {[gate_balance_mean $pins] - $level + $early}]
+    set place [gate_balance_place $name $shift]
+    set late  [expr {[gate_balance_mean $pins] - $level - $place}]
     set chain [dict get $chains $name]
+    # The first cell of the chain, fed by a tree net, may take longer
+    # than its kind's median, because of that net's slow edge: on
+    # sign-off's extraction of run t32 the first of the three clock
+    # buffers that the balance put ahead of the moved north snapshot gate
+    # took 0.43 ns and the next two 0.17 and 0.19 ns. That excess passes
+    # to the next cell, or the gate, when the cell goes.
+    set excess 0.0
+    if {[llength $chain]} {
+      lassign [lindex $chain end] head_name head_master head_delay
+      if {$head_master eq $coarse_cell} {
+        set excess [expr {max(0.0, $head_delay - $coarse)}]
+      } elseif {$head_master eq $fine_cell} {
+        set excess [expr {max(0.0, $head_delay - $fine)}]
+      }
+    }
+    set head [expr {[llength $chain] - 1}]
     # Each way of taking delay out: a set of the gate's own cells, or a
-    # move up the tree past all of them
+    # move up the tree past all of them. A way that leaves the gate's
+    # clock pin on a slow tree net (a move, or the chain's slow first
+    # cell taken out) keeps or puts in at least one cell.
     set ways {}
     for {set mask 0} {$mask < (1 << [llength $chain])} {incr mask} {
       set removed 0.0
       set out {}
+      set slow 0
       for {set index 0} {$index < [llength $chain]} {incr index} {
         if {$mask & (1 << $index)} {
           set removed [expr {$removed + [lindex $chain $index 2]}]
           lappend out [lindex $chain $index 0]
         }
       }
-      lappend ways [list $removed $out "" [llength $out]]
+      if {[llength $chain] && ($mask & (1 << $head))} {
+        set removed [expr {$removed - $excess}]
+        set slow [expr {$excess > 0.05 && [llength $out] == [llength $chain]}]
+      }
+      lappend ways [list $removed $out "" [llength $out] $slow]
     }
     if {$late > $tolerance} {
       set all {}
       foreach cell $chain { lappend all [lindex $cell 0] }
       foreach upstream [gate_balance_upstream $inst $chain] {
         lassign $upstream net saved
-        lappend ways [list $saved $all $net [expr {[llength $all] + 1}]]
+        lappend ways [list $saved $all $net [expr {[llength $all] + 1}] 1]
       }
     }
     set best [list [expr {abs($late)}] {} "" 0 0 $late]
     if {abs($late) > $tolerance} {
       foreach way $ways {
-        lassign $way removed out move edits
+        lassign $way removed out move edits slow
         for {set n_coarse 0} {$n_coarse <= 2} {incr n_coarse} {
           for {set n_fine 0} {$n_fine <= 4} {incr n_fine} {
+            if {$slow && $n_coarse + $n_fine == 0} continue
             set after [expr {$late - $removed + $n_coarse * $coarse + $n_fine * $fine}]
             set cost [expr {abs($after) + $::env(ECO_GATE_EDIT_COST) * ($edits + $n_coarse + $n_fine)}]
             if {$cost < [lindex $best 0]} { set best [list $cost $out $move $n_coarse $n_fine $after] }
@@ -227,12 +325,13 @@ proc gate_balance_edit {} {
       continue
     }
     lappend plans [list $inst $out $move $n_coarse $n_fine]
-    puts [format "gate_balance: %s, %d registers at %+.3f ns against their place (%.2f ns early), %d cells out (%s)%s, %d delay cells and %d buffers in, then %+.3f ns by the measured delays" \
-            $name [llength $pins] $late $early [llength $out] [join $out {, }] \
+    puts [format "gate_balance: %s, %d registers at %+.3f ns against their place (%+.3f ns), %d cells out (%s)%s, %d delay cells and %d buffers in, then %+.3f ns by the measured delays" \
+            $name [llength $pins] $late $place [llength $out] [join $out {, }] \
             [expr {$move eq "" ? "" : ", moved to $move"}] $n_coarse $n_fine $after]
   }
 
   set ::gate_balance_out {}
+  if {![info exists ::gate_balance_added]} { set ::gate_balance_added 0 }
   set added 0
   set dbu [$block getDbUnitsPerMicron]
   foreach plan $plans {
@@ -242,14 +341,10 @@ proc gate_balance_edit {} {
     if {$move ne ""} { eco_move [$inst getName] CLK $move }
     lassign [[$inst findITerm CLK] getAvgXY] ok x y
     foreach cell [concat [lrepeat $n_coarse $coarse_cell] [lrepeat $n_fine $fine_cell]] {
-      set new eco_gate_delay_$added
+      set new eco_gate_delay_$::gate_balance_added
+      incr ::gate_balance_added
       incr added
-      set net [[$inst findITerm CLK] getNet]
-      # With one load, insert_buffer adds a number to the name given
-      set result [insert_buffer -net [$net getName] -load_pins [get_pins [$inst getName]/CLK] \
-        -buffer_cell $cell -buffer_name $new -net_name ${new}_net \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-      [[[$block findInst [get_full_name $result]] findITerm X] getNet] setSigType CLOCK
+      eco_insert_cell [list [$inst findITerm CLK]] $cell $new [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
     }
   }
   puts "gate_balance: [llength $plans] gates changed, [llength $::gate_balance_out] cells taken out, $added put in"

@@ -291,7 +291,8 @@ proc port_balance_edit {} {
   }
   if {[dict size $stuck]} { puts "port_balance: [dict size $stuck] port registers left outside the window" }
 
-  # The edits
+  # The edits; the names count on across passes
+  if {![info exists ::port_balance_added]} { set ::port_balance_added 0 }
   set added 0
   foreach edit $edits {
     if {[lindex $edit 0] eq "move"} {
@@ -321,17 +322,10 @@ proc port_balance_edit {} {
     set x [expr {$sum_x / [llength $load_iterms] / double($dbu)}]
     set y [expr {$sum_y / [llength $load_iterms] / double($dbu)}]
     foreach cell [concat [lrepeat $n_coarse $::env(ECO_GATE_DELAY_CELL)] [lrepeat $n_fine $::env(ECO_GATE_FINE_CELL)]] {
-      set new eco_port_delay_$added
+      set new eco_port_delay_$::port_balance_added
+      incr ::port_balance_added
       incr added
-      set net [[lindex $load_iterms 0] getNet]
-      set loads {}
-      foreach iterm $load_iterms {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      set result [insert_buffer -net [$net getName] -load_pins $loads \
-        -buffer_cell $cell -buffer_name $new -net_name ${new}_net -location [list $x $y]]
-      set new_inst [$block findInst [get_full_name $result]]
-      [[$new_inst findITerm X] getNet] setSigType CLOCK
+      eco_insert_cell $load_iterms $cell $new $x $y
     }
   }
   puts "port_balance: [llength $edits] edits, $added cells put in"
