@@ -605,19 +605,34 @@ sign-off's extraction of run t27's first ECO the gated registers came
 therefore balances each gate again on sign-off's parasitics, both ways:
 it weighs taking out any of the delay cells and buffers ahead of the gate
 alone, or moving the gate's clock pin up the tree to a buffer within
-100 um, together with up to two new delay cells and four new clock
+200 um, together with up to two new delay cells and four new clock
 buffers ahead of it, each cell's delay as the routed top's own cells of
 its kind give it, and makes the choice that brings the gate's registers
-nearest their place, each cell counting 0.025 ns against its choice. A
-gate's place is the ungated registers' mean arrival, except that the two
+nearest their place, each cell counting 0.025 ns against its choice,
+leaving a gate that is within 0.10 ns of its place. A moved gate gets at
+least one new cell. The balance runs twice, the second pass on the first
+pass's nets estimated from the placement: the first cell ahead of a moved
+gate takes the slow edge of the tree net that it hangs on (0.43 ns for a
+clock buffer that takes 0.19 ns behind it, on sign-off's extraction of
+run t32), which the first pass cannot know, and the second pass may take
+it out, counting that the excess passes to the cell or gate behind it. A
+gate's place is the ungated registers' mean arrival, but for the two
 snapshot gates of the merge, whose registers capture the partitions'
-candidates, aim 0.30 ns before it: the partitions' candidate registers
-are clocked 0.31 ns before their mean register (run t27's flat timing),
-and the candidates' hold-side budget is -0.25 ns (section 7.4). At
-0.15 ns, flat timing of run t32 put NW's candidate list at -0.32 ns,
-0.07 ns over, with the north gate 0.03 ns from its place by the
-balance's estimate (run record top_route_12); the aim of 0.30 ns is not
-yet in a signed-off run. The same
+candidates: they aim 0.40 ns before the partitions' registers, whose mean
+arrival is that at the partitions' clock pins plus the insertion delay
+of the slow view (2.59 ns, midway between its minimum and maximum
+clock-tree paths), all at the slow corner and midway between early and
+late. The candidate registers are clocked 0.11 ns before the partitions'
+mean, and on the flat timing of runs t32 and t34 the worst candidate's
+hold-side figure was -0.37 ns less the snapshot registers' arrival after
+the candidate registers' (-0.32 ns at -0.05 ns, -0.55 ns at +0.13 ns).
+The figure is then the aim less 0.48 ns less the gate's distance from
+its place: -0.08 ns for a gate in place and -0.18 ns for one left
+0.10 ns late, against the candidates' hold-side budget of -0.25 ns
+(section 7.4). The ungated registers, the earlier reference, stood
+0.18 ns before the partitions' registers on t32 and 0.02 ns after them
+on t34 (run record top_route_13).
+The same
 step in the first ECO, on the global route's parasitics, stopped the
 repair after it (EST-0104) and is not made (run records top_route_8,
 top_route_10 and top_route_11).

@@ -229,9 +229,10 @@ export ECO_ROUTE_STOPS           ?= 8
 # less the snapshot registers' arrival after the candidate registers'
 # (-0.32 ns at -0.05 ns, -0.55 ns at +0.13 ns), while the ungated
 # registers stood 0.18 ns before the partitions' registers on t32 and
-# 0.02 ns after them on t34 (run record top_route_13). The snapshot
-# registers therefore aim 0.33 ns before the partitions' registers, for
-# a figure of about -0.15 ns.
+# 0.02 ns after them on t34 (run record top_route_13). The figure is
+# then the aim less 0.48 ns less the gate's distance from its place, and
+# the snapshot registers aim 0.40 ns before the partitions' registers:
+# -0.08 ns in place, -0.18 ns for a gate left ECO_GATE_TOLERANCE late.
 export ECO_GATE_DELAY_CELL       ?= sky130_fd_sc_hd__clkdlybuf4s50_2
 export ECO_GATE_FINE_CELL        ?= sky130_fd_sc_hd__clkbuf_2
 export ECO_GATE_TOLERANCE        ?= 0.10
@@ -240,7 +241,7 @@ export ECO_GATE_EDIT_COST        ?= 0.025
 export ECO_GATE_REACH            ?= 200
 export ECO_GATE_EARLY            ?=
 export ECO_GATE_PARTITION        ?= trg_quadrant
-export ECO_GATE_PARTITION_EARLY  ?= u_merge_*.u_snap_gate.u_icg 0.33
+export ECO_GATE_PARTITION_EARLY  ?= u_merge_*.u_snap_gate.u_icg 0.40
 # The balance of the gates and port registers runs this many passes,
 # each after the last one's new nets are estimated (eco_final.tcl)
 export ECO_GATE_PASSES           ?= 2

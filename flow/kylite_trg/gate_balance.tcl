@@ -277,14 +277,13 @@ proc gate_balance_edit {} {
     }
     set head [expr {[llength $chain] - 1}]
     # Each way of taking delay out: a set of the gate's own cells, or a
-    # move up the tree past all of them. A way that leaves the gate's
-    # clock pin on a slow tree net (a move, or the chain's slow first
-    # cell taken out) keeps or puts in at least one cell.
+    # move up the tree past all of them. A move puts in at least one
+    # cell, whose delay on the new net's edge the next pass then reads
+    # and may take out.
     set ways {}
     for {set mask 0} {$mask < (1 << [llength $chain])} {incr mask} {
       set removed 0.0
       set out {}
-      set slow 0
       for {set index 0} {$index < [llength $chain]} {incr index} {
         if {$mask & (1 << $index)} {
           set removed [expr {$removed + [lindex $chain $index 2]}]
@@ -293,9 +292,8 @@ proc gate_balance_edit {} {
       }
       if {[llength $chain] && ($mask & (1 << $head))} {
         set removed [expr {$removed - $excess}]
-        set slow [expr {$excess > 0.05 && [llength $out] == [llength $chain]}]
       }
-      lappend ways [list $removed $out "" [llength $out] $slow]
+      lappend ways [list $removed $out "" [llength $out] 0]
     }
     if {$late > $tolerance} {
       set all {}
