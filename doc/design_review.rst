@@ -13,7 +13,7 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L22. Each finding, the fix that the specification now
+top added L1 to L23. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -161,8 +161,8 @@ L18    sign-off      The first ECO moved a register 1,492 um     A register whos
 L19    timing        On sign-off's extraction of t27's first     The last ECO balances each gate both ways:  sign-off ``clocks`` of the top;
                      ECO the gated registers came 0.63 ns early  cells out or in ahead of it, or its clock   flat timing's candidate minimum
                      to 0.47 ns late, and the NW port            pin moved up the tree; the snapshot gates
-                     registers 0.6 ns after the port             aim 0.30 ns early; the port registers as
-                     registers' mean (sign-off port skew         L21 gives (specification, 9.1)
+                     registers 0.6 ns after the port             as L23 gives; the port registers as L21
+                     registers' mean (sign-off port skew         gives (specification, 9.1)
                      0.605 ns, run record top_route_11)
 L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit, then a slew round on  sign-off ``electrical`` of the top
                      slew repair changed 4,159 cells and its     the antenna rounds' extracted route, 10%
@@ -182,6 +182,15 @@ L22    sign-off      After t29's slew round the 12 diode pins    The slew round 
                      register's D pin kept a met1 side ratio of  the route, and runs up to five antenna
                      682 through five antenna rounds, its ten    rounds after its route instead of one
                      diodes joining on other layers
+L23    timing        Flat timing of t32 and t34 put the          The snapshot gates aim 0.40 ns before the   flat timing's candidate minimum;
+                     candidates' hold-side figure at -0.32 and   partitions' registers (their clock pins     sign-off ``clocks`` of the top
+                     -0.56 ns against -0.25: the snapshot gates  plus the slow view's insertion delay); the
+                     aimed at the top's ungated registers,       balance runs twice, the second pass on the
+                     which stood 0.18 ns before the partitions'  first's nets estimated, with cells made in
+                     on t32 and 0.02 ns after on t34, and the    the database (specification, 9.1)
+                     first buffer ahead of a moved gate took
+                     0.43 ns on a level-1 net's slow edge, not
+                     0.21 (run record top_route_13)
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

@@ -277,4 +277,9 @@ Run         Commit   Partition       Top             Result                     
 c1          b5c2a6b  PASS, as q11    PASS, as t22f   both levels' databases     ``clean_checkout_1``
                                                      equal those of q11 and
                                                      t22f
+c2          a5c7fdd  PASS, as q14    FAIL:           last ECO of 5904476;       ``top_route_13``
+                                     electrical (13  databases equal q14's
+                                     pins), record   and t30's up to the first
+                                                     finish; flat timing 4
+                                                     ports over
 ==========  =======  ==============  ==============  =========================  ======================
