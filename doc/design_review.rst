@@ -13,7 +13,8 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L23. Each finding, the fix that the specification now
+top added L1 to L23. Verification of the RTL and constraints added V1 and
+V2. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -191,6 +192,19 @@ L23    timing        Flat timing of t32 and t34 put the          The snapshot ga
                      first buffer ahead of a moved gate took
                      0.43 ns on a level-1 net's slow edge, not
                      0.21 (run record top_route_13)
+V1     reset         ``presetn`` falling between two ``clk``     Neither reset pin reaches the other         ``resets_core``, ``resets_apb``,
+                     edges in the cycle of an accepted CTRL      domain. Each handshake side takes the       ``resets_both`` with the handshake
+                     write cleared ``reg_valid`` at once, so     other's synchronised reset as data          assertions; sign-off ``crossings``
+                     the four frame-control copies and the       through a two-flop synchroniser and         of the top
+                     register file could take different          clears itself at its own clock edge; the
+                     decisions; ``rst_n`` during an              response registers have no reset
+                     acknowledged read cleared the
+                     acknowledge and the response under the
+                     ``pclk`` side's sampling edge
+V2     timing        ``scan_en`` had no setup or hold figure     Sign-off's capture mode leaves ``scan_en``  sign-off ``slack`` of the top,
+                     in any sign-off mode: the flow cut its      free with 20 ns of input delay at the       capture mode
+                     setup, and every sign-off mode held it      50 ns scan period
+                     constant
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

@@ -264,13 +264,23 @@ The block has eight scan chains from ``scan_in`` to ``scan_out``. Shift runs
 at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens every
 clock gate and bypasses the reset synchronisers.
 
+``scan_en`` must settle at its pin no later than 20 ns after a rising edge
+of ``clk``, which leaves 30 ns of the 50 ns scan period. Sign-off's capture
+mode leaves ``scan_en`` free and times it with that input delay from the
+pin to every scan flop and clock gate of both levels. ``test_mode`` is held
+at 1 in both test modes and timed in neither, so it must be set before the
+first shift and stay stable through the test.
+
 Each chain passes through two partition chains and then a segment of the
 top's own registers, as section 9.3 of the specification gives. After
 global placement the partition's last chain output is taken off the port
 and the top's registers are inserted there. The ``clk`` registers are
-ordered in rows of 30 um from north to south and cut into eight runs, and
-the southern run goes to ``scan_out[5]``, which is constrained against
-``pclk``. The top segments of run t12 are given in the following table.
+ordered in rows of 30 um from north to south and cut into eight runs.
+Chains 0 to 4 take the first five runs from the north, chain 7 the sixth,
+chain 5 the seventh and chain 6 the southern run. Chain 5 continues
+through the ``pclk`` registers to ``scan_out[5]``, which is constrained
+against ``pclk``. The top segments of run t12 are given in the following
+table.
 
 =================  ====================================================
 Chains             Top segment

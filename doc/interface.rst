@@ -33,8 +33,9 @@ Port                                   Dir   Width  Clock    Function
 ``apb_prdata``                         out   32     pclk     read data
 ``apb_pready``                         out   1      pclk     transfer complete
 ``apb_pslverr``                        out   1      pclk     transfer error, with ``apb_pready``
-``scan_en``                            in    1               scan shift enable
-``test_mode``                          in    1               test mode: clock gates open, reset synchronisers bypassed
+``scan_en``                            in    1               scan shift enable, held at 0 in operation
+``test_mode``                          in    1               test mode (clock gates open, reset synchronisers bypassed),
+                                                             held at 0 in operation
 ``scan_in``                            in    8               scan chain inputs
 ``scan_out``                           out   8               scan chain outputs
 =====================================  ====  =====  =======  =====================================
@@ -55,9 +56,11 @@ register returns zero without an error.
 
 A transfer ends with ``apb_pslverr`` and changes nothing in these cases:
 an address that no register decodes, a write to a read-only register, a
-state access while the state memories are not idle or with a word address
-above 143, a ``STATE_CMD`` value other than 1 or 2, and every transfer while
-``rst_n`` is asserted.
+``STATE_CMD`` write while the state memories are not idle or while
+``STATE_ADDR`` holds a word address above 143, a ``STATE_CMD`` value other
+than 1 or 2, and every transfer while ``rst_n`` is asserted. A write to
+``STATE_ADDR`` itself is accepted with any value, whether or not the state
+memories are idle.
 
 3 Registers
 ===========
@@ -81,7 +84,7 @@ Register                   Offset      Type  Fields
 ``STATE_ADDR``             0x020       RW    [7:0] word address, [9:8] quadrant ``q``
 ``STATE_WDATA0``           0x024       RW    [31:0] state word bits [31:0]
 ``STATE_WDATA1``           0x028       RW    [31:0] state word bits [63:32]
-``STATE_CMD``              0x02C       WO    1 writes the word, 2 reads the word
+``STATE_CMD``              0x02C       WO    [31:0] 1 writes the word, 2 reads the word
 ``STATE_RDATA0``           0x030       RO    [31:0] bits [31:0] of the last word read
 ``STATE_RDATA1``           0x034       RO    [31:0] bits [63:32] of the last word read
 ``SNAP_FRAME``             0x040       RO    [31:0] frame number of the snapshot
@@ -95,10 +98,13 @@ Register                   Offset      Type  Fields
 =========================  ==========  ====  ==========================================================
 
 Snapshot entries beyond ``CAND_DEPTH`` - 1 and the offsets between
-``SNAP_SUM[q]`` and the next quadrant's block decode no register.
+``SNAP_SUM[q]`` and the next quadrant's block decode no register. After
+``rst_n`` every ``SNAP_*`` register reads zero until the first snapshot.
 ``STATUS.running`` is set while the ingress is not STOPPED. ``STATUS.idle``
 is set while the state memories are idle (section 5.4 of the
-specification).
+specification). After the initialisation pass ``idle`` rises one cycle after
+``init_done``, so for one cycle ``STATUS`` reads ``init_done`` set and
+``idle`` clear.
 
 4 Outcomes where requests meet
 ==============================
@@ -109,8 +115,8 @@ one register, memory or frame.
 ==============================================  ==============================================================
 Case                                            Outcome
 ==============================================  ==============================================================
-State access over APB while not idle            PSLVERR; memory and ``STATE_RDATA`` unchanged
-State access during the initialisation pass     PSLVERR
+``STATE_CMD`` write while not idle              PSLVERR; memory and ``STATE_RDATA`` unchanged
+``STATE_CMD`` write during initialisation       PSLVERR
 ``run`` set while the memories are idle         restart, then the first frame reads the memory as written
 ``run`` cleared in mid-frame                    the frame completes; ``idle`` follows 32 cycles after it closes
 ``run`` set after a close, before ``idle``      the closed frame completes and writes back its state, and the

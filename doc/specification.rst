@@ -280,6 +280,7 @@ that opens copies it to the active set of all four quadrants in the same
 cycle. That frame and every later frame use the new set in every patch. A
 partition captures its configuration inputs when the first word of a frame
 enters its lanes, so the last words of the previous frame keep the previous
+set. After ``rst_n`` the active set holds the reset values of the pending
 set.
 
 6 Top level
@@ -307,8 +308,10 @@ sent in each word.
 The frame number of a frame is the count of trigger words sent before its
 own. ``FRAME_COUNT`` counts up in the cycle in which a word is sent, and
 ``ERROR_COUNT`` in the cycle after the offending beat is registered. The
-snapshot of a processed frame is taken at edge ``X(143)`` + 8, in the first
-merge, unless ``snap_hold`` is set. An empty list entry reads zero.
+snapshot of a processed frame is taken at edge ``X(143)`` + 8, together with
+the candidate register beside the first merge, unless ``snap_hold`` is set.
+``SNAP_FRAME`` is loaded three edges later, at ``X(143)`` + 11. An empty list
+entry reads zero.
 
 6.3 Initialisation
 ------------------
@@ -316,8 +319,8 @@ merge, unless ``snap_hold`` is set. An empty list entry reads zero.
 After ``rst_n`` is released, the four state memories are written with zero
 at words 0 to 143, one word per cycle in all four in parallel. ``init_done``
 is set when the pass has finished. Until then the ingress is STOPPED and
-state access over APB ends with PSLVERR. The partitions issue no state
-access before the restart that follows the pass.
+a ``STATE_CMD`` write over APB ends with PSLVERR. The partitions issue no
+state access before the restart that follows the pass.
 
 7 Timing
 ========
@@ -375,7 +378,7 @@ exchange out       ``x*_out_pers`` for word ``w`` loaded at ``X(w)`` + 1
 exchange in        ``x*_in_pers`` for word ``w`` captured at ``X(w)`` + 2
 ``cand_done``      loaded at ``X(143)`` + 7, high for one cycle
 ``A``              ``pix_abort`` captured in the partition's input register
-trigger            ``trig_valid`` high in the cycle after edge ``X(143)`` + 11
+trigger            ``trig_valid`` high in the cycle after edge ``X(143)`` + 12
 =================  ===========================================================
 
 The top numbers edges so that a beat at the west pins in the cycle after
@@ -387,10 +390,10 @@ beat, and words 138 to 143 leave the queue after it, so ``X(143)`` =
 The read of word ``b`` + 8 (modulo 144, across the frame boundary) is
 loaded into ``st_rd_en`` and ``st_rd_addr`` at ``P(b)`` + 1. After a restart
 or abort captured at ``A`` the reads of words 0 to 7 are loaded from ``A`` +
-1, and beat 0 of the next
-frame may be captured at ``A`` + 12 or later. A word of a dropped frame is
-written back if ``X(w)`` + 6 < ``A``. Every later word of that frame,
-queued or in the lanes, is discarded.
+1, and beat 0 of the next frame may be captured at ``A`` + 12 or later.
+Whether a read is also loaded at edge ``A`` is free. A word of a dropped
+frame is written back if ``X(w)`` + 6 < ``A``. Every later word of that
+frame, queued or in the lanes, is discarded.
 
 7.3 Word readiness
 ------------------
@@ -548,17 +551,27 @@ the slow corner), and ``scan_out`` and ``st_wr_data`` at the fast corner
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are asserted asynchronously and released through two-flop reset
-synchronisers, which ``test_mode`` bypasses. Each side of the APB
-clock-domain handshake is also reset by the other domain's reset, through a
-synchroniser of its own clock.
+synchronisers, which ``test_mode`` bypasses. Neither reset pin reaches the
+other domain. Each side of the APB clock-domain handshake takes the other
+domain's synchronised reset as data, through a two-flop synchroniser of its
+own clock, and clears its handshake registers at an edge of that clock.
+Every register that reads a handshake signal therefore sees it change only
+at an edge of the signal's own clock, and all of them take the same
+decision on a transfer. The register file's response registers have no
+reset, so a read that was acknowledged before ``rst_n`` completes with its
+data.
 
 While ``rst_n`` is asserted, ingress beats are dropped, ``trig_valid`` is
-low and every APB transfer completes with PSLVERR and read data zero. Transfers still end with PSLVERR for up to 4
-``pclk`` edges after ``rst_n`` is released, the depth of the synchroniser
-that carries the release. While
-``presetn`` is asserted, ``pready`` is low and no transfer is accepted, and
-the core keeps running. A transfer that either reset interrupts is
-performed at most once and never after the reset is released.
+low and every APB transfer that had not been acknowledged ends with
+PSLVERR and read data zero. The ``pclk`` side's link flag rises at the
+second ``pclk`` edge after the ``clk`` domain leaves reset, which is two
+``clk`` edges after ``rst_n`` is released. A transfer that the slave starts
+while the flag is low issues no request and ends with PSLVERR two edges
+later, so transfers that the master completes up to 6 ``pclk`` edges after
+``rst_n`` is released may still end with PSLVERR. While ``presetn`` is
+asserted, ``pready`` is low and no transfer is accepted, and the core keeps
+running. A transfer that either reset interrupts is performed at most once
+and never after the reset is released.
 
 Each reset must be asserted for at least 3 cycles of ``pclk`` (120 ns).
 That is one cycle more than the two-flop synchronisers of the slower clock

@@ -125,11 +125,26 @@ sources.VSS = [
 ]
 
 # ---- Crossings ---------------------------------------------------
+# Each reset pin reaches only its own domain's reset synchroniser. The
+# other side of the APB handshake takes the synchronised reset as data.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "presetn"]
+from   = ["rst_n"]
+to     = ["u_core_reset.*"]
 modes  = ["func"]
-reason = "asynchronous resets, released through the two-flop reset synchronisers of every domain that each one clears"
+reason = "core reset, asserted at once in the clk domain and released through its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.*"]
+modes  = ["func"]
+reason = "APB reset, asserted at once in the pclk domain and released through its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.held", "u_apb_reset.held"]
+reason = "each domain's synchronised reset, taken by the other side of the APB handshake through a two-flop synchroniser, which clears that side's handshake registers at its own clock edges"
 
 [[crossing]]
 scheme = "other"
@@ -155,7 +170,7 @@ reason = "response held in clk while the acknowledge is high, and read in pclk a
 [[crossing]]
 scheme = "other"
 from   = ["scan_lockup_pclk"]
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 reason = "scan shift from the last clk register of chain 5 into the pclk registers, through a lockup latch that holds the bit while clk is high; the tester pulses both clocks together"
 
 # ---- Unread ports ------------------------------------------------

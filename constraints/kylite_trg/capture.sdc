@@ -10,8 +10,9 @@ create_clock -name pclk -period 50.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
-# The tester holds test mode high and scan enable low
-set_case_analysis 0 [get_ports scan_en]
+# The tester holds test mode high. Scan enable is left free, so that its
+# paths to every scan flop and clock gate of both levels are timed at the
+# scan period, and the capture paths with it.
 set_case_analysis 1 [get_ports test_mode]
 
 # ======================================================================
@@ -61,9 +62,9 @@ set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {apb_paddr* apb_psel apb_
 set_output_delay {*}$pclk_outside -max 16.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -min 0.0  [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports
-set_input_delay  {*}$clk_outside -max 20.0 [get_ports scan_in*]
-set_input_delay  {*}$clk_outside -min 0.0  [get_ports scan_in*]
+# Scan ports. Scan enable settles at most 20 ns after a clock edge.
+set_input_delay  {*}$clk_outside -max 20.0 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$clk_outside -min 0.0  [get_ports {scan_in* scan_en}]
 set_output_delay {*}$clk_outside -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 

@@ -77,9 +77,11 @@ if {[info exists ::env(TOP_IN_FLOW)]} {
   set_input_delay {*}$clk_outside -max 5.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
 
-  # Flow only: the enables fan out over the whole die and settle within
-  # the shift mode's 50 ns period, where sign-off times them. Their hold
-  # paths stay in, so that repair sees them.
+  # Flow only: the enables fan out over the whole die and need not settle
+  # within a core period. Sign-off's capture mode times scan_en at the
+  # 50 ns scan period. test_mode is static during test and held in every
+  # sign-off mode, so its setup is timed nowhere. Hold paths of both stay
+  # in, so that repair sees them.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 set_output_delay {*}$clk_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]

@@ -141,7 +141,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/detail_route_pre.tcl
 
 # Antennas are repaired by jumpers on the global routes
-# (global_route_antenna.tcl), with 10% margin on the ratio, and by diodes
+# (global_route_antenna.tcl), with 30% margin on the ratio, and by diodes
 # after the ECO's detailed route (eco_antenna.tcl). The flow's own
 # repairs are not used.
 export SKIP_ANTENNA_REPAIR          = 1
@@ -160,11 +160,11 @@ export TOP_ANTENNA_MARGIN           = 30
 # 0.3 ns ahead of their mean get a clkbuf_4, inside sign-off's 0.5 ns.
 # A register on a branch net whose nearest leaf is over 450 um away gets
 # a clkbuf_4 of its own instead of the move (run t24 moved one 1,492 um).
-# Slew and capacitance are repaired 20% inside the limits. In the first
+# Slew is repaired 20% and capacitance 35% inside the limits. In the first
 # round, setup is repaired with 0.1 ns and hold with 0.15 ns to spare.
 # With the wire RC fitted to extraction the global route reads hold
 # within 0.05 ns of it (run t13), where the platform's values read it
-# 0.26 to 0.38 ns better (run t12). Antenna diodes are sized for 10%
+# 0.26 to 0.38 ns better (run t12). Antenna diodes are sized for 30%
 # beyond the rule.
 export ECO_ROUND                 ?= 1
 export ECO_INPUT                 ?= 5_2_route.odb

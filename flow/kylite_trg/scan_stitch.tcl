@@ -156,9 +156,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set start [expr {$stop + 1}]
 }
 
-# The southern run feeds scan_out[5] (the second SW chain). The pclk
-# registers follow it behind a lockup latch, because the APB domain has
-# no scan port of its own.
+# Chains 0 to 4 take the first five runs from the north, chain 7 the
+# sixth, chain 5 (the second SW chain) the seventh and chain 6 the
+# southern run. The pclk registers follow chain 5's run behind a lockup
+# latch, because the APB domain has no scan port of its own.
 set order {0 1 2 3 4 6 7 5}
 
 set lengths {}

@@ -2,7 +2,8 @@
 // trg_sync.sv                     Two-flop synchroniser
 // ------------------------------------------------------------------
 module trg_sync #(
-  parameter int WIDTH = 1
+  parameter int   WIDTH       = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,8 +15,8 @@ module trg_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta     <= '0;
-      sync_out <= '0;
+      meta     <= {WIDTH{RESET_VALUE}};
+      sync_out <= {WIDTH{RESET_VALUE}};
     end else begin
       meta     <= async_in;
       sync_out <= meta;

@@ -71,9 +71,6 @@ module kylite_trg
   // ----------------------------------------------------------------
   logic core_rst_n;
   logic apb_rst_n;
-  logic link_async_rst_n;
-  logic apb_link_rst_n;
-  logic core_link_rst_n;
 
   trg_reset u_core_reset (
     .clk         (clk),
@@ -87,24 +84,6 @@ module kylite_trg
     .async_rst_n (presetn),
     .test_mode   (test_mode),
     .sync_rst_n  (apb_rst_n)
-  );
-
-  // Each side of the APB handshake is reset by both resets. The gate can
-  // only lengthen an assertion, and both synchronisers release it cleanly.
-  assign link_async_rst_n = rst_n && presetn;
-
-  trg_reset u_apb_link_reset (
-    .clk         (pclk),
-    .async_rst_n (link_async_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (apb_link_rst_n)
-  );
-
-  trg_reset u_core_link_reset (
-    .clk         (clk),
-    .async_rst_n (link_async_rst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (core_link_rst_n)
   );
 
   // ----------------------------------------------------------------
@@ -689,9 +668,8 @@ module kylite_trg
   trg_apb u_apb (
     .pclk            (pclk),
     .apb_rst_n       (apb_rst_n),
-    .apb_link_rst_n  (apb_link_rst_n),
     .clk             (clk),
-    .core_link_rst_n (core_link_rst_n),
+    .core_rst_n      (core_rst_n),
     .apb_paddr       (apb_paddr),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),

@@ -2,14 +2,11 @@
 // trg_apb.sv                      APB3 slave and handshake into clk
 // ------------------------------------------------------------------
 module trg_apb (
-  // APB clock and its resets
+  // Each clock with its synchronised reset
   input  logic        pclk,
   input  logic        apb_rst_n,
-  input  logic        apb_link_rst_n,
-
-  // Core clock and the reset of its side of the handshake
   input  logic        clk,
-  input  logic        core_link_rst_n,
+  input  logic        core_rst_n,
 
   // APB pins
   input  logic [11:0] apb_paddr,
@@ -89,31 +86,39 @@ module trg_apb (
   logic start;
   logic finish;
   logic waited;
+  logic lost;
 
   trg_sync u_ack_sync (
     .clk      (pclk),
-    .rst_n    (apb_link_rst_n),
+    .rst_n    (apb_rst_n),
     .async_in (ack),
     .sync_out (ack_sync)
   );
 
-  // Low for two cycles after the handshake reset is released, so a
-  // request that this reset cleared ends with an error instead of waiting
-  // forever
-  trg_sync u_link_sync (
+  // The core reset reaches this side only through a synchroniser, so
+  // every register here sees it at the same pclk edge. link_up stays low
+  // for two edges after the clk domain leaves reset, and a request that
+  // the core reset lost ends with an error instead of waiting forever.
+  // presetn sets it, since the core keeps running through presetn.
+  trg_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_link_sync (
     .clk      (pclk),
     .rst_n    (apb_rst_n),
-    .async_in (apb_link_rst_n),
+    .async_in (core_rst_n),
     .sync_out (link_up)
   );
 
+  // A transfer that starts while the link is down issues no request, and
+  // one whose request the core reset may have lost ends with an error
   assign start  = (apb_state == APB_IDLE) && psel_q && penable_q;
-  assign finish = (apb_state == APB_WAIT) && (ack_sync || (!link_up && waited));
+  assign lost   = waited && (!req || !link_up);
+  assign finish = (apb_state == APB_WAIT) && (ack_sync || lost);
 
-  always_ff @(posedge pclk or negedge apb_link_rst_n) begin
-    if (!apb_link_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       req <= 1'b0;
-    end else if (start) begin
+    end else if (start && link_up) begin
       req <= 1'b1;
     end else if (finish) begin
       req <= 1'b0;
@@ -144,7 +149,7 @@ module trg_apb (
             apb_pready  <= 1'b1;
             apb_pslverr <= reg_error;
             apb_prdata  <= reg_rdata;
-          end else if (!link_up && waited) begin
+          end else if (lost) begin
             apb_state   <= APB_RESPOND;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -173,18 +178,33 @@ module trg_apb (
   // ----------------------------------------------------------------
   core_state_t core_state;
   logic        req_sync;
+  logic        apb_up;
 
   trg_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (core_link_rst_n),
+    .rst_n    (core_rst_n),
     .async_in (req),
     .sync_out (req_sync)
   );
 
+  // The APB reset reaches this side only through a synchroniser, so
+  // reg_valid changes at clk edges alone and every register that takes
+  // it sees the same transfer
+  trg_sync u_apb_up_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in (apb_rst_n),
+    .sync_out (apb_up)
+  );
+
   // The register file answers through its own response registers, which
   // hold while the acknowledge is high
-  always_ff @(posedge clk or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_state <= CORE_IDLE;
+      reg_valid  <= 1'b0;
+      ack        <= 1'b0;
+    end else if (!apb_up) begin
       core_state <= CORE_IDLE;
       reg_valid  <= 1'b0;
       ack        <= 1'b0;
@@ -214,5 +234,26 @@ module trg_apb (
       endcase
     end
   end
+
+  // ----------------------------------------------------------------
+  // Signals read under the other domain's reset
+  // ----------------------------------------------------------------
+  // Each may change only at a rising edge of its own clock. Sampled at
+  // both edges, a change while its clock is low fails at the next rising
+  // edge.
+  valid_on_clk_a : assert property (
+    @(clk) disable iff (!core_rst_n)
+    !clk |-> $stable(reg_valid)
+  );
+
+  response_on_clk_a : assert property (
+    @(clk) disable iff (!apb_rst_n)
+    !clk |-> $stable({reg_rdata, reg_error})
+  );
+
+  ack_on_pclk_a : assert property (
+    @(pclk) disable iff (!apb_rst_n)
+    !pclk |-> $stable(ack_sync)
+  );
 
 endmodule

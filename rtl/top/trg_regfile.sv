@@ -267,12 +267,8 @@ module trg_regfile
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       reg_done     <= 1'b0;
-      reg_error    <= 1'b0;
     end else begin
       reg_done <= respond;
-      if (respond) begin
-        reg_error <= (access_state == ACCESS_IDLE) && error;
-      end
 
       case (access_state)
         ACCESS_IDLE: begin
@@ -300,21 +296,19 @@ module trg_regfile
     end
   end
 
-  // Every gate here also opens during reset, so a simulator with rst_n low
-  // from time zero still resets the registers behind it
+  // The response has no reset. The APB side may sample it in the pclk
+  // cycle in which rst_n is asserted, and a cleared word would then
+  // complete the read with wrong data.
   trg_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (respond || !rst_n),
+    .enable    (respond),
     .test_mode (test_mode),
     .gated_clk (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_rdata <= '0;
-    end else begin
-      reg_rdata <= response;
-    end
+  always_ff @(posedge response_clk) begin
+    reg_rdata <= response;
+    reg_error <= (access_state == ACCESS_IDLE) && error;
   end
 
   // ----------------------------------------------------------------
@@ -409,6 +403,8 @@ module trg_regfile
   logic wdata1_clk;
   logic rdata_clk;
 
+  // Every gate here also opens during reset, so a simulator with rst_n low
+  // from time zero still resets the registers behind it
   trg_clock_gate u_wdata0_gate (
     .clk       (clk),
     .enable    ((write_ok && (byte_addr == ADDR_STATE_WDATA0)) || !rst_n),
