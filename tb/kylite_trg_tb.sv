@@ -143,6 +143,7 @@ module kylite_trg_tb;
   realtime    watchdog_limit = 0;
   longint     core_cycle = 0;
   realtime    core_release_time = 0;
+  realtime    clk_rise_time = 0;
   int         presetn_falls = 0;
   trig_mode_t trig_mode = MODE_QUIET;
 
@@ -241,6 +242,9 @@ module kylite_trg_tb;
 
   always @(posedge clk)
     core_cycle <= core_cycle + 1;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   initial begin
     forever begin
@@ -439,6 +443,18 @@ module kylite_trg_tb;
 
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Waits for the pclk edge that follows a clk edge most closely, so that
+  // every step of a sweep meets its transfer at the same point of the
+  // crossing. pclk edges fall at five phases of clk, 2.5 ns apart.
+  task automatic align_setup();
+    for (int count = 0; count < 8; count++) begin
+      @(posedge pclk);
+      if ($realtime - clk_rise_time < clk_period / 5.0)
+        break;
+    end
+    #(DRIVE_DELAY);
   endtask
 
   // ----------------------------------------------------------------
@@ -1094,6 +1110,52 @@ module kylite_trg_tb;
     end
   endtask
 
+  // rst_n in the low half of each pclk cycle of a GLOBAL read, while clk
+  // is low too. One of these cycles holds the acknowledge just before
+  // apb_pready rises.
+  task automatic core_reset_acknowledge_sweep();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr, done;
+    int length;
+    int setups;
+    string what;
+
+    poll_status(STATUS_INIT_DONE, "init_done");
+    align_setup();
+    transfer_length(1'b0, ADDR_GLOBAL, '0, length);
+    $display("read sweep of rst_n over the low halves of %0d pclk cycles", length);
+
+    for (int cycle = 1; cycle <= length; cycle++) begin
+      value = 32'h0000_0030 + cycle;
+      what  = $sformatf("GLOBAL read of %h with rst_n in the low half of pclk cycle %0d", value, cycle);
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_write(ADDR_GLOBAL, value);
+
+      align_setup();
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b0, ADDR_GLOBAL, '0, rdata, slverr, done);
+        begin
+          wait (apb_setups != setups);
+          repeat (cycle) @(posedge pclk);
+          @(negedge pclk);
+          @(negedge clk);
+          #(0.63);
+          pulse_core_reset(RESET_MIN_NS);
+        end
+      join
+      check_reset_response(what, 1'b1, value, rdata, slverr, done, 1'b0);
+
+      // First transfer after the release
+      apb_transfer(1'b0, ADDR_GLOBAL, '0, rdata, slverr, done);
+      check_reset_response({what, ", then GLOBAL read"}, 1'b1, GLOBAL_RESET, rdata, slverr, done, 1'b0);
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_read_check(ADDR_GLOBAL, GLOBAL_RESET, {what, ", GLOBAL after init"});
+      apb_read_check(ADDR_ID, ID_VALUE, {what, ", ID after the sweep step"});
+    end
+  endtask
+
   // Reset values of the register map after rst_n
   task automatic check_reset_values();
     poll_status(STATUS_INIT_DONE, "init_done");
@@ -1123,6 +1185,7 @@ module kylite_trg_tb;
 
     core_reset_sweep(1'b1);
     core_reset_sweep(1'b0);
+    core_reset_acknowledge_sweep();
     restart_core();
     check_reset_values();
   endtask
@@ -1296,6 +1359,76 @@ module kylite_trg_tb;
     end
   endtask
 
+  // presetn in each clk low phase of a CTRL write that clears run, from
+  // the access phase to the completion. One of them is the cycle in
+  // which the clk side takes the write. The register file and the four
+  // frame controls must then hold the same run.
+  task automatic apb_reset_accept_sweep();
+    logic [31:0] rdata;
+    logic [31:0] control;
+    logic [31:0] status;
+    bit slverr, done;
+    int length;
+    int phases;
+    int setups;
+    real offset;
+    string what;
+
+    trig_mode = MODE_DIRECT;
+    direct_words.delete();
+    clear_pixels();
+    poll_status(STATUS_INIT_DONE, "init_done");
+    align_setup();
+    transfer_length(1'b1, ADDR_CTRL, 32'd1, length);
+    phases = int'($ceil(real'(length - 1) * PCLK_PERIOD / clk_period));
+    $display("CTRL write sweep of presetn over %0d clk low phases", phases + 1);
+
+    for (int phase = 0; phase <= phases; phase++) begin
+      apb_write(ADDR_CTRL, 32'd1);
+      poll_status(STATUS_RUNNING, "running");
+      offset = 1.13 + 2.0 * (phase % 3);
+      what   = $sformatf("CTRL write of 0 with presetn %0.2f ns into clk low phase %0d", offset, phase);
+
+      align_setup();
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b1, ADDR_CTRL, 32'd0, rdata, slverr, done);
+        begin
+          wait (apb_setups != setups);
+          @(posedge pclk);
+          repeat (phase + 1) @(negedge clk);
+          #(offset);
+          pulse_apb_reset(RESET_MIN_NS);
+        end
+      join
+      if (done && slverr)
+        fail({what, ": PSLVERR"});
+
+      // First transfer after the release
+      apb_transfer(1'b0, ADDR_CTRL, '0, control, slverr, done);
+      if (!done || slverr) begin
+        fail($sformatf("%s: first read after presetn ended %s", what, choose(done, "with PSLVERR", "without a response")));
+        continue;
+      end
+      if (control !== 32'd0 && control !== 32'd1)
+        fail($sformatf("%s: CTRL reads %h, expected 0 or 1", what, control));
+      apb_read(ADDR_STATUS, status);
+      if (status[STATUS_RUNNING] !== control[0])
+        fail($sformatf("%s: STATUS.running %b with CTRL.run %b", what, status[STATUS_RUNNING], control[0]));
+
+      // Every quadrant takes the frame, or none
+      drive_frame();
+      clk_cycles(60);
+      if (direct_words.size() != int'(control[0]))
+        fail($sformatf("%s: %0d trigger words for a dark frame with run %b", what, direct_words.size(), control[0]));
+      else if (control[0] && (direct_words[0] & 32'hCFFF_FFFF) !== 32'h4000_0000)
+        fail($sformatf("%s: trig_word %h for a dark frame", what, direct_words[0]));
+      direct_words.delete();
+      apb_read_check(ADDR_CTRL, control, {what, ", CTRL after the frame"});
+    end
+    trig_mode = MODE_QUIET;
+  endtask
+
   task automatic test_resets_apb();
     int read_length, write_length, state_length, step;
     power_on();
@@ -1313,6 +1446,7 @@ module kylite_trg_tb;
     apb_reset_traffic_sweep(1'b0, read_length, step);
     wait (!replay_running);
     apb_reset_state_sweep(state_length);
+    apb_reset_accept_sweep();
   endtask
 
   // ----------------------------------------------------------------
