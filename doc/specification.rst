@@ -689,14 +689,16 @@ top, because the drops of the two levels add. Each SRAM counts 4 mW.
 Every register is scanned. The partition has four chains and the top eight
 scan ports, and each top chain passes through two partition chains before
 the top's own registers. Every chain stays within the ``clk`` domain
-except top chain 5, which ends on the 93 ``pclk`` registers of the APB
+except top chain 5, which ends on the 91 ``pclk`` registers of the APB
 slave behind a lockup latch (``sky130_fd_sc_hd__dlxtn_1``), since the APB
 domain has no scan port of its own. The latch is open while ``clk`` is
 low, so a ``pclk`` edge that comes with the ``clk`` edge still takes the
 previous bit. No chain ends on a synchroniser's first stage. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1, in ``capture`` mode ``scan_en`` is 0 and ``test_mode``
 1, and both clocks run at 50 ns. ``test_mode`` opens every clock gate and
-bypasses the reset synchronisers.
+bypasses the reset synchronisers. The sign-off constraints of the
+``capture`` mode leave ``scan_en`` free, with 20 ns of input delay, so that
+its paths to every scan flop and clock gate are timed at the scan period.
 
 10 Sizing
 =========
