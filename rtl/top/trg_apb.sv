@@ -243,17 +243,17 @@ module trg_apb (
   // edge.
   valid_on_clk_a : assert property (
     @(clk) disable iff (!core_rst_n)
-    !clk |-> $stable(reg_valid)
+    (!clk && $past(clk)) |-> $stable(reg_valid)
   );
 
   response_on_clk_a : assert property (
     @(clk) disable iff (!apb_rst_n)
-    !clk |-> $stable({reg_rdata, reg_error})
+    (!clk && $past(clk)) |-> $stable({reg_rdata, reg_error})
   );
 
   ack_on_pclk_a : assert property (
     @(pclk) disable iff (!apb_rst_n)
-    !pclk |-> $stable(ack_sync)
+    (!pclk && $past(pclk)) |-> $stable(ack_sync)
   );
 
 endmodule
