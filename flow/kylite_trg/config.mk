@@ -203,6 +203,9 @@ export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
 export ECO_FINAL_SLEW_MARGIN     ?= 30
 export ECO_FINAL_SETUP_MARGIN    ?= 0.05
 export ECO_FINAL_HOLD_MARGIN     ?= 0.05
+# A scan output with less slack than this loses its repeaters to the
+# repair (scan_tail.tcl)
+export ECO_SCAN_TAIL_MARGIN      ?= 0.3
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 5
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
 # A net that the slew round leaves over the slew limit, or a pin that

@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
 # ======================================================================
 global_route -start_incremental
 
+# Late scan outputs lose their repeaters, for the repair to buffer again
+source [file join [file dirname [info script]] scan_tail.tcl]
+foreach port_name {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} {
+  scan_tail_rebuffer $port_name $::env(ECO_SCAN_TAIL_MARGIN)
+}
+
 port_balance_report "routed"
 
 # The placement estimate comes after each pass and the extracted
