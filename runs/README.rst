@@ -282,4 +282,9 @@ c2          a5c7fdd  PASS, as q14    FAIL:           last ECO of 5904476;       
                                      pins), record   and t30's up to the first
                                                      finish; flat timing 4
                                                      ports over
+c3          547d857  PASS, at        stopped in the  partition from a clean     ``top_route_14``
+            and      db660d1         first ECO's     clone of 547d857; top on
+            0624d0b                  antenna route   the repaired RTL of
+                                     (12             0624d0b; not a clean run
+                                     violations)     of one commit
 ==========  =======  ==============  ==============  =========================  ======================
