@@ -55,19 +55,17 @@ The bench and the crossing check were run on the earlier RTL (commit
 The crossing check read each level's synthesized netlist, linked with
 the partition's abstract, since the check needs a database.
 
-==========================================  ===========================  ===========================
-Check                                       Earlier RTL                  Repaired RTL
-==========================================  ===========================  ===========================
-``resets_core``                             fails: ``response_on_clk_a`` passes
-                                            (read sweep, rst_n with
-                                            both clocks low)
-``resets_apb``                              fails: ``valid_on_clk_a``    passes
-                                            (CTRL sweep, presetn in a
-                                            clk low phase)
-Other ten bench runs                        pass                         pass
-Crossings, ``func``: raw resets into the    9, unlisted                  0
+===========================================  ==============================  ==============
+Check                                        Earlier RTL                     Repaired RTL
+===========================================  ==============================  ==============
+``resets_core`` (rst_n in a read's pclk      fails: ``response_on_clk_a``    passes
+cycles, both clocks low)
+``resets_apb`` (presetn in a CTRL write's    fails: ``valid_on_clk_a``       passes
+clk low phases)
+Other ten bench runs                         pass                            pass
+Crossings in ``func``: raw resets into the   9, unlisted                     0
 other domain's registers
-==========================================  ===========================  ===========================
+===========================================  ==============================  ==============
 
 The earlier netlist's unlisted crossings, as the check printed them:
 
