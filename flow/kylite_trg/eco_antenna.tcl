@@ -18,41 +18,38 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco$::env(ECO_ROUND)_dr
 # ======================================================================
 # Antennas
 # ======================================================================
-
-# Diodes keep one free site on each side and placed cells hold still.
-# A diode against a register's RESET_B left that pin without an access
-# point, which stops the router (DRT-1231, run t18).
-set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
-
+# One diode beside each pin that breaks the rule on the routed wires,
+# then every signal wire is taken up and the top routed again on the
+# guides. repair_antennas judges the global routes: on run c3's first
+# ECO it found 1,109 nets and added 3,835 diodes where the routed wires
+# broke the rule on 611 pins of 598 nets, and the route stalled at 12
+# violations in the SE frame-control copy's corner after three hours.
+# Routing again only the nets with new diodes left 8,500 violations in
+# the copies' corners after six passes, and with every net that has a
+# pin in the congested tiles as well, 14,000 after five (run record
+# top_route_15). The diodes keep one free site on each side, and placed
+# cells hold still: a diode against a register's RESET_B left that pin
+# without an access point, which stops the router (DRT-1231, run t18).
+source [file join [file dirname [info script]] eco_procs.tcl]
+set block [ord::get_db_block]
 set round 0
-set failing [check_antennas]
+set report $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas_0.log
+set failing [check_antennas -report_file $report]
 puts "eco_antenna: $failing nets break the antenna rule after the ECO route"
 while {$failing && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement
-
-  # The incremental route stopped on a register pin without an access
-  # point, on a net that no diode touched (DRT-1231, run t18), so every
-  # signal wire is taken up and the top is routed again on its guides.
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  puts "eco_antenna: wires of $destroyed nets taken up"
+  global_route -start_incremental
+  eco_diodes_beside_pins $report ECO$::env(ECO_ROUND)_$round eco_antenna
+  # The incremental global route gives the nets with new diodes their
+  # guides; the wires are taken up after it, so that it routes no other
+  # net again.
+  global_route -end_incremental
+  puts "eco_antenna: wires of [eco_take_up_wires [$block getNets]] nets taken up"
   puts "eco_antenna: detailed route, round $round"
   detailed_route {*}$route_args
   if {![design_is_routed]} { error "eco_antenna: unrouted nets after round $round" }
-  set failing [check_antennas]
+  set report $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas_$round.log
+  set failing [check_antennas -report_file $report]
   puts "eco_antenna: $failing nets break the antenna rule after round $round"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco$::env(ECO_ROUND)_antennas.log

@@ -311,6 +311,52 @@ proc eco_split_net {net load_iterms name} {
 # that padding, since a diode beside a held cell may have less. Each
 # round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes and
 # the log lines. Returns the nets that break the rule at the end.
+# A diode on the net, placed on the given pin's centre for the
+# legaliser to move beside it. Returns the instance.
+proc eco_diode_at_pin {net pin_name name label} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "$label: no cell for pin $pin_name" }
+  lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
+  [$diode findITerm DIODE] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return $diode
+}
+
+# One diode beside each pin that a check_antennas report names, with
+# one free site on each side, the placed cells held still. Returns the
+# nets with new diodes, by name.
+proc eco_diodes_beside_pins {report prefix label} {
+  set block [ord::get_db_block]
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set added 0
+  set rewired [dict create]
+  foreach entry [antenna_pins $report] {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "$label: no net $net_name from $report" }
+    eco_diode_at_pin $net $pin_name ANTENNA_${prefix}_$added $label
+    incr added
+    dict set rewired $net_name $net
+  }
+  puts "$label: $added diodes beside pins of [dict size $rewired] nets"
+  if {$added} { detailed_placement -max_displacement {200 40} }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
+  global_connect
+  check_placement
+  return $rewired
+}
+
 proc eco_antenna_rounds {failing report prefix rounds tag label} {
   set block [ord::get_db_block]
   set round 0
@@ -323,7 +369,6 @@ proc eco_antenna_rounds {failing report prefix rounds tag label} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set added {}
     set rewired [dict create]
     foreach entry [antenna_pins $report] {
@@ -335,15 +380,7 @@ proc eco_antenna_rounds {failing report prefix rounds tag label} {
         if {[is_diode [$iterm getInst]]} { set has_diode 1 }
       }
       if {!$has_diode} continue
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} { error "$label: no cell for pin $pin_name" }
-      lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
-      set diode [odb::dbInst_create $block $master ANTENNA_ECO${tag}_${round}_[llength $added]]
-      [$diode findITerm DIODE] connect $net
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      lappend added $diode
+      lappend added [eco_diode_at_pin $net $pin_name ANTENNA_ECO${tag}_${round}_[llength $added] $label]
       dict set rewired $net_name $net
     }
     puts "$label: round $round, [llength $added] diodes beside pins of [dict size $rewired] nets that have diodes"
