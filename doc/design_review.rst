@@ -307,6 +307,15 @@ L22    run t32: three nets split in its slew round, and its antenna rounds after
        left 1, 1, 1 and 0 nets; sign-off's ``electrical`` and ``antenna`` pass on t32 and
        t34, and on t29's result the split nets routed with DRC clean (run t29s, run record
        top_route_12)
+V1     ``resets_core`` and ``resets_apb`` fail on the earlier RTL (``response_on_clk_a``,
+       ``valid_on_clk_a``) and pass on the repaired one, as does ``resets_both``; sign-off
+       ``crossings`` finds nine unlisted reset crossings in the earlier synthesized netlist
+       and none in the new one, and passes its 12 items on the top of run c4 (run records
+       top_route_14 and top_route_15)
+V2     open. On run c4's top as finished after the first ECO, ``scan_en`` misses in
+       ``capture`` at ss by 5.46 ns at 376 ``clk`` scan flops, which it reaches through a
+       chain of about 50 placement buffers, and by 39.07 ns at the 91 ``pclk`` registers
+       under the 12.5 ns crossing bound (run record top_route_15)
 =====  ====================================================================================
 
 3 Surviving mutants

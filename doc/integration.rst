@@ -267,7 +267,8 @@ clock gate and bypasses the reset synchronisers.
 ``scan_en`` must settle at its pin no later than 20 ns after a rising edge
 of ``clk``, which leaves 30 ns of the 50 ns scan period. Sign-off's capture
 mode leaves ``scan_en`` free and times it with that input delay from the
-pin to every scan flop and clock gate of both levels. ``test_mode`` is held
+pin to every scan flop and clock gate of both levels. That timing is not
+met yet (design review V2). ``test_mode`` is held
 at 1 in both test modes and timed in neither, so it must be set before the
 first shift and stay stable through the test.
 
@@ -279,14 +280,14 @@ ordered in rows of 30 um from north to south and cut into eight runs.
 Chains 0 to 4 take the first five runs from the north, chain 7 the sixth,
 chain 5 the seventh and chain 6 the southern run. Chain 5 continues
 through the ``pclk`` registers to ``scan_out[5]``, which is constrained
-against ``pclk``. The top segments of run t12 are given in the following
+against ``pclk``. The top segments of run c4 are given in the following
 table.
 
 =================  ====================================================
 Chains             Top segment
 =================  ====================================================
-0 to 4, 6, 7       431 to 437 ``clk`` registers each
-5                  437 ``clk`` registers, ``scan_lockup_pclk``, 93
+0 to 4, 6, 7       446 ``clk`` registers each
+5                  446 ``clk`` registers, ``scan_lockup_pclk``, 91
                    ``pclk`` registers
 =================  ====================================================
 

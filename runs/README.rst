@@ -187,7 +187,17 @@ t32     last ECO     +0.15       0.000       +0.06       --        18035  --    
 t32     sign-off     +0.359      0.000       +0.060      --        0      --           ``top_route_12``
 t34     last ECO     +0.07       0.000       +0.05       --        17117  --           ``top_route_12``
 t34     sign-off     +0.255      0.000       +0.057      --        0      --           ``top_route_12``
+c4      placement    +1.962      0.000       +0.493      --        --     --           ``top_route_15``
+c4      ECO, grt     -1.20       --          -0.25       --        --     --           ``top_route_15``
+c4      detail rte   --          --          --          --        0      --           ``top_route_15``
+c4      first fin.   -1.194      -1.386      -0.243      --        0      --           ``top_route_15``
+c4      last ECO     +0.10       0.000       +0.05       --        24627  --           ``top_route_15``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
+
+Run c4's ECO row gives the first ECO's repair on the global route, its
+first-finish row sign-off's ``func`` figures of the top as finished after
+the first ECO, and its last-ECO row the repair's estimate with the
+violations of the detailed route when it was stopped.
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
 with the top's own registers scanned. Run t9 has the candidate register
@@ -287,4 +297,8 @@ c3          547d857  PASS, at        stopped in the  partition from a clean     
             0624d0b                  antenna route   the repaired RTL of
                                      (12             0624d0b; not a clean run
                                      violations)     of one commit
+c4          73dc1d2  PASS            stopped in the  repaired RTL; the first    ``top_route_15``
+            and                      last ECO's      finish signed off: FAIL
+            98849f0                  route (24,627   on antenna, electrical,
+                                     violations)     slack, clocks, record
 ==========  =======  ==============  ==============  =========================  ======================

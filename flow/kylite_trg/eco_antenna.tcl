@@ -19,17 +19,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco$::env(ECO_ROUND)_dr
 # Antennas
 # ======================================================================
 # One diode beside each pin that breaks the rule on the routed wires,
-# then every signal wire is taken up and the top routed again on the
-# guides. repair_antennas judges the global routes: on run c3's first
-# ECO it found 1,109 nets and added 3,835 diodes where the routed wires
-# broke the rule on 611 pins of 598 nets, and the route stalled at 12
-# violations in the SE frame-control copy's corner after three hours.
-# Routing again only the nets with new diodes left 8,500 violations in
-# the copies' corners after six passes, and with every net that has a
-# pin in the congested tiles as well, 14,000 after five (run record
-# top_route_15). The diodes keep one free site on each side, and placed
-# cells hold still: a diode against a register's RESET_B left that pin
-# without an access point, which stops the router (DRT-1231, run t18).
+# and the whole top routed again. repair_antennas judges the global
+# routes and adds about six times as many diodes, which the frame-control
+# copies' corners then fail to route (run record top_route_15). A diode
+# keeps one free site on each side, since one against a register's
+# RESET_B left that pin without an access point (DRT-1231).
 source [file join [file dirname [info script]] eco_procs.tcl]
 set block [ord::get_db_block]
 set round 0
