@@ -300,17 +300,8 @@ proc eco_split_net {net load_iterms name} {
 }
 
 # ======================================================================
-# Antenna rounds
+# Diodes
 # ======================================================================
-# Rounds of diodes, each routed incrementally, until no net breaks the
-# rule or the rounds run out: the repair adds diodes to nets that have
-# none; a net that already has diodes (which the repair leaves alone,
-# GRT-0243) gets a diode beside each pin that the check names, placed
-# by detailed_placement with every other cell held. Diodes keep one free
-# site on each side where they can; the placement check is made without
-# that padding, since a diode beside a held cell may have less. Each
-# round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes and
-# the log lines. Returns the nets that break the rule at the end.
 # A diode on the net, placed on the given pin's centre for the
 # legaliser to move beside it. Returns the instance.
 proc eco_diode_at_pin {net pin_name name label} {
@@ -357,6 +348,18 @@ proc eco_diodes_beside_pins {report prefix label} {
   return $rewired
 }
 
+# ======================================================================
+# Antenna rounds
+# ======================================================================
+# Rounds of diodes, each routed incrementally, until no net breaks the
+# rule or the rounds run out: the repair adds diodes to nets that have
+# none; a net that already has diodes (which the repair leaves alone,
+# GRT-0243) gets a diode beside each pin that the check names, placed
+# by detailed_placement with every other cell held. Diodes keep one free
+# site on each side where they can; the placement check is made without
+# that padding, since a diode beside a held cell may have less. Each
+# round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes and
+# the log lines. Returns the nets that break the rule at the end.
 proc eco_antenna_rounds {failing report prefix rounds tag label} {
   set block [ord::get_db_block]
   set round 0
