@@ -13,8 +13,8 @@ Kylite-TRG design review
 The plan was read against the requirements with concrete cases worked
 through its budgets, floorplan, clocking and hazards (R1 to R12). A second
 reading of the plan added the cases S1 to S6, and the layout runs of the
-top added L1 to L23. Verification of the RTL and constraints added V1 and
-V2. Each finding, the fix that the specification now
+top added L1 to L23. Verification of the RTL and constraints added V1 to
+V4. Each finding, the fix that the specification now
 carries and the test or run that covers it are given in the following
 table. The bench runs are those
 of the top-level testbench (``+test=NAME``).
@@ -202,9 +202,23 @@ V1     reset         ``presetn`` falling between two ``clk``     Neither reset p
                      acknowledge and the response under the
                      ``pclk`` side's sampling edge
 V2     timing        ``scan_en`` had no setup or hold figure     Sign-off's capture mode leaves ``scan_en``  sign-off ``slack`` of the top,
-                     in any sign-off mode: the flow cut its      free with 20 ns of input delay at the       capture mode
-                     setup, and every sign-off mode held it      50 ns scan period
-                     constant
+                     in any sign-off mode: the flow cut its      free and bounds it as an asynchronous       capture mode
+                     setup, and every sign-off mode held it      input, 12.5 ns from the pin to every
+                     constant                                    load ahead of its capturing edge; the
+                                                                 flow repairs it to the same bound
+V3     reset         ``rst_n`` at its minimum length just        The ``pclk`` side's link synchroniser has   ``resets_core`` and ``resets_both``
+                     before a write's start edge, or both        no reset and follows the core reset         with the start-edge and release
+                     resets with ``presetn`` released first:     through ``presetn``; the ``clk`` side       sweeps
+                     the ``pclk`` side raised a request while    takes a request only after it has seen
+                     the core was in reset and ended it with     the request low since leaving reset
+                     PSLVERR, and the core performed it after
+                     its release
+V4     reset         ``presetn`` a few ``clk`` cycles after a    Address, direction and write data are       ``resets_apb`` with the moved-pins
+                     write's start edge: the transfer            loaded only at the edge that starts a       sweep
+                     registers loaded the master's moved pins    transfer
+                     while the ``clk`` side could still take
+                     the request, and the core wrote a value
+                     that no master issued
 =====  ============  ==========================================  ==========================================  ==================================
 
 2 Results

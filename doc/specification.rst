@@ -573,6 +573,23 @@ asserted, ``pready`` is low and no transfer is accepted, and the core keeps
 running. A transfer that either reset interrupts is performed at most once
 and never after the reset is released.
 
+Both sides of the handshake take the same decision on every transfer in
+the following way. The flag's synchroniser has no reset, so it follows the
+``clk`` domain's reset while ``presetn`` is asserted too, and the slave
+never raises a request after ``presetn`` while the core is in reset. A
+request raised in the two ``pclk`` edges before the flag falls is ended
+with PSLVERR when it falls. The ``clk`` side takes a request only after
+its synchroniser has shown the request low since the ``clk`` domain left
+reset, so a request raised before that release is never performed. The
+address, direction and write data are loaded at the edge that raises the
+request and held until the next transfer starts. After ``presetn`` that is
+at least the reset's minimum length later, when the ``clk`` side can no
+longer take the interrupted request, so a request that it took in the two
+``clk`` edges before it saw the reset is performed with the transfer's own
+values. Every register and state word that a write reaches is cleared by
+``rst_n`` or by the initialisation pass that follows it, so a write that
+the core performed before ``rst_n`` leaves nothing after the release.
+
 Each reset must be asserted for at least 3 cycles of ``pclk`` (120 ns).
 That is one cycle more than the two-flop synchronisers of the slower clock
 need to pass the assertion into both domains.

@@ -144,7 +144,7 @@ reason = "APB reset, asserted at once in the pclk domain and released through it
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.held", "u_apb_reset.held"]
-reason = "each domain's synchronised reset, taken by the other side of the APB handshake through a two-flop synchroniser, which clears that side's handshake registers at its own clock edges"
+reason = "each domain's synchronised reset, taken by the other side of the APB handshake through a two-flop synchroniser of that side's clock; the clk side clears its handshake registers at its own edges while it sees the APB reset, and the pclk side raises no request and ends a waiting transfer with PSLVERR while it sees the core reset, through a synchroniser without reset that follows the core reset while presetn is asserted too"
 
 [[crossing]]
 scheme = "other"
@@ -160,7 +160,7 @@ reason = "four-phase APB request into clk and its acknowledge back into pclk, ea
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.reg_addr", "u_apb.reg_write", "u_apb.reg_wdata"]
-reason = "transfer held in pclk from the request until the acknowledge is seen, and read in clk after the synchronised request"
+reason = "transfer loaded in pclk at the edge that raises the request and held until the next transfer starts, which comes only after the acknowledge has fallen or, after presetn, once the request has been low for the reset's minimum length; read in clk after the synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -62,10 +62,12 @@ module trg_apb (
     end
   end
 
-  // Frozen from the start of a transfer until it has drained, so the
-  // clk side samples stable values
+  // Loaded only at the edge that starts a transfer and raises the request,
+  // and held until the next start. That comes after the acknowledge has
+  // fallen or, after presetn, no sooner than the reset's minimum length
+  // after the request fell, when the clk side can no longer take it.
   always_ff @(posedge pclk) begin
-    if (apb_state == APB_IDLE) begin
+    if (start) begin
       addr_q  <= apb_paddr[11:2];
       write_q <= apb_pwrite;
       wdata_q <= apb_pwdata;
@@ -99,12 +101,12 @@ module trg_apb (
   // every register here sees it at the same pclk edge. link_up stays low
   // for two edges after the clk domain leaves reset, and a request that
   // the core reset lost ends with an error instead of waiting forever.
-  // presetn sets it, since the core keeps running through presetn.
-  trg_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_link_sync (
+  // The synchroniser has no reset: it follows the core reset while
+  // presetn is asserted too, so that no request is raised after presetn
+  // while the core is still in reset.
+  trg_sync u_link_sync (
     .clk      (pclk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (1'b1),
     .async_in (core_rst_n),
     .sync_out (link_up)
   );
@@ -179,13 +181,28 @@ module trg_apb (
   core_state_t core_state;
   logic        req_sync;
   logic        apb_up;
+  logic        armed;
 
-  trg_sync u_req_sync (
+  // The synchroniser leaves reset showing a request, and armed rises only
+  // once it has shown none. A request raised before the core left reset
+  // is one that the pclk side gives up with PSLVERR when its link flag
+  // falls, so the core never takes it.
+  trg_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
     .clk      (clk),
     .rst_n    (core_rst_n),
     .async_in (req),
     .sync_out (req_sync)
   );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed <= 1'b0;
+    end else if (!req_sync) begin
+      armed <= 1'b1;
+    end
+  end
 
   // The APB reset reaches this side only through a synchroniser, so
   // reg_valid changes at clk edges alone and every register that takes
@@ -212,7 +229,7 @@ module trg_apb (
       reg_valid <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
-          if (req_sync && !reg_busy) begin
+          if (req_sync && armed && !reg_busy) begin
             core_state <= CORE_WAIT;
             reg_valid  <= 1'b1;
           end
