@@ -264,13 +264,16 @@ The block has eight scan chains from ``scan_in`` to ``scan_out``. Shift runs
 at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens every
 clock gate and bypasses the reset synchronisers.
 
-``scan_en`` must settle at its pin no later than 20 ns after a rising edge
-of ``clk``, which leaves 30 ns of the 50 ns scan period. Sign-off's capture
-mode leaves ``scan_en`` free and times it with that input delay from the
-pin to every scan flop and clock gate of both levels. That timing is not
-met yet (design review V2). ``test_mode`` is held
-at 1 in both test modes and timed in neither, so it must be set before the
-first shift and stay stable through the test.
+``scan_en`` must change at its pin at least 12.5 ns before the next
+rising edge of ``clk`` or ``pclk`` at the pins, so with both clocks pulsed
+together at the start of the 50 ns scan period it must have settled by
+37.5 ns into the period. Its loads are clocked by both clocks, which are
+unrelated, so sign-off's capture mode leaves ``scan_en`` free and times it
+as an asynchronous input, with a maximum delay of 12.5 ns from the pin to
+every scan flop and clock gate of both levels, ahead of each register's
+capturing edge. That timing is not met yet (design review V2).
+``test_mode`` is held at 1 in both test modes and timed in neither, so it
+must be set before the first shift and stay stable through the test.
 
 Each chain passes through two partition chains and then a segment of the
 top's own registers, as section 9.3 of the specification gives. After

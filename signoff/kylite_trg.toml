@@ -45,9 +45,13 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift", "capture"]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
@@ -145,6 +149,12 @@ reason = "APB reset, asserted at once in the pclk domain and released through it
 scheme = "synchroniser"
 from   = ["u_core_reset.held", "u_apb_reset.held"]
 reason = "each domain's synchronised reset, taken by the other side of the APB handshake through a two-flop synchroniser of that side's clock; the clk side clears its handshake registers at its own edges while it sees the APB reset, and the pclk side raises no request and ends a waiting transfer with PSLVERR while it sees the core reset, through a synchroniser without reset that follows the core reset while presetn is asserted too"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["capture"]
+reason = "scan enable, switched by the tester between shift and capture with no clock pulse within one core period of the change; its maximum delay bounds it to every load"
 
 [[crossing]]
 scheme = "other"

@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 0.375 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # The tester holds test mode high. Scan enable is left free, so that its
-# paths to every scan flop and clock gate of both levels are timed at the
-# scan period, and the capture paths with it.
+# paths to every scan flop and clock gate of both levels are timed, and
+# the capture paths with it.
 set_case_analysis 1 [get_ports test_mode]
 
 # ======================================================================
@@ -62,9 +62,9 @@ set_input_delay  {*}$pclk_outside -min 0.0  [get_ports {apb_paddr* apb_psel apb_
 set_output_delay {*}$pclk_outside -max 16.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -min 0.0  [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports. Scan enable settles at most 20 ns after a clock edge.
-set_input_delay  {*}$clk_outside -max 20.0 [get_ports {scan_in* scan_en}]
-set_input_delay  {*}$clk_outside -min 0.0  [get_ports {scan_in* scan_en}]
+# Scan ports
+set_input_delay  {*}$clk_outside -max 20.0 [get_ports scan_in*]
+set_input_delay  {*}$clk_outside -min 0.0  [get_ports scan_in*]
 set_output_delay {*}$clk_outside -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 
@@ -82,6 +82,19 @@ set_input_delay 0.0 -clock clk  [get_ports rst_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ======================================================================
+# Scan enable
+# ======================================================================
+# The tester switches scan enable between shift and capture with no
+# clock pulse near the change, and its loads are clocked by clk and by
+# pclk, which are unrelated. It is timed as an asynchronous input: it
+# must settle at every scan flop and clock gate of both levels within
+# one core period of changing at its pin, ahead of the next capturing
+# edge at that register. The input delay starts the timer at the pin and
+# has no minimum, since scan enable holds still across every pulse.
+set_input_delay 0.0 -max -clock clk [get_ports scan_en]
+set_max_delay 12.5 -from [get_ports scan_en] -to [get_clocks {clk pclk}]
 
 # ======================================================================
 # clk and pclk crossing

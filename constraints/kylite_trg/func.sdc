@@ -74,15 +74,16 @@ set_output_delay {*}$pclk_outside -min 0.0  [get_ports {apb_prdata* apb_pready a
 set_input_delay  {*}$clk_outside -max 5.0 [get_ports scan_in*]
 set_input_delay  {*}$clk_outside -min 0.0 [get_ports scan_in*]
 if {[info exists ::env(TOP_IN_FLOW)]} {
-  set_input_delay {*}$clk_outside -max 5.0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+  # Flow only: test_mode is static during test and held in every sign-off
+  # mode, so its setup is timed nowhere. Its hold paths stay in for repair.
+  set_input_delay {*}$clk_outside -max 5.0 [get_ports test_mode]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports test_mode]
 
-  # Flow only: the enables fan out over the whole die and need not settle
-  # within a core period. Sign-off's capture mode times scan_en at the
-  # 50 ns scan period. test_mode is static during test and held in every
-  # sign-off mode, so its setup is timed nowhere. Hold paths of both stay
-  # in, so that repair sees them.
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  # Scan enable gets the bound of sign-off's capture mode, so that repair
+  # builds a tree for it
+  set_input_delay 0.0 -max -clock clk [get_ports scan_en]
+  set_max_delay 12.5 -from [get_ports scan_en] -to [get_clocks {clk pclk}]
 }
 set_output_delay {*}$clk_outside -max 5.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7]}]
