@@ -126,6 +126,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 export TOP_CLOCK_REACH = 0
 export TOP_CLOCK_STEP  = 450
 
+# A clock gate drives its registers directly where the builder's tree
+# below it holds no more than this many (gate_leaves.tcl)
+export TOP_GATE_LEAVES = 24
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -123,6 +123,13 @@ if {$::env(TOP_CLOCK_REACH) > 0} {
 }
 
 # ======================================================================
+# Small gated trees
+# ======================================================================
+source [file join [file dirname [info script]] gate_leaves.tcl]
+collapse_gate_trees $::env(TOP_GATE_LEAVES)
+global_connect
+
+# ======================================================================
 # Balance
 # ======================================================================
 # The builder gives the clock gates a tree of their own, shallower than
