@@ -1156,6 +1156,59 @@ module kylite_trg_tb;
     end
   endtask
 
+  // rst_n at its minimum length in each quarter of the two pclk cycles
+  // before and the two after the edge that starts a write, the third
+  // after its setup edge. Before that edge no request exists yet, so
+  // PSLVERR is required. rst_n clears both registers, so the written value
+  // after the initialisation pass means a write performed after release.
+  task automatic core_reset_start_sweep(input logic [11:0] addr, input logic [31:0] value,
+                                        input logic [31:0] reset_value, input logic [11:0] other,
+                                        input logic [31:0] other_reset, input int shift);
+    logic [31:0] rdata;
+    bit slverr, done;
+    int setups;
+    int earlier_errors;
+    int refused;
+    int failed;
+    real delay;
+    string what;
+
+    refused = 0;
+    failed  = 0;
+    for (int quarter = -8; quarter <= 8; quarter++) begin
+      delay = real'(12 + quarter) * PCLK_PERIOD / 4.0 + 0.63;
+      what  = $sformatf("write of %h to %h with rst_n at quarter %0d from its start edge", value, addr, quarter);
+      earlier_errors = errors;
+      poll_status(STATUS_INIT_DONE, "init_done");
+
+      // Same clk phase at the start edge in every step
+      align_setup();
+      pclk_cycles(shift);
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b1, addr, value, rdata, slverr, done);
+        begin
+          wait (apb_setups != setups);
+          #(delay - DRIVE_DELAY);
+          pulse_core_reset(RESET_MIN_NS);
+        end
+      join
+      check_reset_response(what, 1'b0, '0, rdata, slverr, done, quarter < 0);
+      if (done && slverr)
+        refused++;
+
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_read_check(addr, reset_value, {what, ", after init"});
+      apb_read_check(other, other_reset, {what, ", other register after init"});
+      clk_cycles(64);
+      apb_read_check(addr, reset_value, {what, ", 64 cycles later"});
+      if (errors != earlier_errors)
+        failed++;
+    end
+    $display("rst_n sweep over the start of a write to %h: 17 steps, %0d with PSLVERR, %0d failed",
+             addr, refused, failed);
+  endtask
+
   // Reset values of the register map after rst_n
   task automatic check_reset_values();
     poll_status(STATUS_INIT_DONE, "init_done");
@@ -1186,6 +1239,9 @@ module kylite_trg_tb;
     core_reset_sweep(1'b1);
     core_reset_sweep(1'b0);
     core_reset_acknowledge_sweep();
+    core_reset_start_sweep(ADDR_PMT_CFG + 12'h030, 32'h0000_7A15, PMT_CFG_RESET, ADDR_PMT_CFG + 12'h034,
+                           PMT_CFG_RESET, 0);
+    core_reset_start_sweep(ADDR_CTRL, 32'd3, 32'd0, ADDR_GLOBAL, GLOBAL_RESET, 2);
     restart_core();
     check_reset_values();
   endtask
@@ -1429,6 +1485,89 @@ module kylite_trg_tb;
     trig_mode = MODE_QUIET;
   endtask
 
+  // presetn at its minimum length in each clk cycle after the edge at
+  // which the slave starts a write, at five phases of clk. The master is
+  // reset too and moves its address, direction and data to another
+  // register at the assertion, with psel low, so a copy of the pins taken
+  // after that edge would write the other register.
+  task automatic apb_reset_start_sweep(input logic [11:0] addr, input logic [11:0] other);
+    logic [31:0] rdata;
+    logic [31:0] held_value;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [31:0] moved;
+    logic [31:0] first;
+    bit slverr, done;
+    bit completed;
+    int setups;
+    int step;
+    int earlier_errors;
+    int performed;
+    int failed;
+    string what;
+
+    apb_write(ADDR_CTRL, 32'h0);
+    poll_status(STATUS_IDLE, "idle");
+    step      = 0;
+    performed = 0;
+    failed    = 0;
+    for (int shift = 0; shift < 5; shift++) begin
+      for (int cycle = 0; cycle <= 10; cycle++) begin
+        held_value  = 32'h0000_1100 + step;
+        value       = 32'h0000_6600 + step;
+        other_value = 32'h0000_3300 + step;
+        moved       = 32'h0000_BF8E ^ step;
+        what = $sformatf("write of %h to %h with presetn in clk cycle %0d after its start edge, phase %0d",
+                         value, addr, cycle, shift);
+        earlier_errors = errors;
+        apb_write(addr, held_value);
+        apb_write(other, other_value);
+
+        align_setup();
+        pclk_cycles(shift);
+        setups = apb_setups;
+        fork
+          apb_transfer(1'b1, addr, value, rdata, slverr, done);
+          begin
+            wait (apb_setups != setups);
+            pclk_cycles(3);
+            clk_cycles(cycle);
+            #(1.13);
+            assert_apb_reset();
+            apb_paddr  = other;
+            apb_pwrite = 1'b1;
+            apb_pwdata = moved;
+            #(RESET_MIN_NS);
+            release_apb_reset();
+          end
+        join
+        completed = done;
+        if (done && slverr)
+          fail({what, ": PSLVERR"});
+
+        // First transfer after the release
+        apb_transfer(1'b0, addr, '0, first, slverr, done);
+        if (!done || slverr)
+          fail($sformatf("%s: first read after presetn ended %s", what, choose(done, "with PSLVERR", "without a response")));
+        else if (first !== held_value && first !== value)
+          fail($sformatf("%s: reads %h, expected %h or %h", what, first, held_value, value));
+        else if (completed && first !== value)
+          fail($sformatf("%s: completed before presetn, but reads %h", what, first));
+        if (first === value)
+          performed++;
+        apb_read_check(other, other_value, {what, ", other register"});
+        clk_cycles(64);
+        apb_read_check(addr, first, {what, ", 64 cycles later"});
+        apb_read_check(other, other_value, {what, ", other register 64 cycles later"});
+        if (errors != earlier_errors)
+          failed++;
+        step++;
+      end
+    end
+    $display("presetn sweep over the start of a write to %h: %0d steps, %0d performed, %0d failed",
+             addr, step, performed, failed);
+  endtask
+
   task automatic test_resets_apb();
     int read_length, write_length, state_length, step;
     power_on();
@@ -1447,6 +1586,7 @@ module kylite_trg_tb;
     wait (!replay_running);
     apb_reset_state_sweep(state_length);
     apb_reset_accept_sweep();
+    apb_reset_start_sweep(ADDR_PMT_CFG + 12'h020, ADDR_PMT_CFG + 12'h074);
   endtask
 
   // ----------------------------------------------------------------
@@ -1553,6 +1693,68 @@ module kylite_trg_tb;
     drive_idle();
   endtask
 
+  // Both resets at their minimum length, presetn released up to 6 pclk
+  // cycles before rst_n, and a write to a PMT_CFG word in the first pclk
+  // cycle after presetn. The write must end with PSLVERR if rst_n is still
+  // asserted at the edge that starts it, and must not be performed if it
+  // ends with PSLVERR.
+  task automatic both_resets_release_sweep(input logic [11:0] addr, input logic [11:0] other);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit slverr, done;
+    bit required;
+    int earlier_errors;
+    int refused;
+    int failed;
+    real lead;
+    realtime release_time;
+    string what;
+
+    refused = 0;
+    failed  = 0;
+    for (int step = 0; step <= 24; step++) begin
+      lead  = real'(step) * PCLK_PERIOD / 4.0;
+      value = 32'h0000_6100 + step;
+      what  = $sformatf("write of %h to %h with presetn released %0.1f ns before rst_n", value, addr, lead);
+      earlier_errors = errors;
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_write(addr, 32'h0000_1E00 + step);
+      apb_write(other, 32'h0000_2D00 + step);
+
+      @(posedge pclk);
+      #(3.37);
+      assert_core_reset();
+      assert_apb_reset();
+      #(RESET_MIN_NS);
+      release_apb_reset();
+      release_time = $realtime;
+      fork
+        apb_transfer(1'b1, addr, value, rdata, slverr, done);
+        begin
+          #(lead);
+          release_core_reset();
+        end
+      join
+      required = release_time + lead > apb_setup_time + 3.0 * PCLK_PERIOD;
+      check_reset_response(what, 1'b0, '0, rdata, slverr, done, required);
+      if (done && slverr)
+        refused++;
+
+      // Reset values unless the write completed
+      expected = (done && !slverr) ? value : PMT_CFG_RESET;
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_read_check(addr, expected, {what, ", after init"});
+      apb_read_check(other, PMT_CFG_RESET, {what, ", other register after init"});
+      clk_cycles(64);
+      apb_read_check(addr, expected, {what, ", 64 cycles later"});
+      if (errors != earlier_errors)
+        failed++;
+    end
+    $display("presetn release sweep before rst_n with a write to %h: 25 steps, %0d with PSLVERR, %0d failed",
+             addr, refused, failed);
+  endtask
+
   task automatic test_resets_both();
     power_on();
     setup_case();
@@ -1562,6 +1764,7 @@ module kylite_trg_tb;
       setup_case();
       replay_case();
     end
+    both_resets_release_sweep(ADDR_PMT_CFG + 12'h074, ADDR_PMT_CFG + 12'h070);
   endtask
 
   // ----------------------------------------------------------------
