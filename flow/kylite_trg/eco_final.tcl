@@ -16,9 +16,10 @@
 # - slew, capacitance, setup and hold are repaired on the extracted
 #   parasitics; the nets that the repair makes are estimated from the
 #   placement;
-# - only new and resized cells are legalised, and only the nets whose
-#   pins changed or moved lose their wires. An incremental global route
-#   gives them guides, and the detailed route routes them alone;
+# - only new and resized cells are legalised, and the nets whose pins
+#   changed or moved lose their wires. An incremental global route gives
+#   them guides, and then every signal wire is taken up and the whole top
+#   is routed again on its guides;
 # eco_final_antenna.tcl then adds the antenna diodes and the filler
 # cells.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -153,6 +154,12 @@ foreach net [$block getNets] {
 set destroyed [eco_take_up_wires $changed]
 puts "eco_final: [llength $changed] changed nets, wires of $destroyed taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+
+# The changed nets alone do not route in this top: on run c5 their route
+# stood at 45,363 violations after its first pass and at 28,461 after its
+# fifth, as on run c4, while the first ECO's antenna stage routed the
+# whole top in 25 minutes. The whole top is routed again here too.
+puts "eco_final: wires of [eco_take_up_wires [$block getNets]] nets taken up; the top is routed again"
 write_db $::env(RESULTS_DIR)/5_4_eco_final.odb
 
 source $::env(PRE_DETAIL_ROUTE_TCL)
