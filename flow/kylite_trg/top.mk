@@ -351,6 +351,15 @@ eco-top-final-slew:
 	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
+# The last ECO's result filled without the slew round, where the round
+# is not run (eco_final_fill.tcl gives the reason)
+.PHONY: eco-top-final-fill
+eco-top-final-fill:
+	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb
+	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_fill.tcl RUN_LOG_NAME_STEM=5_6_eco_final_fill
+	test -s $(TOP_BUILD)/results/5_3_fillcell.odb
+	$(TOP_ORFS) do-5_route do-5_route.sdc
+
 # ======================================================================
 # Sign-off
 # ======================================================================
