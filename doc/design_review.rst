@@ -326,10 +326,21 @@ V1     ``resets_core`` and ``resets_apb`` fail on the earlier RTL (``response_on
        ``crossings`` finds nine unlisted reset crossings in the earlier synthesized netlist
        and none in the new one, and passes its 12 items on the top of run c4 (run records
        top_route_14 and top_route_15)
-V2     open. On run c4's top as finished after the first ECO, ``scan_en`` misses in
-       ``capture`` at ss by 5.46 ns at 376 ``clk`` scan flops, which it reaches through a
-       chain of about 50 placement buffers, and by 39.07 ns at the 91 ``pclk`` registers
-       under the 12.5 ns crossing bound (run record top_route_15)
+V2     ``capture`` of run c5 meets setup at ss on every path; the worst ``scan_en`` path
+       in sign-off's report, to a partition pin, meets its 12.5 ns bound by 10.42 ns, and
+       after the tree stage the ``pclk`` registers met it by 7.77 ns; on run c4, with
+       the 20 ns input delay and the flow's setup false path, ``scan_en`` missed by
+       5.46 ns at the ``clk`` scan flops and by 39.07 ns at the ``pclk`` registers (run
+       records top_route_15 and top_route_16)
+V3     ``resets_core`` and ``resets_both`` fail on the earlier RTL (the ``rst_n`` sweep at
+       quarter -8 before the start edge for PMT_CFG[12] and CTRL, the release sweep at
+       leads of 140 to 190 ns) and pass on the present one. At the bench's 40 ns ``pclk``
+       the earlier RTL fails at one quarter point only, and a second performance of a
+       write of the same value would not show. Sign-off ``crossings`` does not judge
+       reset-domain crossings, so it passes on both RTLs (13 items on run c5)
+V4     ``resets_apb`` fails on the earlier RTL in ``clk`` cycles 1 to 3 after the start
+       edge at four of its five phases (12 of 55 steps) and passes on the present one;
+       ``crossings`` passes on both, as in V3
 =====  ====================================================================================
 
 3 Surviving mutants

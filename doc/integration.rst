@@ -271,7 +271,9 @@ together at the start of the 50 ns scan period it must have settled by
 unrelated, so sign-off's capture mode leaves ``scan_en`` free and times it
 as an asynchronous input, with a maximum delay of 12.5 ns from the pin to
 every scan flop and clock gate of both levels, ahead of each register's
-capturing edge. That timing is not met yet (design review V2).
+capturing edge. On run c5 capture meets setup at ss everywhere, and
+the worst ``scan_en`` path that sign-off reports, to a partition's pin,
+meets its bound by 10.42 ns.
 ``test_mode`` is held at 1 in both test modes and timed in neither, so it
 must be set before the first shift and stay stable through the test.
 

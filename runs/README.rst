@@ -192,12 +192,22 @@ c4      ECO, grt     -1.20       --          -0.25       --        --     --    
 c4      detail rte   --          --          --          --        0      --           ``top_route_15``
 c4      first fin.   -1.194      -1.386      -0.243      --        0      --           ``top_route_15``
 c4      last ECO     +0.10       0.000       +0.05       --        24627  --           ``top_route_15``
+c5      placement    +2.008      0.000       +0.506      --        --     --           ``top_route_16``
+c5      ECO, grt     -0.91       --          +0.15       --        --     --           ``top_route_16``
+c5      detail rte   --          --          --          --        4      --           ``top_route_16``
+c5      last ECO     -1.32       -21.28      +0.05       --        2      --           ``top_route_16``
+c5      sign-off     -1.221      -17.17      -0.003      --        0      --           ``top_route_16``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Run c4's ECO row gives the first ECO's repair on the global route, its
 first-finish row sign-off's ``func`` figures of the top as finished after
 the first ECO, and its last-ECO row the repair's estimate with the
 violations of the detailed route when it was stopped.
+Run c5's rows are read the same way. Its detail-route row gives the
+first ECO's antenna stage, which ended with 4 violations, its last-ECO
+row the repair's figures on sign-off's parasitics with the violations
+left by the full route, and its sign-off row the DRC deck's count, with
+``routing`` and ``lvs`` failing on that route's two shorts.
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
 with the top's own registers scanned. Run t9 has the candidate register
@@ -301,4 +311,10 @@ c4          73dc1d2  PASS            stopped in the  repaired RTL; the first    
             and                      last ECO's      finish signed off: FAIL
             98849f0                  route (24,627   on antenna, electrical,
                                      violations)     slack, clocks, record
+c5          28a315f  PASS, as c4     FAIL: routing,  top only, on c4's          ``top_route_16``
+            and      (inputs         lvs; open:      partition; last ECO's
+            41f5256  unchanged)      antenna,        antenna rounds and slew
+                                     electrical,     round not run
+                                     slack, clocks,
+                                     record
 ==========  =======  ==============  ==============  =========================  ======================
