@@ -544,9 +544,9 @@ module kylite_trg
   // Merge and trigger output
   // ----------------------------------------------------------------
   logic        snap_hold;
-  logic        snap_east;
-  logic        snap_sum;
-  logic [2:0]  snap_entry;
+  logic [1:0]      snap_east;
+  logic [1:0]      snap_sum;
+  logic [1:0][2:0] snap_entry;
   logic [31:0] snap_north_data;
   logic [31:0] snap_south_data;
   logic [31:0] frame_count;
@@ -592,9 +592,9 @@ module kylite_trg
     .sum_hits   (north_hits),
     .sum_track  (north_track),
     .snap_hold  (snap_hold),
-    .snap_east  (snap_east),
-    .snap_sum   (snap_sum),
-    .snap_entry (snap_entry),
+    .snap_east  (snap_east[0]),
+    .snap_sum   (snap_sum[0]),
+    .snap_entry (snap_entry[0]),
     .snap_data  (snap_north_data)
   );
 
@@ -621,9 +621,9 @@ module kylite_trg
     .sum_hits   (south_hits),
     .sum_track  (south_track),
     .snap_hold  (snap_hold),
-    .snap_east  (snap_east),
-    .snap_sum   (snap_sum),
-    .snap_entry (snap_entry),
+    .snap_east  (snap_east[1]),
+    .snap_sum   (snap_sum[1]),
+    .snap_entry (snap_entry[1]),
     .snap_data  (snap_south_data)
   );
 

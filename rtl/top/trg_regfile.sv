@@ -55,10 +55,11 @@ module trg_regfile
   input  logic              state_rd_valid,
   input  logic [63:0]       state_rd_data,
 
-  // Snapshots
-  output logic              snap_east,
-  output logic              snap_sum,
-  output logic [2:0]        snap_entry,
+  // Snapshot read indices, one copy for each merge pair (north 0,
+  // south 1)
+  output logic [1:0]        snap_east,
+  output logic [1:0]        snap_sum,
+  output logic [1:0][2:0]   snap_entry,
   input  logic [31:0]       snap_north_data,
   input  logic [31:0]       snap_south_data
 );
@@ -382,16 +383,31 @@ module trg_regfile
   // Read indices, loaded on every access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_east  <= 1'b0;
-      snap_sum   <= 1'b0;
-      snap_entry <= '0;
-      pmt_read   <= '0;
+      pmt_read <= '0;
     end else if (accept) begin
-      snap_east  <= snap_quadrant[0];
-      snap_sum   <= snap_offset[3];
-      snap_entry <= snap_offset[2:0];
       for (int pmt = 0; pmt < PMT_COUNT; pmt++) begin
         pmt_read[pmt] <= is_pmt && !reg_write && (pmt_index == 6'(pmt));
+      end
+    end
+  end
+
+  // The snapshot indices have one register copy for each merge pair, so
+  // that each pair decodes its own copy beside its read registers. The
+  // pairs stand at the north and south edges of the partition cluster;
+  // with one copy, synthesis shares its decode between them, and the
+  // south pair's selects crossed the die and back (run record
+  // top_route_17).
+  for (genvar pair = 0; pair < 2; pair++) begin : g_snap_index
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snap_east[pair]  <= 1'b0;
+        snap_sum[pair]   <= 1'b0;
+        snap_entry[pair] <= '0;
+      end else if (accept) begin
+        snap_east[pair]  <= snap_quadrant[0];
+        snap_sum[pair]   <= snap_offset[3];
+        snap_entry[pair] <= snap_offset[2:0];
       end
     end
   end
