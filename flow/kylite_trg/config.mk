@@ -126,9 +126,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 export TOP_CLOCK_REACH = 0
 export TOP_CLOCK_STEP  = 450
 
-# A clock gate drives its registers directly where the builder's tree
-# below it holds no more than this many (gate_leaves.tcl)
-export TOP_GATE_LEAVES = 24
+# A clock gate drives its registers through one buffer in place of the
+# builder's tree where that tree holds no more than this many registers
+# (gate_leaves.tcl)
+export TOP_GATE_LEAVES    = 24
+export TOP_GATE_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
 
 # ======================================================================
 # Routing

@@ -126,7 +126,7 @@ if {$::env(TOP_CLOCK_REACH) > 0} {
 # Small gated trees
 # ======================================================================
 source [file join [file dirname [info script]] gate_leaves.tcl]
-collapse_gate_trees $::env(TOP_GATE_LEAVES)
+collapse_gate_trees $::env(TOP_GATE_LEAVES) $::env(TOP_GATE_LEAF_CELL)
 global_connect
 
 # ======================================================================

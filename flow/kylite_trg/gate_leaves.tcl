@@ -8,8 +8,11 @@
 # raised the cell fill of the south-east bank's 50 um tile from 66% to
 # 84% at the tree stage, where every later route stalled. A gate drives
 # its registers directly where the tree below it holds no more than
-# TOP_GATE_LEAVES registers. The balance that follows puts the delay
-# that the tree gave back ahead of the gate.
+# TOP_GATE_LEAVES registers, through one TOP_GATE_LEAF_CELL at their
+# centre. Driven by the gate itself, on one net spread over up to 210
+# um, their clock pins came to 184 ps of slew at tt against the limit of
+# 150 ps (run c5, run record top_route_16). The balance that follows
+# puts the delay that the tree gave back ahead of the gate.
 proc gate_subtree {net} {
   set buffers {}
   set sinks {}
@@ -36,7 +39,7 @@ proc gate_subtree {net} {
   return [list $buffers $sinks]
 }
 
-proc collapse_gate_trees {limit} {
+proc collapse_gate_trees {limit cell} {
   set block [ord::get_db_block]
   set collapsed 0
   set removed 0
@@ -51,9 +54,16 @@ proc collapse_gate_trees {limit} {
         error "gate_leaves: [$gate getName] tree reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $gclk
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     foreach inst $buffers {
       set nets {}
@@ -67,7 +77,13 @@ proc collapse_gate_trees {limit} {
       }
       incr removed
     }
+    set dbu [$block getDbUnitsPerMicron]
+    set name clk_pmt_leaf_$collapsed
+    insert_buffer -net [$gclk getName] -load_pins $pins -buffer_cell $cell \
+      -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}]]
+    [$block findNet ${name}_net] setSigType CLOCK
     incr collapsed
   }
-  puts "gate_leaves: $collapsed gated trees of up to $limit registers taken down, $removed buffers removed"
+  puts "gate_leaves: $collapsed gated trees of up to $limit registers taken down to one $cell each, $removed buffers removed"
 }
