@@ -265,8 +265,9 @@ at 20 MHz with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens every
 clock gate and bypasses the reset synchronisers.
 
 ``scan_en`` must change at its pin at least 12.5 ns before the next
-rising edge of ``clk`` or ``pclk`` at the pins, so with both clocks pulsed
-together at the start of the 50 ns scan period it must have settled by
+rising edge of ``clk`` or ``pclk`` at the pins, and no earlier than 12.5 ns
+after a rising edge of either clock, so with both clocks pulsed together
+at the start of the 50 ns scan period it must change between 12.5 ns and
 37.5 ns into the period. Its loads are clocked by both clocks, which are
 unrelated, so sign-off's capture mode leaves ``scan_en`` free and times it
 as an asynchronous input, with a maximum delay of 12.5 ns from the pin to

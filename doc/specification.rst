@@ -567,8 +567,10 @@ PSLVERR and read data zero. The ``pclk`` side's link flag rises at the
 second ``pclk`` edge after the ``clk`` domain leaves reset, which is two
 ``clk`` edges after ``rst_n`` is released. A transfer that the slave starts
 while the flag is low issues no request and ends with PSLVERR two edges
-later, so transfers that the master completes up to 6 ``pclk`` edges after
-``rst_n`` is released may still end with PSLVERR. While ``presetn`` is
+later, so transfers that the master completes up to 5 ``pclk`` edges after
+the second ``clk`` edge that follows the release of ``rst_n`` may still end
+with PSLVERR, which is 6 ``pclk`` edges after the release at the rated
+clocks. While ``presetn`` is
 asserted, ``pready`` is low and no transfer is accepted, and the core keeps
 running. A transfer that either reset interrupts is performed at most once
 and never after the reset is released.
@@ -714,8 +716,9 @@ previous bit. No chain ends on a synchroniser's first stage. In ``shift`` mode `
 ``test_mode`` are 1, in ``capture`` mode ``scan_en`` is 0 and ``test_mode``
 1, and both clocks run at 50 ns. ``test_mode`` opens every clock gate and
 bypasses the reset synchronisers. The sign-off constraints of the
-``capture`` mode leave ``scan_en`` free, with 20 ns of input delay, so that
-its paths to every scan flop and clock gate are timed at the scan period.
+``capture`` mode time ``scan_en`` as an asynchronous input, with a
+maximum delay of 12.5 ns from its pin to every ``clk`` and ``pclk``
+register (integration notes, section 7).
 
 10 Sizing
 =========
