@@ -221,6 +221,9 @@ export ECO_SPLIT_CELL            ?= sky130_fd_sc_hd__buf_8
 # Stops on a pin without access point before an ECO's detailed route
 # takes up every wire (eco_procs.tcl)
 export ECO_ROUTE_STOPS           ?= 8
+# Times the last ECO routes again the nets that its router's final
+# report names (eco_route_cleanup in eco_procs.tcl)
+export ECO_ROUTE_CLEANUP_TRIES   ?= 2
 # Its clock-gate balance (gate_balance.tcl) puts ECO_GATE_DELAY_CELL and
 # ECO_GATE_FINE_CELL ahead of early gates, or takes the tree stage's out
 # ahead of late ones, on a gate more than ECO_GATE_TOLERANCE ns off that

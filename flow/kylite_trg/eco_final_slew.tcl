@@ -153,6 +153,8 @@ if {[llength $changed]} {
   set failing [eco_antenna_rounds $failing $::env(REPORTS_DIR)/eco_final_antennas_slew.log \
     eco_final_antennas_slew $::env(ECO_FINAL_ANTENNA_ROUNDS) _S eco_final_slew]
   puts "eco_final_slew: $failing nets break the antenna rule at the end"
+  set left [eco_route_cleanup $::env(REPORTS_DIR)/5_5_eco_final_slew_drc.rpt $::env(ECO_ROUTE_CLEANUP_TRIES) eco_final_slew]
+  puts "eco_final_slew: $left detailed-route violations left"
 }
 write_db $::env(RESULTS_DIR)/5_5_eco_final_slew.odb
 

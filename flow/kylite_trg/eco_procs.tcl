@@ -352,57 +352,79 @@ proc eco_diodes_beside_pins {report prefix label} {
 # Antenna rounds
 # ======================================================================
 # Rounds of diodes, each routed incrementally, until no net breaks the
-# rule or the rounds run out: the repair adds diodes to nets that have
-# none; a net that already has diodes (which the repair leaves alone,
-# GRT-0243) gets a diode beside each pin that the check names, placed
-# by detailed_placement with every other cell held. Diodes keep one free
-# site on each side where they can; the placement check is made without
-# that padding, since a diode beside a held cell may have less. Each
-# round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes and
-# the log lines. Returns the nets that break the rule at the end.
+# rule or the rounds run out: each pin that the check names gets a diode
+# beside it, placed by detailed_placement with every other cell held
+# (eco_diodes_beside_pins), the incremental global route gives the nets
+# with new diodes their guides, and only those nets lose their wires.
+# On run c5's last-ECO route, 357 such diodes on 340 nets routed from
+# 4,556 violations after the first pass to 75 after the fifth (run
+# record top_route_17), where repair_antennas, which judges the global
+# routes, put in 3,212 diodes and stood at 684 after the ninth. Each
+# round's report is REPORTS_DIR/PREFIX_N.log; TAG names the diodes.
+# Returns the nets that break the rule at the end.
 proc eco_antenna_rounds {failing report prefix rounds tag label} {
   set block [ord::get_db_block]
   set round 0
   while {$failing && $round < $rounds} {
     incr round
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    set added {}
-    set rewired [dict create]
-    foreach entry [antenna_pins $report] {
-      lassign $entry net_name pin_name
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} { error "$label: no net $net_name from $report" }
-      set has_diode 0
-      foreach iterm [$net getITerms] {
-        if {[is_diode [$iterm getInst]]} { set has_diode 1 }
-      }
-      if {!$has_diode} continue
-      lappend added [eco_diode_at_pin $net $pin_name ANTENNA_ECO${tag}_${round}_[llength $added] $label]
-      dict set rewired $net_name $net
-    }
-    puts "$label: round $round, [llength $added] diodes beside pins of [dict size $rewired] nets that have diodes"
-    if {[llength $added]} {
-      detailed_placement -max_displacement {200 40}
-      foreach diode $added { $diode setPlacementStatus LOCKED }
-      lappend locked {*}$added
-      global_connect
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 0 -right 0
-    check_placement
-
-    puts "$label: wires of [eco_take_up_wires [dict values $rewired]] nets with new diodes beside pins taken up"
+    global_route -start_incremental
+    set rewired [eco_diodes_beside_pins $report ECO${tag}_$round $label]
+    global_route -end_incremental
+    puts "$label: round $round, wires of [eco_take_up_wires [dict values $rewired]] nets with new diodes taken up"
     eco_detailed_route "antenna round $round" $::env(ECO_FINAL_LOG)
     set report $::env(REPORTS_DIR)/${prefix}_$round.log
     set failing [check_antennas -report_file $report]
     puts "$label: $failing nets break the antenna rule after round $round"
   }
   return $failing
+}
+
+# ======================================================================
+# Route clean-up
+# ======================================================================
+# A detailed route can end with a few violations that its last passes
+# did not clear: run c5's whole-top route ended with two met2 shorts of
+# one repeater net, routed through the NW partition's edge from the
+# channel beside it. Each net that the router's final report names
+# loses its wire and is routed again, up to TRIES times. Returns the
+# violations left.
+proc eco_route_violations {report} {
+  if {![file exists $report]} { error "eco: no detailed-route report $report" }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all {violation type:} $text]
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
+  return [list $count [dict keys $nets]]
+}
+
+proc eco_route_cleanup {report tries label} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    lassign [eco_route_violations $report] count names
+    puts "$label: $count detailed-route violations on [llength $names] nets"
+    if {$count == 0 || $try > $tries} { return $count }
+    set nets {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "$label: no net $name from $report" }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    }
+    if {![llength $nets]} { return $count }
+    # Each net is made new to the incremental global route, by its
+    # driver's pin taken off and put back, so that it gets new guides
+    global_route -start_incremental
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental
+    puts "$label: wires of [eco_take_up_wires $nets] nets in violations taken up"
+    eco_detailed_route "clean-up $try" $::env(ECO_FINAL_LOG)
+  }
 }
