@@ -130,9 +130,26 @@ proc relocate_gate_tree {root_name} {
 # snapshot gate in the north band and a south configuration gate in the
 # south strip, 1.5 mm apart, and their registers came 0.9 and 0.6 ns
 # after the ungated ones. A gate more than reach_um from its leaf gets a
-# buffer of its own beside it, of the leaf's kind, fed from the net that
-# feeds the leaf nearest the gate, so that it keeps the tree's depth. A
-# leaf left with no gate goes, with its dummy loads.
+# buffer of its own, of the leaf's kind, fed from the net that feeds the
+# leaf nearest the gate, so that it keeps the tree's depth. The buffer
+# stands halfway from that leaf to the gate, or nearer the gate where
+# that point lies in a macro: standing beside the gate, two such buffers
+# put 1,000 um branches on one net of the tree, whose loads came to
+# 0.87 ns of slew at ss against 0.75 (run c5). A leaf left with no gate
+# goes, with its dummy loads.
+# A point within 2 um of a macro
+proc gate_tree_in_macro {x y} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin &&
+        $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} { return 1 }
+  }
+  return 0
+}
+
 proc split_far_gates {root_name reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -178,9 +195,16 @@ proc split_far_gates {root_name reach_um} {
         }
       }
       set feed [[$best findITerm A] getNet]
+      lassign [$best getLocation] bx by
+      set place [list $x $y]
+      foreach f {0.5 0.6 0.7 0.8 0.9} {
+        set px [expr {round($bx + $f * ($x - $bx))}]
+        set py [expr {round($by + $f * ($y - $by))}]
+        if {![gate_tree_in_macro $px $py]} { set place [list $px $py]; break }
+      }
       set name clk_gate_leaf_[incr ::gate_leaf_count]
       set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-      $buffer setLocation $x $y
+      $buffer setLocation {*}$place
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $feed
       set out [odb::dbNet_create $block ${name}_net]
@@ -189,8 +213,9 @@ proc split_far_gates {root_name reach_um} {
       $iterm disconnect
       $iterm connect $out
       incr count
-      puts [format "gate_tree: %s %.0f um from %s gets %s, fed like %s" [$gate getName] \
-        [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] [$leaf getName] $name [$best getName]]
+      puts [format "gate_tree: %s %.0f um from %s gets %s at (%.0f, %.0f), fed like %s" [$gate getName] \
+        [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] [$leaf getName] $name \
+        [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}] [$best getName]]
     }
   }
   # Leaves left without a gate or any other real load
