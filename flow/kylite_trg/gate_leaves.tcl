@@ -54,17 +54,25 @@ proc collapse_gate_trees {limit cell} {
         error "gate_leaves: [$gate getName] tree reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
+    # The leaf buffer, made in the database, since the resizer's
+    # insert_buffer stops on edits made after the last estimate (EST-0104)
+    set name clk_pmt_leaf_$collapsed
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
     set sum_x 0.0
     set sum_y 0.0
-    set pins {}
     foreach iterm $sinks {
       $iterm disconnect
-      $iterm connect $gclk
+      $iterm connect $leaf_net
       lassign [$iterm getAvgXY] ok x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $leaf setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $gclk
+    [$leaf findITerm X] connect $leaf_net
     foreach inst $buffers {
       set nets {}
       foreach iterm [$inst getITerms] {
@@ -77,12 +85,6 @@ proc collapse_gate_trees {limit cell} {
       }
       incr removed
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set name clk_pmt_leaf_$collapsed
-    insert_buffer -net [$gclk getName] -load_pins $pins -buffer_cell $cell \
-      -buffer_name $name -net_name ${name}_net \
-      -location [list [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}]]
-    [$block findNet ${name}_net] setSigType CLOCK
     incr collapsed
   }
   puts "gate_leaves: $collapsed gated trees of up to $limit registers taken down to one $cell each, $removed buffers removed"
