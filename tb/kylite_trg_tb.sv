@@ -1209,6 +1209,60 @@ module kylite_trg_tb;
              addr, refused, failed);
   endtask
 
+  // rst_n at its minimum length from just after the edge that ends the
+  // setup phase of a write, at each of the five pclk phases against clk.
+  // It is released just before a clk edge, so the clk domain leaves reset
+  // as early as it can. The slave raises the request at its start edge,
+  // before the link flag falls, and in one phase the request is still high
+  // at the second clk edge after the clk domain leaves reset. The write
+  // must end with PSLVERR and leave the register at its reset value.
+  // At the bench's clock phases that phase leaves only 50 ps for the
+  // assertion after the pclk edge and the release before the clk edge
+  // together, hence the 20 ps offsets.
+  task automatic core_reset_request_sweep(input logic [11:0] addr, input logic [31:0] value,
+                                          input logic [31:0] reset_value);
+    logic [31:0] rdata;
+    bit slverr, done;
+    int setups;
+    int earlier_errors;
+    int failed;
+    realtime release_time;
+    string what;
+
+    failed = 0;
+    for (int shift = 0; shift < 5; shift++) begin
+      what = $sformatf("write of %h to %h with rst_n from the end of its setup phase, phase %0d", value, addr, shift);
+      earlier_errors = errors;
+      poll_status(STATUS_INIT_DONE, "init_done");
+
+      align_setup();
+      pclk_cycles(shift);
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b1, addr, value, rdata, slverr, done);
+        begin
+          wait (apb_setups != setups);
+          @(posedge pclk);
+          #(0.02);
+          assert_core_reset();
+          release_time = clk_rise_time
+                       + clk_period * $ceil(($realtime + RESET_MIN_NS + 0.02 - clk_rise_time) / clk_period) - 0.02;
+          #(release_time - $realtime);
+          release_core_reset();
+        end
+      join
+      check_reset_response(what, 1'b0, '0, rdata, slverr, done, 1'b1);
+
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_read_check(addr, reset_value, {what, ", after init"});
+      clk_cycles(64);
+      apb_read_check(addr, reset_value, {what, ", 64 cycles later"});
+      if (errors != earlier_errors)
+        failed++;
+    end
+    $display("rst_n sweep from the end of the setup phase of a write to %h: 5 steps, %0d failed", addr, failed);
+  endtask
+
   // Reset values of the register map after rst_n
   task automatic check_reset_values();
     poll_status(STATUS_INIT_DONE, "init_done");
@@ -1242,6 +1296,7 @@ module kylite_trg_tb;
     core_reset_start_sweep(ADDR_PMT_CFG + 12'h030, 32'h0000_7A15, PMT_CFG_RESET, ADDR_PMT_CFG + 12'h034,
                            PMT_CFG_RESET, 0);
     core_reset_start_sweep(ADDR_CTRL, 32'd3, 32'd0, ADDR_GLOBAL, GLOBAL_RESET, 2);
+    core_reset_request_sweep(ADDR_PMT_CFG + 12'h038, 32'h0000_5C2B, PMT_CFG_RESET);
     restart_core();
     check_reset_values();
   endtask
