@@ -28,8 +28,11 @@ puts "eco_final_antenna: $failing nets break the antenna rule after the route"
 set failing [eco_antenna_rounds $failing $report eco_final_antennas $::env(ECO_FINAL_ANTENNA_ROUNDS) "" eco_final_antenna]
 puts "eco_final_antenna: $failing nets break the antenna rule after the rounds"
 
-# The last ECO's own route writes its report beside this one
-if {![file exists $drc_report]} { set drc_report $::env(REPORTS_DIR)/5_4_eco_final_drc.rpt }
+# Without a round, the last ECO's own route and report are read
+if {![info exists ::eco_route_left]} {
+  set ::eco_route_left [eco_route_log_violations $::env(LOG_DIR)/5_6_eco_final.log 0 "last ECO"]
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_final_drc.rpt
+}
 set left [eco_route_cleanup $drc_report $::env(ECO_ROUTE_CLEANUP_TRIES) eco_final_antenna]
 puts "eco_final_antenna: $left detailed-route violations left"
 

@@ -131,12 +131,32 @@ proc eco_take_up_wires {nets} {
 # two pins and costs about five minutes; the whole top's route takes an
 # hour (run t29's last ECO and its slew round's test on t27 each stopped
 # three times on RESET_B pins of registers).
+# Violations at the end of a detailed route, from its last pass in the
+# stage's log after the given offset
+proc eco_route_log_violations {log start label} {
+  if {![file exists $log]} { error "eco: no log $log for the route, $label" }
+  set channel [open $log]
+  seek $channel $start
+  set text [read $channel]
+  close $channel
+  set counts [regexp -all -inline {Completing 100% with (\d+) violations} $text]
+  if {![llength $counts]} { error "eco: no pass of the route, $label, in $log" }
+  return [lindex $counts end]
+}
+
 proc eco_detailed_route {label log} {
   set block [ord::get_db_block]
   for {set try 1} {1} {incr try} {
     puts "eco: detailed route, $label, try $try"
     set start [expr {[file exists $log] ? [file size $log] : 0}]
-    if {![catch {detailed_route {*}$::eco_route_args} message]} break
+    # The router writes its report only where violations are left, so
+    # an old one goes first
+    set index [lsearch -exact $::eco_route_args -output_drc]
+    if {$index >= 0} { file delete -force [lindex $::eco_route_args [expr {$index + 1}]] }
+    if {![catch {detailed_route {*}$::eco_route_args} message]} {
+      set ::eco_route_left [eco_route_log_violations $log $start $label]
+      break
+    }
     set pins {}
     if {[file exists $log]} {
       set channel [open $log]
@@ -156,15 +176,36 @@ proc eco_detailed_route {label log} {
       puts "eco: wires of [eco_take_up_wires $nets] nets taken up; the top is routed again"
       continue
     }
+    # An antenna diode beside the cell goes, with its net's wire, since
+    # the diode took the pin's access. Taking up the cell's own nets
+    # instead took up reset nets of a thousand pins, whose route then
+    # stood at 6,028 violations (run c6).
     set nets {}
+    set diodes 0
+    set near [expr {3 * [$block getDbUnitsPerMicron]}]
     foreach pin $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
+      set box [$inst getBBox]
+      set found 0
+      foreach other [$block getInsts] {
+        if {![string match ANTENNA_* [$other getName]] || ![is_diode $other]} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] < [$box xMin] - $near || [$obox xMin] > [$box xMax] + $near ||
+            [$obox yMax] < [$box yMin] - $near || [$obox yMin] > [$box yMax] + $near} continue
+        set net [[$other findITerm DIODE] getNet]
+        if {$net ne "NULL"} { lappend nets $net }
+        puts "eco: diode [$other getName] beside [$inst getName] goes"
+        odb::dbInst_destroy $other
+        incr found
+      }
+      incr diodes $found
+      if {$found} continue
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
       }
     }
-    puts "eco: wires of [eco_take_up_wires $nets] nets at those pins taken up"
+    puts "eco: $diodes diodes taken out, wires of [eco_take_up_wires $nets] nets at those pins taken up"
   }
   if {![design_is_routed]} { error "eco: unrouted nets after the detailed route, $label" }
 }
@@ -389,11 +430,16 @@ proc eco_antenna_rounds {failing report prefix rounds tag label} {
 # loses its wire and is routed again, up to TRIES times. Returns the
 # violations left.
 proc eco_route_violations {report} {
+  if {![info exists ::eco_route_left]} { error "eco: no detailed route read yet" }
+  if {$::eco_route_left == 0} { return [list 0 {}] }
   if {![file exists $report]} { error "eco: no detailed-route report $report" }
   set channel [open $report]
   set text [read $channel]
   close $channel
   set count [regexp -all {violation type:} $text]
+  if {$count != $::eco_route_left} {
+    error "eco: $report holds $count violations, the route's last pass $::eco_route_left"
+  }
   set nets [dict create]
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
   return [list $count [dict keys $nets]]
@@ -417,6 +463,7 @@ proc eco_route_cleanup {report tries label} {
     # driver's pin taken off and put back, so that it gets new guides
     global_route -start_incremental
     foreach net $nets {
+      if {[$net isDoNotTouch]} continue
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         $iterm disconnect
