@@ -202,11 +202,13 @@ export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 # slew round after them mends (eco_final_antenna.tcl). Setup and hold
 # are repaired with 0.05 ns to spare, since the parasitics are
 # sign-off's.
-# Two rounds of diodes follow, each routed incrementally: on run c5's
+# Rounds of diodes can follow, each routed incrementally: on run c5's
 # last-ECO route, rounds of a diode beside each failing pin left 340,
 # 93, 68 and 59 nets over the rule, nearly all of them the same nets,
-# whose long met1 joins the pin away from its diode. The slew round
-# splits those that are left (eco_final_slew.tcl).
+# whose long met1 joins the pin away from its diode. On run c6 the first
+# round's route stopped on register reset pins without access point
+# (DRT-1231), and with their reset nets taken up it stood at 6,028
+# violations, so no round is run (run record top_route_17).
 export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
 export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
 export ECO_FINAL_SLEW_MARGIN     ?= 30
@@ -215,7 +217,7 @@ export ECO_FINAL_HOLD_MARGIN     ?= 0.05
 # A scan output with less slack than this loses its repeaters to the
 # repair (scan_tail.tcl)
 export ECO_SCAN_TAIL_MARGIN      ?= 0.3
-export ECO_FINAL_ANTENNA_ROUNDS  ?= 2
+export ECO_FINAL_ANTENNA_ROUNDS  ?= 0
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
 # A net that the slew round leaves over the slew limit, or a pin that
 # the antenna rounds leave over the rule, is split by this buffer

@@ -176,36 +176,19 @@ proc eco_detailed_route {label log} {
       puts "eco: wires of [eco_take_up_wires $nets] nets taken up; the top is routed again"
       continue
     }
-    # An antenna diode beside the cell goes, with its net's wire, since
-    # the diode took the pin's access. Taking up the cell's own nets
-    # instead took up reset nets of a thousand pins, whose route then
-    # stood at 6,028 violations (run c6).
+    # The cell's nets are taken up, its reset net among them. On run c6
+    # the antenna round's route then stood at 6,028 violations from its
+    # sixth pass, and taking out the diodes beside the cell instead did
+    # not give the pin an access point.
     set nets {}
-    set diodes 0
-    set near [expr {3 * [$block getDbUnitsPerMicron]}]
     foreach pin $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} { error "eco: no cell for pin $pin" }
-      set box [$inst getBBox]
-      set found 0
-      foreach other [$block getInsts] {
-        if {![string match ANTENNA_* [$other getName]] || ![is_diode $other]} continue
-        set obox [$other getBBox]
-        if {[$obox xMax] < [$box xMin] - $near || [$obox xMin] > [$box xMax] + $near ||
-            [$obox yMax] < [$box yMin] - $near || [$obox yMin] > [$box yMax] + $near} continue
-        set net [[$other findITerm DIODE] getNet]
-        if {$net ne "NULL"} { lappend nets $net }
-        puts "eco: diode [$other getName] beside [$inst getName] goes"
-        odb::dbInst_destroy $other
-        incr found
-      }
-      incr diodes $found
-      if {$found} continue
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [$iterm getNet] }
       }
     }
-    puts "eco: $diodes diodes taken out, wires of [eco_take_up_wires $nets] nets at those pins taken up"
+    puts "eco: wires of [eco_take_up_wires $nets] nets at those pins taken up"
   }
   if {![design_is_routed]} { error "eco: unrouted nets after the detailed route, $label" }
 }

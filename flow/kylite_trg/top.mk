@@ -334,10 +334,15 @@ eco-top-final-antenna:
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final_antenna.tcl RUN_LOG_NAME_STEM=5_6_eco_final_antenna \
 	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final_antenna.log)
 	test -s $(TOP_BUILD)/results/5_5_eco_final_routed.odb
-	$(MAKE) --no-print-directory eco-top-final-slew
+	$(MAKE) --no-print-directory $(if $(filter 1,$(ECO_FINAL_SLEW)),eco-top-final-slew,eco-top-final-fill)
 
 # The slew round reads the antenna rounds' result with the slow corner's
-# parasitics, extracted in a session of their own
+# parasitics, extracted in a session of their own. It routes only the
+# nets that it changes, which stops on pins without access point in
+# this top (run record top_route_17), so it runs only with
+# ECO_FINAL_SLEW=1, and eco-top-final-fill follows the antenna stage
+# otherwise.
+ECO_FINAL_SLEW ?= 0
 .PHONY: eco-top-final-slew
 eco-top-final-slew:
 	rm -f $(TOP_BUILD)/results/5_3_fillcell.odb $(TOP_BUILD)/results/5_5_eco_final_slow.spef
