@@ -352,7 +352,14 @@ directed frame after the ``mask`` case reads back the mask bits of words
 16 to 31 of every quadrant, one after the ``burst`` case checks a
 persistence of 2 that only the south neighbour's persistence can give, and
 the restart right after a close (``restart_close``) now also runs after
-the ``gaps`` case. Each of them catches a former survivor.
+the ``gaps`` case. In ``resets_core``, ``rst_n`` at its minimum length is
+asserted 20 ps after the ``pclk`` edge that ends a write's setup phase and
+released 20 ps before a ``clk`` edge, at each of the five ``pclk`` phases,
+so that the request is still high two ``clk`` edges after the core leaves
+reset. The write must end with PSLVERR and leave its register at the reset
+value. Each of them catches a former survivor, the last one a ``clk``
+side whose ``armed`` flag toggles while the request is shown high, which
+takes the stale request at phase 4.
 
 The other survivors are checked by ``scripts/mutant_equivalence.py``. Each
 mutant is a patch in ``tests/cases/mutants``, listed in ``mutants.txt``

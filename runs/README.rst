@@ -197,6 +197,11 @@ c5      ECO, grt     -0.91       --          +0.15       --        --     --    
 c5      detail rte   --          --          --          --        4      --           ``top_route_16``
 c5      last ECO     -1.32       -21.28      +0.05       --        2      --           ``top_route_16``
 c5      sign-off     -1.221      -17.17      -0.003      --        0      --           ``top_route_16``
+c6      placement    +0.846      0.000       +0.472      --        --     --           ``top_route_17``
+c6      ECO, grt     +0.31       --          +0.14       --        --     --           ``top_route_17``
+c6      detail rte   --          --          --          --        0      --           ``top_route_17``
+c6      last ECO     +0.18       0.000       +0.05       --        0      --           ``top_route_17``
+c6      sign-off     -0.041      -0.041      -0.092      --        0      --           ``top_route_17``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===========  =====================
 
 Run c4's ECO row gives the first ECO's repair on the global route, its
@@ -208,6 +213,8 @@ first ECO's antenna stage, which ended with 4 violations, its last-ECO
 row the repair's figures on sign-off's parasitics with the violations
 left by the full route, and its sign-off row the DRC deck's count, with
 ``routing`` and ``lvs`` failing on that route's two shorts.
+Run c6's rows are read as run c5's, and its sign-off hold is the fast
+corner's (-0.101 ns at tt).
 
 Runs t1 to t6 were made at a candidate depth of 4, and t7 to t9 at 2,
 with the top's own registers scanned. Run t9 has the candidate register
@@ -316,5 +323,9 @@ c5          28a315f  PASS, as c4     FAIL: routing,  top only, on c4's          
             41f5256  unchanged)      antenna,        antenna rounds and slew
                                      electrical,     round not run
                                      slack, clocks,
+                                     record
+c6          8099113  PASS, as c4     open: antenna,  top only, on c4's          ``top_route_17``
+            to       (inputs         electrical,     partition; last ECO
+            4e53c47  unchanged)      slack, clocks,  without antenna rounds
                                      record
 ==========  =======  ==============  ==============  =========================  ======================
