@@ -106,8 +106,12 @@ Last ECO after repair, setup / hold         -1.32 / +0.05 ns      +0.18 / +0.05 
 Last ECO's full route                       2 violations          0 violations
 ==========================================  ====================  ====================
 
-Sign-off of run c6, with the testbench of commit 8099113, gives the
-following lines for the groups that did not pass.
+Sign-off of run c6, with the testbench of commit 8099113, gives
+``SIGNOFF FAIL`` with 23 groups passed, among them DRC, crossings (13
+items), the bench, gate-level simulation, equivalence, IR drop, ``sdc``,
+``constrained``, ``exceptions`` and ``mutants`` (with mutant 8 still a
+survivor on that testbench). The groups that did not pass give the
+following lines.
 
 .. code-block:: text
 
@@ -123,10 +127,17 @@ following lines for the groups that did not pass.
    OPEN  clocks       slew/func/tt_025C_1v80: 198.45 ps (at most 150),
                       u_cfg_ne.g_pmt[0].offset_q[7]/CLK; 223 of 3666 pins over
    FAIL  routing      pending/*: nothing fails under the pending row kylite_trg:routing
+   OPEN  lvs          inside/trg_quadrant: no subcircuit trg_quadrant in trg_quadrant.v
+   OPEN  record       13 of 17 items passed
 
 The ``routing`` failure is the pending row of run c5's shorts, which
-this route no longer has. Port register skew, which failed on run c5 at
-1.209 ns, passes.
+this route no longer has. The ``lvs`` item failed because the partition's
+sign-off report of run c4 had not been copied into run c6's build
+folder, so the partition was neither a passed black box nor compared.
+With it copied, ``signoff run --only lvs,levels`` in a folder of its own
+passed 11 of 12 items, the twelfth being run c5's pending row for the
+shorts (``nothing fails under the pending row kylite_trg:lvs``). Port
+register skew, which failed on run c5 at 1.209 ns, passes.
 
 5 Left open
 ===========
