@@ -200,8 +200,11 @@ export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 # had not ended after 75 minutes. At 30%, run t24 had 40 diodes and two
 # repeater inputs up to 0.798 ns after the antenna rounds, which the
 # slew round after them mends (eco_final_antenna.tcl). Setup and hold
-# are repaired with 0.05 ns to spare, since the parasitics are
-# sign-off's.
+# were repaired with 0.05 ns to spare, since the parasitics are
+# sign-off's; on run c6 sign-off then gave setup 0.22 ns below the
+# repair's figure (+0.18 to -0.041 ns) and hold at ff 0.14 ns below it
+# (+0.05 to -0.092 ns), after the route of the whole top that follows
+# the repair, so setup now has 0.1 ns and hold 0.15 ns to spare.
 # Rounds of diodes can follow, each routed incrementally: on run c5's
 # last-ECO route, rounds of a diode beside each failing pin left 340,
 # 93, 68 and 59 nets over the rule, nearly all of them the same nets,
@@ -212,8 +215,23 @@ export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
 export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
 export ECO_FINAL_SLEW_MARGIN     ?= 30
-export ECO_FINAL_SETUP_MARGIN    ?= 0.05
-export ECO_FINAL_HOLD_MARGIN     ?= 0.05
+export ECO_FINAL_SETUP_MARGIN    ?= 0.1
+export ECO_FINAL_HOLD_MARGIN     ?= 0.15
+# Clock splits before the balance (clock_split.tcl). Over the sign-off
+# run's 223 register clock pins over 150 ps at tt, the slew at ss was
+# 1.57 to 1.65 times that at tt, and every leaf with a pin over 140 ps
+# at tt had one over 0.228 ns at ss (run c6). On tree nets the flow's
+# timer read up to 10% over sign-off (0.925 against 0.840 ns at ss on
+# the worst net of run c6); at 0.45 ns it split 17 tree nets, SRAM taps
+# and the root among them, and left the gates' balance worse, while
+# sign-off had found only that one net over the limit of 0.75 ns.
+export ECO_FINAL_CLOCK_NET_SLEW  ?= 0.8
+export ECO_FINAL_CLOCK_NET_REACH ?= 400
+export ECO_FINAL_LEAF_SLEW       ?= 0.21
+export ECO_FINAL_LEAF_GROUP      ?= 8
+# A pin of the input route over this side-area ratio has its net split
+# before it gets a diode (eco_final.tcl)
+export ECO_FINAL_ANTENNA_SPLIT   ?= 2400
 # A scan output with less slack than this loses its repeaters to the
 # repair (scan_tail.tcl)
 export ECO_SCAN_TAIL_MARGIN      ?= 0.3

@@ -4,6 +4,10 @@
 # Reads the routed top (ECO_FINAL_INPUT, without filler cells) with the
 # parasitics that sign-off extracted from it (ECO_FINAL_SPEF_SLOW and
 # ECO_FINAL_SPEF_FAST) and mends what that sign-off found:
+# - clock tree nets with a load over ECO_FINAL_CLOCK_NET_SLEW at ss get
+#   a clkbuf_16 halfway to their loads beyond ECO_FINAL_CLOCK_NET_REACH
+#   um, and register leaves over ECO_FINAL_LEAF_SLEW at ss are split into
+#   groups of at most ECO_FINAL_LEAF_GROUP registers (clock_split.tcl);
 # - each clock gate whose registers come early or late against the
 #   ungated registers, once the routes and the repeaters on the long
 #   clock nets are in, gets delay cells or clock buffers ahead of it, or
@@ -16,6 +20,12 @@
 # - slew, capacitance, setup and hold are repaired on the extracted
 #   parasitics; the nets that the repair makes are estimated from the
 #   placement;
+# - nets still over the slew limit after the repair are split halfway
+#   along their route by ECO_SPLIT_CELL;
+# - each pin that breaks the antenna rule on the input route gets a
+#   diode beside it, and where its ratio is over ECO_FINAL_ANTENNA_SPLIT,
+#   which one diode does not cover, its net is split halfway first and
+#   the new cell's input gets a diode too;
 # - only new and resized cells are legalised, and the nets whose pins
 #   changed or moved lose their wires. An incremental global route gives
 #   them guides, and then every signal wire is taken up and the whole top
@@ -32,6 +42,7 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] sram_chains.tcl]
 source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] port_balance.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -60,6 +71,10 @@ proc eco_report {stage} {
 }
 eco_report "routed"
 
+# Antennas of the input route, judged before any edit
+set antenna_input $::env(REPORTS_DIR)/eco_final_antennas_input.log
+puts "eco_final: [check_antennas -report_file $antenna_input] nets break the antenna rule on the input route"
+
 set before_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -82,6 +97,11 @@ foreach port_name {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] s
 }
 
 port_balance_report "routed"
+
+# Clock nets and leaves over their slew, split before the balance
+puts "eco_final: ---- clock splits ----"
+clock_split_nets $::env(ECO_FINAL_CLOCK_NET_SLEW) $::env(ECO_FINAL_CLOCK_NET_REACH)
+clock_split_leaves $::env(ECO_FINAL_LEAF_SLEW) $::env(ECO_FINAL_LEAF_GROUP)
 
 # The placement estimate comes after each pass and the extracted
 # parasitics, read again, then replace it on every net that they hold,
@@ -121,6 +141,92 @@ repair_timing -hold -hold_margin $::env(ECO_FINAL_HOLD_MARGIN) -verbose
 eco_report "repair_timing -hold"
 
 # ======================================================================
+# Nets that the repair leaves over the slew limit
+# ======================================================================
+# On run c6 four repeater inputs stayed over the limit after the repair,
+# up to 1.239 ns at ss, on nets routed up to 2,074 um round the
+# partitions, which the repair did not buffer (run record
+# top_route_17). Each is split halfway along its route; clock nets are
+# the clock splits' (clock_split.tcl).
+proc slew_violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    if {[string first "\\" $name] < 0} { set name [string map {[ \\[ ] \\]} $name] }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "eco_final: no pin $name in the slew report" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return [dict values $nets]
+}
+set split 0
+foreach net [slew_violating_nets] {
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    puts "eco_final: [$net getName] over the slew limit is a clock or held net, left"
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+  if {[eco_split_net $net $loads eco_slew_split_$split] eq ""} {
+    puts "eco_final: [$net getName] left over the slew limit: no driver cell, no load or no free point"
+    continue
+  }
+  incr split
+}
+puts "eco_final: $split nets over the slew limit split"
+
+# ======================================================================
+# Antennas of the input route
+# ======================================================================
+# Of the 320 nets over the rule after run c6's last ECO, 154 had been
+# over on its input route, and 127 of its 334 pins had a side-area ratio
+# over 2,600, where one diode raises the limit from 400 to about 2,774
+# (the kit's ratio table for the diode's 0.435 um2). A pin over
+# ECO_FINAL_ANTENNA_SPLIT has its net split halfway along the route
+# first, so that each half ends at a diode.
+set diode_entries {}
+set antenna_split 0
+foreach entry [antenna_pin_ratios $antenna_input] {
+  lassign $entry net_name pin_name ratio
+  set net [$block findNet $net_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$net eq "NULL" || $inst eq "NULL"} {
+    puts "eco_final: antenna pin $pin_name on $net_name is gone after the repair"
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco_final: antenna pin $pin_name is gone after the repair"
+    continue
+  }
+  set net [$iterm getNet]
+  if {$ratio > $::env(ECO_FINAL_ANTENNA_SPLIT) && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+    set name eco_antenna_split_$antenna_split
+    if {[eco_split_net $net [list $iterm] $name] ne ""} {
+      incr antenna_split
+      set net [$iterm getNet]
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        lappend diode_entries [list [[[$cell findITerm A] getNet] getName] [$cell getName]/A]
+      }
+    }
+  }
+  lappend diode_entries [list [$net getName] $pin_name]
+}
+puts "eco_final: $antenna_split antenna nets split, [llength $diode_entries] diodes to place"
+estimate_parasitics -placement
+read_signoff_parasitics
+eco_report "slew and antenna splits"
+
+# ======================================================================
 # Legalisation of the new and resized cells
 # ======================================================================
 set locked {}
@@ -140,6 +246,7 @@ source [file join [file dirname [info script]] clear_channels.tcl]
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 check_placement -verbose
+if {[llength $diode_entries]} { eco_diodes_at $diode_entries ECO_FINAL eco_final }
 
 # ======================================================================
 # Routes of the changed nets

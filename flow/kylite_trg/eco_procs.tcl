@@ -345,6 +345,12 @@ proc eco_diode_at_pin {net pin_name name label} {
 # one free site on each side, the placed cells held still. Returns the
 # nets with new diodes, by name.
 proc eco_diodes_beside_pins {report prefix label} {
+  return [eco_diodes_at [antenna_pins $report] $prefix $label]
+}
+
+# One diode beside each pin of the given {net pin} pairs, placed as
+# eco_diodes_beside_pins places them
+proc eco_diodes_at {entries prefix label} {
   set block [ord::get_db_block]
   set_placement_padding -masters sky130_fd_sc_hd__diode_2 -left 1 -right 1
   set locked {}
@@ -355,10 +361,10 @@ proc eco_diodes_beside_pins {report prefix label} {
   }
   set added 0
   set rewired [dict create]
-  foreach entry [antenna_pins $report] {
+  foreach entry $entries {
     lassign $entry net_name pin_name
     set net [$block findNet $net_name]
-    if {$net eq "NULL"} { error "$label: no net $net_name from $report" }
+    if {$net eq "NULL"} { error "$label: no net $net_name from the antenna check" }
     eco_diode_at_pin $net $pin_name ANTENNA_${prefix}_$added $label
     incr added
     dict set rewired $net_name $net
@@ -372,14 +378,53 @@ proc eco_diodes_beside_pins {report prefix label} {
   return $rewired
 }
 
+# The worst side-area ratio of each failing pin in a check_antennas
+# report, as {net pin ratio}
+proc antenna_pin_ratios {report} {
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set worst [dict create]
+  set net ""
+  set pin ""
+  set previous ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} {
+      if {![regexp {ratio:\s+([0-9.]+)} $previous -> ratio]} {
+        error "antenna_pin_ratios: no ratio before \"$line\" in $report"
+      }
+      set key [list $net $pin]
+      if {![dict exists $worst $key] || [dict get $worst $key] < $ratio} { dict set worst $key $ratio }
+    }
+    set previous $line
+  }
+  set found {}
+  dict for {key ratio} $worst { lappend found [list {*}$key $ratio] }
+  return $found
+}
+
+# A net that reaches a register's asynchronous reset or set. An
+# incremental route that takes such a net up stopped on RESET_B pins
+# without access point on runs c5 and c6 (DRT-1231), so the antenna
+# rounds leave these nets to the route of the whole top.
+proc is_reset_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} { return 1 }
+  }
+  return 0
+}
+
 # ======================================================================
 # Antenna rounds
 # ======================================================================
 # Rounds of diodes, each routed incrementally, until no net breaks the
 # rule or the rounds run out: each pin that the check names gets a diode
 # beside it, placed by detailed_placement with every other cell held
-# (eco_diodes_beside_pins), the incremental global route gives the nets
-# with new diodes their guides, and only those nets lose their wires.
+# (eco_diodes_at), the incremental global route gives the nets with new
+# diodes their guides, and only those nets lose their wires. Nets that
+# reach a register's reset pin are left as they are (is_reset_net).
 # On run c5's last-ECO route, 357 such diodes on 340 nets routed from
 # 4,556 violations after the first pass to 75 after the fifth (run
 # record top_route_17), where repair_antennas, which judges the global
@@ -391,8 +436,17 @@ proc eco_antenna_rounds {failing report prefix rounds tag label} {
   set round 0
   while {$failing && $round < $rounds} {
     incr round
+    set entries {}
+    set skipped 0
+    foreach entry [antenna_pins $report] {
+      set net [[ord::get_db_block] findNet [lindex $entry 0]]
+      if {$net ne "NULL" && [is_reset_net $net]} { incr skipped; continue }
+      lappend entries $entry
+    }
+    puts "$label: round $round, [llength $entries] pins, $skipped pins on reset nets left"
+    if {![llength $entries]} break
     global_route -start_incremental
-    set rewired [eco_diodes_beside_pins $report ECO${tag}_$round $label]
+    set rewired [eco_diodes_at $entries ECO${tag}_$round $label]
     global_route -end_incremental
     puts "$label: round $round, wires of [eco_take_up_wires [dict values $rewired]] nets with new diodes taken up"
     eco_detailed_route "antenna round $round" $::env(ECO_FINAL_LOG)
