@@ -15,13 +15,31 @@
 #   MAX_GROUP registers, halved along the longer side of their box at
 #   the median, and each group after the first gets a cell of the
 #   leaf's own master at its centre, fed from the leaf's input net, so
-#   that the registers keep the number of cells above them.
+#   that the registers keep the number of cells above them. A register
+#   over SLEW more than REACH um from its leaf gets a clkbuf_4 of its own
+#   beside it, below the leaf: on run c7 one SRAM address register
+#   stood 430 um from a leaf of six registers and came to 150.5 ps at
+#   tt. The tree builder's dummy loads (clkload*) stay on the leaf.
 # - Tree nets. One net of the clock-gate tree ran 2,452 um from its
 #   clkbuf_16 to ten loads, one of them 1,230 um away, and its pins came
 #   to 0.84 ns at ss against the limit of 0.75 ns. Loads more than REACH
 #   um from the driver are grouped within 300 um of each other, and each
 #   group gets a clkbuf_16 halfway between the driver and the group's
 #   centre, at the first point outside every macro.
+
+# A cell name of the given prefix that the database does not hold yet,
+# since a touch-up runs the splits a second time
+proc clock_split_name {prefix} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_split_count($prefix)]} { set ::clock_split_count($prefix) 0 }
+  while {[$block findInst ${prefix}_$::clock_split_count($prefix)] ne "NULL" ||
+         [$block findNet ${prefix}_$::clock_split_count($prefix)_net] ne "NULL"} {
+    incr ::clock_split_count($prefix)
+  }
+  set name ${prefix}_$::clock_split_count($prefix)
+  incr ::clock_split_count($prefix)
+  return $name
+}
 
 # Slew at the slow corner, in ns, of a database pin
 proc clock_split_slew {iterm} {
@@ -64,7 +82,7 @@ proc clock_split_centre {iterms} {
 }
 
 # Leaves whose register clock pins are over SLEW ns at the slow corner
-proc clock_split_leaves {slew max_group} {
+proc clock_split_leaves {slew max_group reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set plans {}
@@ -76,21 +94,45 @@ proc clock_split_leaves {slew max_group} {
     set registers_only 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {[is_diode [$iterm getInst]]} continue
-      if {![is_register [$iterm getInst]]} { set registers_only 0; break }
+      if {[is_diode [$iterm getInst]] || [string match clkload* [[$iterm getInst] getName]]} continue
+      # Repeaters of data nets may be clkbuf cells too: a leaf drives
+      # clock pins only
+      if {![is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} { set registers_only 0; break }
       lappend sinks $iterm
     }
-    if {!$registers_only || [llength $sinks] <= $max_group} continue
+    if {!$registers_only || ![llength $sinks]} continue
     set worst 0.0
     foreach iterm $sinks { set worst [expr {max($worst, [clock_split_slew $iterm])}] }
     if {$worst <= $slew} continue
-    lappend plans [list $inst $sinks $worst]
+    # Registers far from the leaf go first
+    lassign [[$inst findITerm X] getAvgXY] ok ix iy
+    set near {}
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $ix) + abs($y - $iy) > $reach * $dbu && [clock_split_slew $iterm] > $slew} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {![llength $far] && [llength $near] <= $max_group} continue
+    lappend plans [list $inst $near $far $worst]
   }
   set added 0
   foreach plan $plans {
-    lassign $plan inst sinks worst
+    lassign $plan inst sinks far worst
     lassign [$inst getLocation] ix iy
     set input [[$inst findITerm A] getNet]
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      set name [clock_split_name clk_split_leaf]
+      eco_insert_cell [list $iterm] sky130_fd_sc_hd__clkbuf_4 $name [expr {$x / $dbu}] [expr {$y / $dbu}]
+      incr added
+      puts [format "clock_split: %s/%s, %.0f um from %s, gets %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {(abs($x - $ix) + abs($y - $iy)) / double($dbu)}] [$inst getName] $name]
+    }
+    if {[llength $sinks] <= $max_group} continue
     # The group nearest the leaf stays on it
     set groups {}
     foreach group [clock_split_groups $sinks $max_group] {
@@ -100,7 +142,7 @@ proc clock_split_leaves {slew max_group} {
     set groups [lsort -real -index 0 $groups]
     foreach entry [lrange $groups 1 end] {
       lassign $entry distance cx cy group
-      set name clk_split_leaf_$added
+      set name [clock_split_name clk_split_leaf]
       set cell [eco_insert_cell $group [[$inst getMaster] getName] $name [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
       set a [$cell findITerm A]
       $a disconnect
@@ -123,7 +165,7 @@ proc clock_split_nets {slew reach} {
     set master [[$inst getMaster] getName]
     if {![is_tree_buffer $inst] && ![string match *sdlclkp* $master]} continue
     set net [output_net $inst]
-    if {$net eq ""} continue
+    if {$net eq "" || [$net getSigType] ne "CLOCK"} continue
     set worst 0.0
     set loads {}
     foreach iterm [$net getITerms] {
@@ -180,7 +222,7 @@ proc clock_split_nets {slew reach} {
         continue
       }
       lassign $point x y
-      set name clk_split_net_$added
+      set name [clock_split_name clk_split_net]
       eco_insert_cell $members sky130_fd_sc_hd__clkbuf_16 $name [expr {$x / $dbu}] [expr {$y / $dbu}]
       puts [format "clock_split: %s up to %.3f ns at ss, %s for %d loads at (%.0f, %.0f)" \
         [$net getName] $worst $name [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}]]

@@ -205,14 +205,16 @@ export ECO_CLOCK_ROUTE_SPAN      ?= 1000
 # repair's figure (+0.18 to -0.041 ns) and hold at ff 0.14 ns below it
 # (+0.05 to -0.092 ns), after the route of the whole top that follows
 # the repair, so setup now has 0.1 ns and hold 0.15 ns to spare.
-# Rounds of diodes can follow, each routed incrementally: on run c5's
-# last-ECO route, rounds of a diode beside each failing pin left 340,
-# 93, 68 and 59 nets over the rule, nearly all of them the same nets,
-# whose long met1 joins the pin away from its diode. On run c6 the first
-# round's route stopped on register reset pins without access point
-# (DRT-1231), and with their reset nets taken up it stood at 6,028
-# violations, so no round is run (run record top_route_17).
+# Rounds of diodes follow, each routed incrementally. On run c6 the
+# first round's route stopped on register reset pins without access
+# point (DRT-1231) and with their reset nets taken up stood at 6,028
+# violations (run record top_route_17), so the rounds leave nets that
+# reach a reset pin (is_reset_net in eco_procs.tcl). On run c7 two
+# rounds then took the last ECO's route from 230 nets over the rule to
+# 41 and 21, each route ending at 0 violations (run record
+# top_route_18).
 export ECO_FINAL_INPUT           ?= 5_5_eco1_routed.odb
+export ECO_FINAL_ROUTE           ?= whole
 export ECO_FINAL_ANTENNA_INPUT   ?= 5_4_eco_final_route.odb
 export ECO_FINAL_SLEW_MARGIN     ?= 30
 export ECO_FINAL_SETUP_MARGIN    ?= 0.1
@@ -229,13 +231,14 @@ export ECO_FINAL_CLOCK_NET_SLEW  ?= 0.8
 export ECO_FINAL_CLOCK_NET_REACH ?= 400
 export ECO_FINAL_LEAF_SLEW       ?= 0.21
 export ECO_FINAL_LEAF_GROUP      ?= 8
+export ECO_FINAL_LEAF_REACH      ?= 250
 # A pin of the input route over this side-area ratio has its net split
 # before it gets a diode (eco_final.tcl)
 export ECO_FINAL_ANTENNA_SPLIT   ?= 2400
 # A scan output with less slack than this loses its repeaters to the
 # repair (scan_tail.tcl)
 export ECO_SCAN_TAIL_MARGIN      ?= 0.3
-export ECO_FINAL_ANTENNA_ROUNDS  ?= 0
+export ECO_FINAL_ANTENNA_ROUNDS  ?= 2
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
 # A net that the slew round leaves over the slew limit, or a pin that
 # the antenna rounds leave over the rule, is split by this buffer
@@ -290,6 +293,9 @@ export ECO_GATE_PASSES           ?= 2
 export ECO_PORT_WINDOW           ?= 0.35
 export ECO_PORT_MARGIN           ?= 0.10
 export ECO_PORT_REACH            ?= 100
+# Port registers still this late after those edits get a leaf of their
+# own (port_balance_split_late)
+export ECO_PORT_SPLIT_WINDOW     ?= 0.3
 # A gate more than TOP_DETOUR um off the way of a critical path is copied
 # onto it (detours.tcl)
 export TOP_DETOUR                 = 1000

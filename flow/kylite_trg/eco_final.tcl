@@ -101,7 +101,7 @@ port_balance_report "routed"
 # Clock nets and leaves over their slew, split before the balance
 puts "eco_final: ---- clock splits ----"
 clock_split_nets $::env(ECO_FINAL_CLOCK_NET_SLEW) $::env(ECO_FINAL_CLOCK_NET_REACH)
-clock_split_leaves $::env(ECO_FINAL_LEAF_SLEW) $::env(ECO_FINAL_LEAF_GROUP)
+clock_split_leaves $::env(ECO_FINAL_LEAF_SLEW) $::env(ECO_FINAL_LEAF_GROUP) $::env(ECO_FINAL_LEAF_REACH)
 
 # The placement estimate comes after each pass and the extracted
 # parasitics, read again, then replace it on every net that they hold,
@@ -126,6 +126,13 @@ for {set pass 1} {$pass <= $::env(ECO_GATE_PASSES)} {incr pass} {
   eco_report "clock gates, pass $pass"
   gate_balance_report "after pass $pass, new nets estimated"
   port_balance_report "after pass $pass, new nets estimated"
+}
+
+# Late port registers left after the balance get a leaf of their own
+if {[port_balance_split_late $::env(ECO_PORT_SPLIT_WINDOW)]} {
+  estimate_parasitics -placement
+  read_signoff_parasitics
+  port_balance_report "after the late port leaves, new nets estimated"
 }
 
 # The SRAM chains stay whole
@@ -262,11 +269,21 @@ set destroyed [eco_take_up_wires $changed]
 puts "eco_final: [llength $changed] changed nets, wires of $destroyed taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 
-# The changed nets alone do not route in this top: on run c5 their route
-# stood at 45,363 violations after its first pass and at 28,461 after its
-# fifth, as on run c4, while the first ECO's antenna stage routed the
-# whole top in 25 minutes. The whole top is routed again here too.
-puts "eco_final: wires of [eco_take_up_wires [$block getNets]] nets taken up; the top is routed again"
+# After the first ECO the changed nets alone do not route in this top:
+# on run c5 their route stood at 45,363 violations after its first pass
+# and at 28,461 after its fifth, as on run c4, while the first ECO's
+# antenna stage routed the whole top in 25 minutes. The whole top is
+# routed again (ECO_FINAL_ROUTE=whole). A touch-up on a finished last
+# ECO (ECO_FINAL_ROUTE=changed, eco-top-touch) routes only the changed
+# nets, since each route of the whole top puts a new set of about 230
+# nets over the antenna rule (run c7).
+if {$::env(ECO_FINAL_ROUTE) eq "whole"} {
+  puts "eco_final: wires of [eco_take_up_wires [$block getNets]] nets taken up; the top is routed again"
+} elseif {$::env(ECO_FINAL_ROUTE) eq "changed"} {
+  puts "eco_final: only the changed nets are routed again"
+} else {
+  error "eco_final: ECO_FINAL_ROUTE is $::env(ECO_FINAL_ROUTE), not whole or changed"
+}
 write_db $::env(RESULTS_DIR)/5_4_eco_final.odb
 
 source $::env(PRE_DETAIL_ROUTE_TCL)

@@ -80,7 +80,12 @@ proc eco_insert_cell {load_iterms master_name name x y} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "eco: no cell $master_name" }
-  if {[$block findInst $name] ne "NULL"} { error "eco: $name exists" }
+  # A touch-up runs the edits a second time on names that the first
+  # run took: the name then gets a suffix
+  set base $name
+  for {set k 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr k} {
+    set name ${base}_$k
+  }
   set old [[lindex $load_iterms 0] getNet]
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -262,16 +267,77 @@ proc eco_wire_points {wire} {
   return $points
 }
 
+# Distances along a routed wire, in DBU, from the route's point nearest
+# (X, Y): a dict from each point of eco_wire_points, as "x,y", to its
+# distance. Points of one place on different layers are one node, which
+# joins the segments that a via or a junction joins.
+proc eco_route_distances {wire x y} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set edges [dict create]
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op <= 3} { set previous ""; continue }
+    if {$op != 4 && $op != 5} continue
+    lassign [$decoder getPoint] px py
+    if {$previous ne ""} {
+      lassign $previous qx qy
+      set length [expr {abs($px - $qx) + abs($py - $qy)}]
+      set steps [expr {max(1, int($length / 10000))}]
+      set last "$qx,$qy"
+      for {set k 1} {$k <= $steps} {incr k} {
+        set node "[expr {round($qx + ($px - $qx) * $k / double($steps))}],[expr {round($qy + ($py - $qy) * $k / double($steps))}]"
+        set step [expr {$length / double($steps)}]
+        dict lappend edges $last [list $node $step]
+        dict lappend edges $node [list $last $step]
+        set last $node
+      }
+    }
+    set previous [list $px $py]
+  }
+  if {![dict size $edges]} { return [dict create] }
+  set start ""
+  set best 0
+  foreach node [dict keys $edges] {
+    lassign [split $node ,] nx ny
+    set d [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$start eq "" || $d < $best} { set start $node; set best $d }
+  }
+  # Dijkstra on a few hundred nodes
+  set distance [dict create $start 0.0]
+  set open [dict create $start 0.0]
+  while {[dict size $open]} {
+    set node ""
+    dict for {candidate d} $open {
+      if {$node eq "" || $d < $nd} { set node $candidate; set nd $d }
+    }
+    dict unset open $node
+    foreach edge [dict get $edges $node] {
+      lassign $edge next length
+      set d [expr {$nd + $length}]
+      if {![dict exists $distance $next] || $d < [dict get $distance $next]} {
+        dict set distance $next $d
+        dict set open $next $d
+      }
+    }
+  }
+  return $distance
+}
+
 # A buffer (ECO_SPLIT_CELL) between a net's driver and the given loads,
 # which it then drives. Where the net is routed, the buffer stands on
-# its route, at the point outside every macro that lies as far from the
-# driver as from the loads' centre, so that a route that goes round a
-# macro is split halfway along it; else it stands on the straight line
-# halfway, sliding towards the driver and then the loads in steps of
-# 10 um to the first place outside every macro. The caller legalises
-# the buffer. The net keeps its name and loses its wire. Returns the
-# length from driver to loads in um, or "" where there is no driver
-# cell or no free point.
+# its route, at the point outside every macro whose distance from the
+# driver along the route is nearest half that of the loads' centre, so
+# that a route that goes round a macro is split halfway along it (on run
+# c7 a point as far from the driver as from the load in a straight line
+# left 1.38 ns of slew at ss on a route round the partitions); else it
+# stands on the straight line halfway, sliding towards the driver and
+# then the loads in steps of 10 um to the first place outside every
+# macro. The caller legalises the buffer. The net keeps its name and
+# loses its wire. Returns the length from driver to loads in um, or ""
+# where there is no driver cell or no free point.
 proc eco_split_net {net load_iterms name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -295,12 +361,20 @@ proc eco_split_net {net load_iterms name} {
   set point ""
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    set distance [eco_route_distances $wire $dx $dy]
+    set target ""
+    set nearest 0
+    dict for {node d} $distance {
+      lassign [split $node ,] x y
+      set off [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$target eq "" || $off < $nearest} { set target $d; set nearest $off }
+    }
     set best ""
-    foreach candidate [eco_wire_points $wire] {
-      lassign $candidate x y
+    dict for {node d} $distance {
+      lassign [split $node ,] x y
       if {![eco_free_point $x $y]} continue
-      set off [expr {abs((abs($x - $dx) + abs($y - $dy)) - (abs($x - $lx) + abs($y - $ly)))}]
-      if {$best eq "" || $off < $best} { set best $off; set point $candidate }
+      set off [expr {abs($d - $target / 2.0)}]
+      if {$best eq "" || $off < $best} { set best $off; set point [list $x $y] }
     }
   }
   if {$point eq ""} {
@@ -334,6 +408,9 @@ proc eco_diode_at_pin {net pin_name name label} {
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} { error "$label: no cell for pin $pin_name" }
   lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
+  # A later round or a touch-up may meet a name that an earlier one took
+  set base $name
+  for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} { set name ${base}_$k }
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
   [$diode findITerm DIODE] connect $net
   $diode setLocation $x $y

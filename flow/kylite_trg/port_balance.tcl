@@ -330,3 +330,48 @@ proc port_balance_edit {} {
   }
   puts "port_balance: [llength $edits] edits, $added cells put in"
 }
+
+# Late port registers that the edits above leave more than WINDOW ns
+# after the mean are taken off their leaf buffer and get a clkbuf_8 of
+# their own at their centre, fed from the leaf's input net, so that the
+# leaf's loaded delay (0.35 to 0.5 ns at ss) gives way to that of a
+# lightly loaded cell (about 0.2 ns). On run c7's touch-up, hanging a
+# buffer on a higher tree net (the edit above) slowed that net's other
+# branch by 0.38 ns at sign-off, which the estimate of the new wire had
+# not shown (run record top_route_18); this edit leaves the tree above
+# the leaf as it is. Uses clock_split.tcl. Returns the cells added.
+proc port_balance_split_late {window} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [port_balance_measure] registers ports mean
+  set groups [dict create]
+  foreach pin $ports {
+    set off [expr {[dict get $registers $pin] - $mean}]
+    if {$off <= $window} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [port_balance_driver $iterm]
+    if {$leaf eq "" || ![string match *clkbuf* [[$leaf getMaster] getName]]} {
+      puts [format "port_balance: %s %+.3f ns late, below no clock buffer, left" [get_full_name $pin] $off]
+      continue
+    }
+    dict lappend groups [$leaf getName] [list $iterm $off]
+  }
+  set added 0
+  dict for {leaf_name entries} $groups {
+    set leaf [$block findInst $leaf_name]
+    set input [[$leaf findITerm A] getNet]
+    set iterms [lmap entry $entries { lindex $entry 0 }]
+    lassign [clock_split_centre $iterms] cx cy
+    set name [clock_split_name clk_port_leaf]
+    set cell [eco_insert_cell $iterms sky130_fd_sc_hd__clkbuf_8 $name [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    set a [$cell findITerm A]
+    $a disconnect
+    $a connect $input
+    incr added
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
+    puts [format "port_balance: %d port registers up to %+.3f ns late off %s onto %s" \
+      [llength $iterms] $worst $leaf_name $name]
+  }
+  puts "port_balance: $added leaves for late port registers"
+  return $added
+}

@@ -304,7 +304,7 @@ picture-top-routed:
 # Sign-off extracts the finished top's parasitics (--only parasitics,
 # in a folder of its own), eco_final.tcl repairs the routed database on
 # them and routes what it changed, and the top is finished again.
-TOP_FINAL_PARASITICS := $(TOP_BUILD)/eco_parasitics
+TOP_FINAL_PARASITICS ?= $(TOP_BUILD)/eco_parasitics
 TOP_FINAL_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) \
 	ECO_FINAL_SPEF_SLOW=$(abspath $(TOP_FINAL_PARASITICS)/parasitics/ss_100C_1v60.spef) \
 	ECO_FINAL_SPEF_FAST=$(abspath $(TOP_FINAL_PARASITICS)/parasitics/ff_n40C_1v95.spef)
@@ -315,6 +315,34 @@ eco-top-final: finish-top
 	  -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
 	$(MAKE) --no-print-directory eco-top-final-stage
 	$(MAKE) --no-print-directory finish-top-stages
+
+# Touch-up: the last ECO once more on the finished top, on sign-off's
+# parasitics of that finish, routing only the nets that it changes. Its
+# input is kept as 5_5_eco_touch_input.odb, so that the target can start
+# again. Since all but the changed nets keep sign-off's parasitics, the
+# repair keeps 0.05 ns of setup, 0.08 ns of hold and 10% of slew to
+# spare; tree nets over 0.7 ns are split, where the flow's timer read a
+# pin of 0.762 ns at sign-off under 0.74 ns (run c7). The antenna pins
+# of its input get their diodes before its route, and no round follows:
+# on run c7 the rounds after a touch-up stood at 311 shorts of diode
+# nets in the west strip, where its own route of 599 changed nets with
+# 37 diodes had ended at none (run record top_route_18).
+TOP_TOUCH_PARASITICS := $(TOP_BUILD)/touch_parasitics
+TOP_TOUCH_ARGS ?= ECO_FINAL_SETUP_MARGIN=0.05 ECO_FINAL_HOLD_MARGIN=0.08 ECO_FINAL_SLEW_MARGIN=10 \
+	ECO_FINAL_CLOCK_NET_SLEW=0.7 ECO_FINAL_ANTENNA_ROUNDS=0 ECO_PORT_REACH=0
+
+.PHONY: eco-top-touch eco-top-touch-stage
+eco-top-touch:
+	signoff run signoff/kylite_trg.toml --only parasitics --out $(TOP_TOUCH_PARASITICS) \
+	  -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
+	cp $(TOP_BUILD)/results/5_5_eco_final_routed.odb $(TOP_BUILD)/results/5_5_eco_touch_input.odb
+	$(MAKE) --no-print-directory eco-top-touch-stage
+	$(MAKE) --no-print-directory finish-top-stages
+
+eco-top-touch-stage:
+	test -s $(TOP_BUILD)/results/5_5_eco_touch_input.odb
+	$(MAKE) --no-print-directory eco-top-final-stage TOP_FINAL_PARASITICS=$(TOP_TOUCH_PARASITICS) \
+	  ECO_FINAL_INPUT=5_5_eco_touch_input.odb ECO_FINAL_ROUTE=changed $(TOP_TOUCH_ARGS)
 
 # The stage saves the detailed route before the diodes, so that
 # eco-top-final-antenna starts again from there, or from its own result
@@ -370,4 +398,5 @@ eco-top-final-fill:
 # ======================================================================
 .PHONY: signoff-top
 signoff-top: eco-top-final
+	$(MAKE) --no-print-directory eco-top-touch
 	signoff run signoff/kylite_trg.toml -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
