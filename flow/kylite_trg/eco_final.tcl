@@ -135,8 +135,31 @@ if {[port_balance_split_late $::env(ECO_PORT_SPLIT_WINDOW)]} {
   port_balance_report "after the late port leaves, new nets estimated"
 }
 
-# The SRAM chains stay whole
+# The SRAM chains stay whole. A touch-up also holds every net that
+# reaches a register's reset pin, with its driver, as the antenna rounds
+# leave them (is_reset_net), since the routes of changed nets stopped on
+# RESET_B pins without access point (DRT-1231). On run c7's second
+# touch-up the stop came all the same, on a RESET_B pin whose nets were
+# all unchanged; the route's fall-back stood at 656 violations and the
+# clean-up of eco_final_antenna.tcl then ended at none (run record
+# top_route_18).
 hold_sram_chains 1
+set held_resets {}
+set held_reset_drivers {}
+if {$::env(ECO_FINAL_ROUTE) eq "changed"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || ![is_reset_net $net]} continue
+    $net setDoNotTouch 1
+    lappend held_resets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        [$iterm getInst] setDoNotTouch 1
+        lappend held_reset_drivers [$iterm getInst]
+      }
+    }
+  }
+  puts "eco_final: [llength $held_resets] reset nets and [llength $held_reset_drivers] of their drivers held"
+}
 repair_design -slew_margin $::env(ECO_FINAL_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 eco_report "repair_design"
 # Without buffer removal: on run t30 the repair stopped at its first
@@ -214,6 +237,10 @@ foreach entry [antenna_pin_ratios $antenna_input] {
     continue
   }
   set net [$iterm getNet]
+  if {$net in $held_resets} {
+    puts "eco_final: antenna pin $pin_name is on the held reset net [$net getName], left"
+    continue
+  }
   if {$ratio > $::env(ECO_FINAL_ANTENNA_SPLIT) && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
     set name eco_antenna_split_$antenna_split
     if {[eco_split_net $net [list $iterm] $name] ne ""} {
@@ -229,6 +256,8 @@ foreach entry [antenna_pin_ratios $antenna_input] {
   lappend diode_entries [list [$net getName] $pin_name]
 }
 puts "eco_final: $antenna_split antenna nets split, [llength $diode_entries] diodes to place"
+foreach net $held_resets { $net setDoNotTouch 0 }
+foreach inst $held_reset_drivers { $inst setDoNotTouch 0 }
 estimate_parasitics -placement
 read_signoff_parasitics
 eco_report "slew and antenna splits"
