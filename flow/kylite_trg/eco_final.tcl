@@ -103,6 +103,13 @@ puts "eco_final: ---- clock splits ----"
 clock_split_nets $::env(ECO_FINAL_CLOCK_NET_SLEW) $::env(ECO_FINAL_CLOCK_NET_REACH)
 clock_split_leaves $::env(ECO_FINAL_LEAF_SLEW) $::env(ECO_FINAL_LEAF_GROUP) $::env(ECO_FINAL_LEAF_REACH)
 
+# Edits that a run's sign-off calls for, from a file of eco_move,
+# eco_bypass and eco_buffer calls (ECO_FINAL_EDITS, none by default)
+if {[info exists ::env(ECO_FINAL_EDITS)] && $::env(ECO_FINAL_EDITS) ne ""} {
+  puts "eco_final: edits of $::env(ECO_FINAL_EDITS)"
+  source $::env(ECO_FINAL_EDITS)
+}
+
 # The placement estimate comes after each pass and the extracted
 # parasitics, read again, then replace it on every net that they hold,
 # so that the resizer estimates the nets that it makes. Without an
