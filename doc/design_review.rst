@@ -361,6 +361,22 @@ value. Each of them catches a former survivor, the last one a ``clk``
 side whose ``armed`` flag toggles while the request is shown high, which
 takes the stale request at phase 4.
 
+Two faults in the reset branches of the ``clk`` side, the register
+file's access state and the handshake's acknowledge each left without
+its reset value, passed every earlier run, and two sweeps in
+``resets_core`` now catch them at the APB ports. The first asserts
+``rst_n`` at its minimum length in each of the 33 ``clk`` cycles of a
+state read and requires the next transfer to be answered and the word
+to read zero after the initialisation pass. The second holds ``rst_n``
+for 32 ``pclk`` cycles from each of the 27 ``clk`` cycles of a
+``GLOBAL`` read, up to the cycles after ``apb_pready`` while the
+acknowledge is still high, and requires every transfer started inside
+the reset to end with PSLVERR and ``GLOBAL`` to keep its reset value.
+With the access state unreset, ``apb_pready`` never rises again from
+step 13 of the first sweep; with the acknowledge unreset, a transfer
+started inside the reset completes without PSLVERR after the release
+from step 14 of the second.
+
 The other survivors are checked by ``scripts/mutant_equivalence.py``. Each
 mutant is a patch in ``tests/cases/mutants``, listed in ``mutants.txt``
 there with its claim. The script places the design and the mutant each in

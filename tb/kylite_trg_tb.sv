@@ -15,6 +15,7 @@ module kylite_trg_tb;
   localparam real DRIVE_DELAY   = 1.0;
   localparam real RESET_MIN_NS  = 120.0;
   localparam real RESET_LONG_NS = 3000.0;
+  localparam real RESET_HOLD_NS = 1280.0;
 
   // Reset edges are placed at fractions of a ns that no clock edge
   // has (clk .0 .25 .5 .75, pclk .7), so that the checkers never
@@ -1263,6 +1264,157 @@ module kylite_trg_tb;
     $display("rst_n sweep from the end of the setup phase of a write to %h: 5 steps, %0d failed", addr, failed);
   endtask
 
+  // rst_n at its minimum length in each clk cycle of a STATE_CMD read,
+  // from its setup edge to the edge after the one that completes it. For
+  // most of these cycles the register file is waiting for the memory's
+  // answer, which the reset cancels, so the next transfers must still be
+  // answered and a later state read must work.
+  task automatic core_reset_state_read_sweep();
+    logic [31:0] rdata;
+    logic [63:0] value;
+    bit slverr, done;
+    int length;
+    int steps;
+    int setups;
+    int quadrant;
+    int word_addr;
+    int earlier_errors;
+    int refused;
+    int failed;
+    string what;
+
+    poll_status(STATUS_INIT_DONE, "init_done");
+    poll_status(STATUS_IDLE, "idle");
+    apb_write(ADDR_STATE_ADDR, 32'd0);
+    align_setup();
+    transfer_length(1'b1, ADDR_STATE_CMD, 32'd2, length);
+    steps = int'($ceil(real'(length + 1) * PCLK_PERIOD / clk_period));
+    $display("STATE_CMD read sweep of rst_n over %0d clk cycles", steps + 1);
+
+    refused = 0;
+    failed  = 0;
+    for (int cycle = 0; cycle <= steps; cycle++) begin
+      quadrant  = cycle % 4;
+      word_addr = (cycle * 37) % BEATS;
+      value     = {16'h5A00 + 16'(cycle), 16'hC3C3, 16'h0F0F ^ 16'(cycle), 16'h8001};
+      what      = $sformatf("STATE_CMD read of quadrant %0d word %0d with rst_n in clk cycle %0d",
+                            quadrant, word_addr, cycle);
+      earlier_errors = errors;
+      poll_status(STATUS_INIT_DONE, "init_done");
+      poll_status(STATUS_IDLE, "idle");
+      state_write(quadrant, word_addr, value);
+
+      align_setup();
+      setups = apb_setups;
+      fork
+        apb_transfer(1'b1, ADDR_STATE_CMD, 32'd2, rdata, slverr, done);
+        begin
+          wait (apb_setups != setups);
+          #(cycle * clk_period + 3.13 - DRIVE_DELAY);
+          pulse_core_reset(RESET_MIN_NS);
+        end
+      join
+      check_reset_response(what, 1'b0, '0, rdata, slverr, done, 1'b0);
+      if (done && slverr)
+        refused++;
+
+      // First transfer after the release
+      apb_transfer(1'b0, ADDR_ID, '0, rdata, slverr, done);
+      check_reset_response({what, ", then ID read"}, 1'b1, ID_VALUE, rdata, slverr, done, 1'b0);
+
+      // The initialisation pass has cleared the word
+      poll_status(STATUS_INIT_DONE, "init_done");
+      poll_status(STATUS_IDLE, "idle");
+      state_read_check(quadrant, word_addr, 64'd0, {what, ", after the pass"});
+      if (errors != earlier_errors)
+        failed++;
+    end
+    $display("rst_n sweep over a STATE_CMD read: %0d steps, %0d with PSLVERR, %0d failed",
+             steps + 1, refused, failed);
+  endtask
+
+  // rst_n held from each clk cycle of a GLOBAL read up to the cycle after
+  // the one in which apb_pready rises, while the read's acknowledge is
+  // still high. The transfers that start inside the reset must end with
+  // PSLVERR before it is released, and the write among them is never
+  // performed. The hold of 32 pclk cycles fits two such transfers and
+  // stays below the master's time-out, so a late answer is reported as
+  // late and not as missing.
+  task automatic core_reset_hold_sweep();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr, done;
+    int length;
+    int steps;
+    int setups;
+    int earlier_errors;
+    int failed;
+    realtime release_time;
+    string what;
+    string probe_name;
+
+    poll_status(STATUS_INIT_DONE, "init_done");
+    align_setup();
+    transfer_length(1'b0, ADDR_GLOBAL, '0, length);
+    steps = int'($ceil(real'(length + 1) * PCLK_PERIOD / clk_period));
+    $display("GLOBAL read sweep of a held rst_n over %0d clk cycles", steps + 1);
+
+    failed = 0;
+    for (int cycle = 0; cycle <= steps; cycle++) begin
+      value = 32'h0000_0050 + 32'(cycle % 32);
+      what  = $sformatf("GLOBAL read of %h with rst_n held from clk cycle %0d", value, cycle);
+      earlier_errors = errors;
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_write(ADDR_GLOBAL, value);
+
+      align_setup();
+      setups       = apb_setups;
+      release_time = 0;
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_GLOBAL, '0, rdata, slverr, done);
+          check_reset_response(what, 1'b1, value, rdata, slverr, done, 1'b0);
+
+          // Transfers inside the reset
+          wait (release_time > 0);
+          for (int probe = 0; $realtime + 16 * PCLK_PERIOD < release_time; probe++) begin
+            probe_name = $sformatf("%s: %s %0d inside the reset", what,
+                                   choose(probe % 2 == 0, "GLOBAL write", "ID read"), probe);
+            if (probe % 2 == 0)
+              apb_transfer(1'b1, ADDR_GLOBAL, value ^ 32'h0000_0022, rdata, slverr, done);
+            else
+              apb_transfer(1'b0, ADDR_ID, '0, rdata, slverr, done);
+            if (!done)
+              fail({probe_name, " ended without a response"});
+            else if (rst_n !== 1'b0)
+              fail({probe_name, " ended after the release ", choose(slverr, "with PSLVERR", "without PSLVERR")});
+            else if (!slverr)
+              fail({probe_name, " ended without PSLVERR"});
+            else if (rdata !== '0)
+              fail($sformatf("%s ended with PSLVERR and read data %h", probe_name, rdata));
+          end
+        end
+        begin
+          wait (apb_setups != setups);
+          #(cycle * clk_period + 3.13 - DRIVE_DELAY);
+          assert_core_reset();
+          release_time = $realtime + RESET_HOLD_NS;
+          #(RESET_HOLD_NS);
+          release_core_reset();
+        end
+      join
+
+      // First transfer after the release
+      apb_transfer(1'b0, ADDR_GLOBAL, '0, rdata, slverr, done);
+      check_reset_response({what, ", then GLOBAL read"}, 1'b1, GLOBAL_RESET, rdata, slverr, done, 1'b0);
+      poll_status(STATUS_INIT_DONE, "init_done");
+      apb_read_check(ADDR_GLOBAL, GLOBAL_RESET, {what, ", GLOBAL after init"});
+      if (errors != earlier_errors)
+        failed++;
+    end
+    $display("held rst_n sweep over a GLOBAL read: %0d steps, %0d failed", steps + 1, failed);
+  endtask
+
   // Reset values of the register map after rst_n
   task automatic check_reset_values();
     poll_status(STATUS_INIT_DONE, "init_done");
@@ -1297,6 +1449,8 @@ module kylite_trg_tb;
                            PMT_CFG_RESET, 0);
     core_reset_start_sweep(ADDR_CTRL, 32'd3, 32'd0, ADDR_GLOBAL, GLOBAL_RESET, 2);
     core_reset_request_sweep(ADDR_PMT_CFG + 12'h038, 32'h0000_5C2B, PMT_CFG_RESET);
+    core_reset_state_read_sweep();
+    core_reset_hold_sweep();
     restart_core();
     check_reset_values();
   endtask
