@@ -49,7 +49,8 @@ QUADRANT_FLOORPLAN_FILES := flow/trg_quadrant/floorplan.tcl flow/trg_quadrant/sc
 QUADRANT_PLACE_FILES     := flow/trg_quadrant/scan_stitch.tcl flow/trg_quadrant/legalise.tcl
 QUADRANT_CTS_FILES       := flow/trg_quadrant/clock_pre.tcl flow/trg_quadrant/cts.tcl \
                             flow/trg_quadrant/clock_leaves.tcl
-QUADRANT_ROUTE_FILES     := flow/trg_quadrant/route_pre.tcl flow/trg_quadrant/route_post.tcl
+QUADRANT_ROUTE_FILES     := flow/trg_quadrant/global_route.tcl flow/trg_quadrant/port_cells.tcl \
+                            flow/trg_quadrant/route_pre.tcl flow/trg_quadrant/route_post.tcl
 
 # A stamp holds the sha256 of its stage's files and of the earlier
 # stamp. Its rule runs every time but rewrites the stamp only when that
@@ -152,7 +153,11 @@ cts-quadrant: place-quadrant $(QUADRANT_BUILD)/cts.stamp
 	$(QUADRANT_FLOW) cts
 
 # ---- Global route, antenna repair, detailed route ----------------
+# The global route is the partition's own stage, and the flow goes on
+# from its database.
 route-quadrant: cts-quadrant $(QUADRANT_BUILD)/route.stamp
+	test -s $(QUADRANT_RESULTS)/5_1_grt.odb || \
+	  $(QUADRANT_FLOW) run RUN_SCRIPT=flow/trg_quadrant/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(QUADRANT_FLOW) route
 
 # ---- Repair on the routed partition's extraction -----------------

@@ -289,6 +289,18 @@ without the input driving cell, which the model would otherwise count
 into every arc, and with the insertion delay of the partition's own tree
 inside the arcs. The parasitics are the flow's extraction of the routed
 database at nominal RC for all three corners. The abstract's pins carry
-the gate area of the port buffers that they drive and the diffusion area
-of the buffers that drive them, so that the top's antenna check sees the
-partition's side of every net.
+antenna figures that stay true with the partition's own metal, which
+the top's antenna check does not see. Each port's one cell, buffer or
+hold cell, is placed beside its pin before global routing, so that the
+port net is a short stub. An input pin states the gate area of that
+cell less the stub's largest side area on one layer at or above the
+pin's, divided by 400, the rule's lowest ratio, and 0.06 um2 where it
+drives no gate. A pin states the diffusion of its driver and diodes only
+where the stub stays at or below the pin's layer, so that the diffusion
+joins at the pin. The figure is then lowered by the diffusion that
+would raise the limit by the stub's side area over a gate of 0.06 um2,
+the smallest gate area at the top. The limit rises by 400 for each um2
+of diffusion. A port whose net is routed above its pin's layer, or
+whose own metal is more than its gate area covers, cannot be stated in
+full by these figures, and only the check of the top's GDS with the
+partition's metal and gates (``make antenna-gds-top``) measures it.

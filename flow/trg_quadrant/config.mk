@@ -73,7 +73,10 @@ export HOLD_SLACK_MARGIN      = 0.10
 # ---- Routing -----------------------------------------------------
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met4
-export PRE_GLOBAL_ROUTE_TCL   = flow/trg_quadrant/route_pre.tcl
+# Port cells go beside their pins first, with their own repair
+# (port_cells.tcl), and the stage is the partition's own
+# (global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL   = flow/trg_quadrant/port_cells.tcl
 
 # The flow's own antenna repair after global routing has no ratio
 # margin, so the hook repairs instead, with 30%.

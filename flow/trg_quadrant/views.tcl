@@ -58,10 +58,67 @@ if {$::env(VIEW_LEF) ne ""} {
   }
   close $channel
 
+  # Metal thickness by layer, from the technology LEF
+  set ::layer_thickness [dict create]
+  set channel [open $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef]
+  foreach line [split [read $channel] \n] {
+    regexp {^LAYER\s+(\S+)} $line -> tech_layer
+    if {[regexp {^\s*THICKNESS\s+([0-9.]+)} $line -> value]} {
+      dict set ::layer_thickness $tech_layer $value
+    }
+  }
+  close $channel
+
+  # Routed metal of a port net, as side area by routing level, and the
+  # highest level that it reaches
+  proc port_metal {net} {
+    set areas [dict create]
+    set top_level 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return [list $areas $top_level] }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                          $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $previous] && $layer ne "NULL"} {
+          set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+          set level [$layer getRoutingLevel]
+          set side [expr {2.0 * $length / [[$net getBlock] getDbUnitsPerMicron] * [dict get $::layer_thickness [$layer getName]]}]
+          if {![dict exists $areas $level]} { dict set areas $level 0.0 }
+          dict set areas $level [expr {[dict get $areas $level] + $side}]
+        }
+        set previous $point
+      }
+      if {$layer ne "NULL"} {
+        set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+      }
+    }
+    return [list $areas $top_level]
+  }
+
   # Antenna figures by port
-  # An input's diffusion is that of the partition's own diodes on the
-  # port net. Left out, the top sees the pin unprotected and adds diodes.
+  # The top's check sees neither the metal inside the partition nor the
+  # layer at which a driver or diode inside joins it. Diffusion is stated
+  # only where the port net stays at or below its pin's layer, so that it
+  # joins at the pin, and is lowered by what would raise the limit by the
+  # port's own metal over a gate of 0.06 um2, the smallest at the top.
+  # The limit rises by 400 for each um2 of diffusion and is 400 at the
+  # least, so an input's gate area is lowered by its own metal over 400.
+  # An input that drives no gate gets 0.06. A port's own metal is its
+  # largest side area on one layer at or above the pin's.
   set areas [dict create]
+  set unjoined 0
+  set reduced 0
+  set above {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set gate 0.0
@@ -77,11 +134,49 @@ if {$::env(VIEW_LEF) ne ""} {
         set diffusion [expr {$diffusion + [dict get $figures $key ANTENNADIFFAREA]}]
       }
     }
+
+    set pin_level 99
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set pin_level [expr {min($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+    lassign [port_metal [$bterm getNet]] metal top_level
+    set inside 0.0
+    dict for {level side} $metal {
+      if {$level >= $pin_level} { set inside [expr {max($inside, $side)}] }
+    }
+
+    if {$top_level > $pin_level} { lappend above [$bterm getName] }
+    if {$diffusion > 0} {
+      set stated [expr {$diffusion - $inside / (400.0 * 0.06)}]
+      if {$top_level > $pin_level} {
+        set diffusion 0.0
+        incr unjoined
+      } elseif {$stated < 0.0225} {
+        set diffusion 0.0
+        incr reduced
+      } else {
+        set diffusion $stated
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {$gate == 0} {
+        set gate 0.06
+      } else {
+        if {$gate - $inside / 400.0 < 0.01} { lappend above [$bterm getName] }
+        set gate [expr {max(0.01, $gate - $inside / 400.0)}]
+      }
+    }
+
     set lines {}
     if {$gate > 0} { lappend lines "ANTENNAGATEAREA [format %.4f $gate] ;" }
     if {$diffusion > 0} { lappend lines "ANTENNADIFFAREA [format %.4f $diffusion] ;" }
     if {[llength $lines]} { dict set areas [$bterm getName] $lines }
   }
+  puts "views: diffusion left out on $unjoined ports routed above their pins and on $reduced for their own metal"
+  # Ports whose own metal the figures cannot hold
+  puts "views: [llength $above] ports routed above their pins or with more metal than gate: [lrange $above 0 19]"
 
   # Each figure after its pin's direction
   set channel [open $::env(VIEW_LEF)]
