@@ -266,7 +266,8 @@ OWN_CHECKS = scan-shift-quadrant scan-shift-top scan-shift-bad xsim xsim-bad \
              flat-timing flat-timing-bad measure-targets measure-targets-bad \
              check-floorplan-quadrant-routed check-floorplan-quadrant-routed-bad \
              check-floorplan-top-routed check-floorplan-top-routed-bad bench-extra \
-             pin-order-check pin-order-bad check-views-bad gds-outline-bad
+             pin-order-check pin-order-bad check-views-bad gds-outline-bad \
+             antenna-gds-quadrant antenna-gds-top antenna-gds-cases
 
 # The views and own checks are built on the routed top whatever its
 # sign-off says, and the target fails if any of the three fails.

@@ -171,3 +171,54 @@ pin-order-bad:
 	@for target in tracks "pairs xh" "pairs xd" "facing NW-NE" "facing NW-SE"; do \
 	  grep "^FAIL $$target:" $(PIN_ORDER_BAD)/report.txt || { echo "pin_table missed the damage to $$target"; exit 1; }; done
 	@echo "pin_table rejected the damaged abstract"
+
+# ======================================================================
+# Process antenna rule on the streamed GDS
+# ======================================================================
+# The flow's antenna check and sign-off's see only a level's own metal
+# and the gate areas that the LEF states. The deck measures the rule
+# again on each level's GDS, flat, with the metal and gates inside the
+# cells, the SRAMs and the partition, and a driver or diode counted only
+# from the layer that joins it.
+ANTENNA_GDS_THREADS ?= 4
+ANTENNA_GDS       = klayout -b -r scripts/antenna_gds.drc -rd threads=$(ANTENNA_GDS_THREADS)
+ANTENNA_GDS_BUILD := build/antenna_gds
+ANTENNA_CASES     := $(ANTENNA_GDS_BUILD)/cases
+
+.PHONY: antenna-gds-quadrant antenna-gds-top antenna-gds-cases
+
+antenna-gds-quadrant:
+	mkdir -p $(ANTENNA_GDS_BUILD)
+	$(ANTENNA_GDS) -rd input=$(QUADRANT_RESULTS)/6_final.gds -rd topcell=trg_quadrant \
+	  -rd report=$(ANTENNA_GDS_BUILD)/trg_quadrant.lyrdb > $(ANTENNA_GDS_BUILD)/trg_quadrant.log
+	tail -1 $(ANTENNA_GDS_BUILD)/trg_quadrant.txt
+
+antenna-gds-top:
+	mkdir -p $(ANTENNA_GDS_BUILD)
+	$(ANTENNA_GDS) -rd input=$(TOP_BUILD)/results/6_final.gds -rd topcell=kylite_trg \
+	  -rd report=$(ANTENNA_GDS_BUILD)/kylite_trg.lyrdb > $(ANTENNA_GDS_BUILD)/kylite_trg.log
+	tail -1 $(ANTENNA_GDS_BUILD)/kylite_trg.txt
+
+# The deck against the small layouts of tests/cases: each good case
+# passes, each bad one fails with its number of met3 violations, and a
+# layout without gates or a missing file gives no result.
+ANTENNA_GOOD := short diode_met1
+ANTENNA_BAD  := long:1 diode_met1_long:1 diode_met4:1 pin_datatype:1 placed_twice:2
+
+antenna-gds-cases:
+	python3 tests/cases/antenna_gds_cases.py --cells $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	  --out $(ANTENNA_CASES)
+	@for name in $(ANTENNA_GOOD); do \
+	  $(ANTENNA_GDS) -rd input=$(ANTENNA_CASES)/$$name.gds -rd report=$(ANTENNA_CASES)/$$name.lyrdb \
+	    > $(ANTENNA_CASES)/$$name.log || { echo "antenna_gds rejected $$name"; exit 1; }; done
+	@for entry in $(ANTENNA_BAD); do name=$${entry%:*}; count=$${entry#*:}; \
+	  if $(ANTENNA_GDS) -rd input=$(ANTENNA_CASES)/$$name.gds -rd report=$(ANTENNA_CASES)/$$name.lyrdb \
+	    > $(ANTENNA_CASES)/$$name.log; then echo "antenna_gds passed $$name"; exit 1; fi; \
+	  test "$$(grep -c '^met3 ' $(ANTENNA_CASES)/$$name.txt)" = $$count \
+	    && grep -qx "antenna violations: $$count" $(ANTENNA_CASES)/$$name.txt \
+	    || { echo "antenna_gds did not give $$count met3 violations on $$name"; exit 1; }; done
+	@for name in no_gates missing; do \
+	  if $(ANTENNA_GDS) -rd input=$(ANTENNA_CASES)/$$name.gds -rd report=$(ANTENNA_CASES)/$$name.lyrdb \
+	    > $(ANTENNA_CASES)/$$name.log 2>&1 || test -e $(ANTENNA_CASES)/$$name.txt; then \
+	    echo "antenna_gds gave a result on $$name"; exit 1; fi; done
+	@echo "antenna_gds passed the good cases and rejected the bad ones"
