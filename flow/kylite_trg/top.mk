@@ -4,7 +4,7 @@
 TOP_BUILD  ?= build/kylite_trg
 TOP_CONFIG := flow/kylite_trg/config.mk
 # Fixed whatever NUM_CORES says, so that a run repeats exactly
-TOP_CORES  := 8
+TOP_CORES  := 12
 
 TOP_SRAM     := sky130_sram_1kbyte_1rw1r_32x256_8
 TOP_SRAM_KIT  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -145,7 +145,7 @@ route-top: cts-top
 # detailed route (5_4_ecoN_route.odb), the antenna repair
 # (5_5_ecoN_routed.odb) and the filler cells (5_3_fillcell.odb, which the
 # flow copies to 5_route.odb).
-TOP_ECO_CORES := 8
+TOP_ECO_CORES := 12
 TOP_ECO_ORFS   = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) $(TOP_ECO_ROUND$(ECO_ROUND))
 TOP_RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
