@@ -16,15 +16,15 @@ kylite_trg,timed_endpoints,35571
 kylite_trg,wire_length_um,3.22232e+06
 trg_quadrant,bench_frame_cycles,200
 trg_quadrant,bench_latency_cycles,23
-trg_quadrant,cell_area_um2,201104
+trg_quadrant,cell_area_um2,202724
 trg_quadrant,core_area_um2,416645
 trg_quadrant,die_area_um2,420175
 trg_quadrant,excepted_endpoints,0
 trg_quadrant,exceptions,4
-trg_quadrant,hold_slack_ns,0.080619
+trg_quadrant,hold_slack_ns,0.081299
 trg_quadrant,period_ns,12.5
-trg_quadrant,power_mw,15.8847
-trg_quadrant,setup_slack_ns,0.563894
+trg_quadrant,power_mw,15.9362
+trg_quadrant,setup_slack_ns,0.39003
 trg_quadrant,synth_cells,17559
 trg_quadrant,timed_endpoints,28807
-trg_quadrant,wire_length_um,691328
+trg_quadrant,wire_length_um,709545
