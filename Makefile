@@ -20,6 +20,8 @@ export TMPDIR := /tmp
 # ==================================================================
 QUADRANT_BUILD  := build/trg_quadrant
 QUADRANT_CONFIG := flow/trg_quadrant/config.mk
+# Fixed whatever NUM_CORES says, so that a run repeats exactly
+QUADRANT_CORES  := 8
 QUADRANT_SDC    := constraints/trg_quadrant/func.sdc \
                    constraints/trg_quadrant/shift.sdc \
                    constraints/trg_quadrant/capture.sdc
@@ -31,7 +33,7 @@ QUADRANT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(QUADRANT_BUILD)/objects \
   REPORTS_DIR=$(QUADRANT_BUILD)/reports \
   RESULTS_DIR=$(QUADRANT_BUILD)/results \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(QUADRANT_CORES) \
   $(QUADRANT_ARGS)
 
 QUADRANT_RESULTS := $(QUADRANT_BUILD)/results

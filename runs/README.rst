@@ -53,6 +53,10 @@ q13     global rte   +0.436      0.000       +0.101      0         --     206,35
 q13     routed       +0.38       0.000       +0.08       0         0      209,333 (50.2%)  ``quadrant_route_5``
 q13     sign-off     +0.401      0.000       +0.080      --        --     --               ``quadrant_route_5``
 q14     sign-off     +0.401      0.000       +0.080      --        --     --               ``top_route_10``
+q15     routed       --          --          --          0         0      --               ``quadrant_route_6``
+q16     global rte   +0.32       0.000       +0.10       22        --     --               ``quadrant_route_6``
+q16     routed       --          --          --          --        0      --               ``quadrant_route_6``
+q16     sign-off     +0.390      0.000       +0.081      --        --     202,724 (50.3%)  ``quadrant_route_6``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
@@ -83,6 +87,14 @@ own report on its extraction, which changed no cell. Run q14 is the
 partition rebuilt from a clean clone with a minimum of -0.15 ns on the
 state requests and ``scan_out``: its netlist, DEF and views are the same
 bytes as q13's, and it gives ``SIGNOFF PASS`` on the new budgets.
+Run q15 is the partition on the flow of commit f15b9c4, the inputs of
+run c4, rebuilt to its routed ECO, where its port nets were measured.
+Run q16 takes q15's stages up to the clock tree, whose inputs are the
+same, and places each port cell beside its pin before its own global
+route stage, which leaves 22 gcells of overflow that the detailed route
+clears; its abstract states antenna figures that hold with its own
+metal. It ran on 8 cores, gives ``SIGNOFF PASS`` and is the partition of
+record (run record quadrant_route_6).
 
 2 Top kylite_trg
 ================
