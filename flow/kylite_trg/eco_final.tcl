@@ -193,8 +193,13 @@ proc slew_violating_nets {} {
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
     set name [lindex $line 0]
-    if {[string first "\\" $name] < 0} { set name [string map {[ \\[ ] \\]} $name] }
-    set pin [get_pins -quiet $name]
+    # A register's pin matches with its brackets escaped, a bus bit of a
+    # macro's pin (u_quad_nw/st_wr_data[34]) only as reported
+    set pin {}
+    if {[string first "\\" $name] < 0} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} { set pin [get_pins -quiet $name] }
     if {$pin eq ""} { error "eco_final: no pin $name in the slew report" }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
