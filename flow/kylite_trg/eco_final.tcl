@@ -80,9 +80,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before_nets [$net getName] [net_signature $net]
 }
+# A cell is known by its name, master and place, since the gate balance
+# can take a cell out and a later cell of this ECO take its name
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # ======================================================================
@@ -281,7 +283,8 @@ set locked {}
 set ::eco_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_cells $name]
+      || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     dict set ::eco_cells $name 1
     continue
   }
