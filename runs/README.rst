@@ -340,4 +340,14 @@ c6          8099113  PASS, as c4     open: antenna,  top only, on c4's          
             to       (inputs         electrical,     partition; last ECO
             4e53c47  unchanged)      slack, clocks,  without antenna rounds
                                      record
+c7          f03c951  PASS, as c4     PASS (c7x)      top only, from c6's first  ``top_route_18``
+            to       (inputs                         finish, with four
+            f15b9c4  unchanged)                      touch-ups and a clock
+                                                     edit of its own; not a
+                                                     clean run of one commit
+c8          b4a0819  PASS (q16)      open: antenna   top from synthesis on      ``top_route_19``
+            to                       (254 nets; GDS  q16; stages after three
+            9687278                  239),           mended faults went on
+                                     electrical (12  from where they stopped;
+                                     pins)           touch-up stopped
 ==========  =======  ==============  ==============  =========================  ======================

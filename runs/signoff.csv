@@ -1,19 +1,19 @@
 name,figure,value
 kylite_trg,bench_frame_cycles,200
 kylite_trg,bench_latency_cycles,23
-kylite_trg,cell_area_um2,296449
+kylite_trg,cell_area_um2,285387
 kylite_trg,core_area_um2,7.38569e+06
 kylite_trg,die_area_um2,7.50505e+06
-kylite_trg,excepted_endpoints,12394
+kylite_trg,excepted_endpoints,15759
 kylite_trg,exceptions,24
-kylite_trg,hold_slack_ns,0.060272
+kylite_trg,hold_slack_ns,0.097769
 kylite_trg,max_delays_ns,12.5
 kylite_trg,period_ns,12.5
-kylite_trg,power_mw,148.545
-kylite_trg,setup_slack_ns,0.359458
-kylite_trg,synth_cells,9545
-kylite_trg,timed_endpoints,35571
-kylite_trg,wire_length_um,3.22232e+06
+kylite_trg,power_mw,148.853
+kylite_trg,setup_slack_ns,0.396819
+kylite_trg,synth_cells,9562
+kylite_trg,timed_endpoints,39013
+kylite_trg,wire_length_um,3.2689e+06
 trg_quadrant,bench_frame_cycles,200
 trg_quadrant,bench_latency_cycles,23
 trg_quadrant,cell_area_um2,202724
