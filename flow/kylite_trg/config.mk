@@ -187,6 +187,19 @@ export ECO_SETUP_MARGIN          ?= 0.1
 export ECO_HOLD_MARGIN           ?= 0.15
 export ECO_ANTENNA_ROUNDS        ?= 0
 export ECO_ANTENNA_MARGIN         = 30
+# Antenna repair on the detailed wires in the session of each whole-top
+# route (eco_route.tcl): repair_antennas with this ratio margin (%) and a
+# detailed route of its diodes, at most this many times
+export ECO_ROUTE_ANTENNA_ITERATIONS ?= 5
+export ECO_ROUTE_ANTENNA_MARGIN     ?= 10
+# Then nets with a pin over the slew limit (ns) less this margin (%) at
+# the slow corner, on the wires extracted with these rules, are split
+# and routed in the same session, at most this many passes; a margin of
+# 0 turns it off
+export ECO_ROUTE_SLEW_LIMIT         ?= 0.75
+export ECO_ROUTE_SLEW_MARGIN        ?= 5
+export ECO_ROUTE_SLEW_PASSES        ?= 2
+export ECO_ROUTE_RCX_RULES          ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # In the first round, a clock net whose global route runs longer than
 # ECO_CLOCK_ROUTE_LENGTH um gets a clkbuf_16 on its route every
 # ECO_CLOCK_ROUTE_SPAN um (clock_guides.tcl); 0 turns it off.

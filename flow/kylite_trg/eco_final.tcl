@@ -330,6 +330,10 @@ if {$::env(ECO_FINAL_ROUTE) eq "whole"} {
 }
 write_db $::env(RESULTS_DIR)/5_4_eco_final.odb
 
+# The whole top is routed, and its antennas repaired, by eco_route.tcl in
+# a session of its own
+if {$::env(ECO_FINAL_ROUTE) eq "whole"} { exit }
+
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_final_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco_final.log -verbose 1 -drc_report_iter_step 5]

@@ -30,7 +30,7 @@ puts "eco_final_antenna: $failing nets break the antenna rule after the rounds"
 
 # Without a round, the last ECO's own route and report are read
 if {![info exists ::eco_route_left]} {
-  set ::eco_route_left [eco_route_log_violations $::env(LOG_DIR)/5_6_eco_final.log 0 "last ECO"]
+  set ::eco_route_left [eco_route_log_violations $::env(LOG_DIR)/[expr {$::env(ECO_FINAL_ROUTE) eq "whole" ? "5_6_eco_final_route.log" : "5_6_eco_final.log"}] 0 "last ECO"]
   set drc_report $::env(REPORTS_DIR)/5_4_eco_final_drc.rpt
 }
 set left [eco_route_cleanup $drc_report $::env(ECO_ROUTE_CLEANUP_TRIES) eco_final_antenna]

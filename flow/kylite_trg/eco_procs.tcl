@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
 # eco_procs.tcl                   Netlist edits shared by the ECO stages
 # ----------------------------------------------------------------------
-# Sourced by eco_clock.tcl, eco.tcl, eco_final.tcl, eco_final_antenna.tcl
-# and eco_final_slew.tcl.
+# Sourced by eco_clock.tcl, eco.tcl, eco_route.tcl, eco_final.tcl,
+# eco_final_antenna.tcl and eco_final_slew.tcl.
+set ::eco_procs_dir [file dirname [file normalize [info script]]]
 
 # A net's signature lists its pins with their cells' masters and
 # places. A net whose signature changes loses its wire.
@@ -588,4 +589,137 @@ proc eco_route_cleanup {report tries label} {
     puts "$label: wires of [eco_take_up_wires $nets] nets in violations taken up"
     eco_detailed_route "clean-up $try" $::env(ECO_FINAL_LOG)
   }
+}
+
+# ======================================================================
+# Antenna repair in the session of the route
+# ======================================================================
+# repair_antennas on the detailed wires and a detailed route of what it
+# changed, in the session whose route laid those wires, as the stock
+# flow's detailed-route stage does: the router keeps its pin access from
+# that route and finds access only for the new diodes. A route in a new
+# session on a routed top looks for access to every pin among the other
+# nets' wires, and stopped there on RESET_B pins (DRT-1231). The SRAM
+# chains' marks are lifted for the repair and set again, so that their
+# nets get diodes too. Returns the nets that break the rule at the end.
+# Each check's report is REPORTS_DIR/PREFIX_N.log.
+proc eco_antenna_in_session {iterations margin prefix label} {
+  set report $::env(REPORTS_DIR)/${prefix}_0.log
+  set failing [check_antennas -report_file $report]
+  puts "$label: $failing nets break the antenna rule after the route"
+  for {set iteration 1} {$failing && $iteration <= $iterations} {incr iteration} {
+    hold_sram_chains 0
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $margin
+    hold_sram_chains 1
+    puts "$label: detailed route of the diodes, iteration $iteration"
+    detailed_route {*}$::eco_route_args
+    if {![design_is_routed]} { error "$label: unrouted nets after iteration $iteration" }
+    set report $::env(REPORTS_DIR)/${prefix}_$iteration.log
+    set failing [check_antennas -report_file $report]
+    puts "$label: $failing nets break the antenna rule after iteration $iteration"
+  }
+  return $failing
+}
+
+# ======================================================================
+# Slew repair in the session of the route
+# ======================================================================
+# The routed top is extracted at the slow corner by eco_extract.tcl in a
+# process of its own, since an extraction rewrites the wires of its
+# session, which the detailed router then refuses (DRT-1010). Each net
+# with a pin over the design's slew limit less MARGIN% is split halfway
+# along its route (eco_split_net), the new buffers are legalised with
+# every other cell held, and the changed nets are routed in the session
+# of the route, followed by its antenna repair. PREFIX names the files
+# and the buffers. Returns the number of nets split.
+proc eco_slew_in_session {margin limit rules prefix label} {
+  set block [ord::get_db_block]
+  set odb ${prefix}_slew_input.odb
+  set spef $::env(RESULTS_DIR)/${prefix}_slew_slow.spef
+  file delete -force $spef
+  write_db $::env(RESULTS_DIR)/$odb
+  set ::env(ECO_INPUT) $odb
+  set ::env(ECO_EXTRACT_RULES) $rules
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  set log $::env(LOG_DIR)/${prefix}_slew_extract.log
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+                [file join $::eco_procs_dir eco_extract.tcl] > $log 2>@1} message]} {
+    error "$label: extraction for the slew check failed ($log): $message"
+  }
+  if {![file exists $spef]} { error "$label: extraction wrote no $spef ($log)" }
+  estimate_parasitics -placement
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner slow $spef
+  sta::set_path_divider /
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set_max_transition $target [current_design]
+  set nets [eco_slew_violating_nets $label]
+  set_max_transition $limit [current_design]
+  puts [format "%s: %d nets with a pin over %.3f ns at the slow corner" $label [llength $nets] $target]
+  if {![llength $nets]} { return 0 }
+
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  set split 0
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      puts "$label: [$net getName] held, not split"
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+    set name ${prefix}_slew_$split
+    for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} { set name ${prefix}_slew_${split}_$k }
+    if {[eco_split_net $net $loads $name] eq ""} {
+      puts "$label: [$net getName] left over the slew limit: no driver cell, no load or no free point"
+      continue
+    }
+    incr split
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]
+        || [dict get $before_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  if {$split} { detailed_placement -max_displacement {200 40} }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  check_placement
+  global_route -end_incremental
+  puts "$label: $split nets split; detailed route of the changed nets"
+  detailed_route {*}$::eco_route_args
+  if {![design_is_routed]} { error "$label: unrouted nets after the slew route" }
+  return $split
+}
+
+# Nets with a pin over the maximum transition in force, from STA's report
+proc eco_slew_violating_nets {label} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [string first "\\" $name] < 0} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port ne ""} continue
+      error "$label: no pin $name in the slew report"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return [dict values $nets]
 }

@@ -1,20 +1,26 @@
 # ----------------------------------------------------------------------
 # eco_route.tcl                   Detailed route after the ECO
 # ----------------------------------------------------------------------
+# Routes the whole top on the ECO's guides (5_4_ecoN.odb, or with
+# ECO_ROUND=_final the last ECO's 5_4_eco_final.odb), then repairs the
+# antennas on its wires in the same session, up to
+# ECO_ROUTE_ANTENNA_ITERATIONS times (eco_antenna_in_session), and
+# writes 5_4_ecoN_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_4_eco$::env(ECO_ROUND).odb 5_1_grt.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_DETAIL_ROUTE_TCL)
+source [file join [file dirname [info script]] eco_procs.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco$::env(ECO_ROUND)_drc.rpt \
+set ::eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco$::env(ECO_ROUND)_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 -drc_report_iter_step 5]
 
 proc route_round {label} {
   puts "eco_route: detailed route, $label"
-  detailed_route {*}$::route_args
+  detailed_route {*}$::eco_route_args
   if {![design_is_routed]} { error "eco_route: unrouted nets after $label" }
 }
 
@@ -43,4 +49,15 @@ if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
 }
 
 route_round "every net"
+set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) $::env(ECO_ROUTE_ANTENNA_MARGIN) \
+  eco$::env(ECO_ROUND)_route_antennas eco_route]
+# Slew on the extracted wires, each pass followed by the antenna repair
+for {set pass 1} {$::env(ECO_ROUTE_SLEW_MARGIN) > 0 && $pass <= $::env(ECO_ROUTE_SLEW_PASSES)} {incr pass} {
+  set split [eco_slew_in_session $::env(ECO_ROUTE_SLEW_MARGIN) $::env(ECO_ROUTE_SLEW_LIMIT) \
+    $::env(ECO_ROUTE_RCX_RULES) 5_4_eco$::env(ECO_ROUND)_$pass eco_route]
+  if {!$split} break
+  set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) $::env(ECO_ROUTE_ANTENNA_MARGIN) \
+    eco$::env(ECO_ROUND)_slew${pass}_antennas eco_route]
+}
+puts "eco_route: $failing nets break the antenna rule at the end"
 write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_route.odb

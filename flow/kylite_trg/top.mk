@@ -151,7 +151,7 @@ TOP_RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 TOP_ECO_ROUND1 = ECO_ROUND=1 ECO_INPUT=5_1_grt.odb ECO_PARASITICS=global_route \
 	ECO_BALANCE=99 ECO_CLOCK_NET_SLEW=99 ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.15 \
-	ECO_ANTENNA_ROUNDS=1 ECO_GLOBAL_ROUTE=incremental ECO_CLOCK_ROUTE_LENGTH=1800 ECO_CLOCK_ROUTE_SPAN=1000
+	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=incremental ECO_CLOCK_ROUTE_LENGTH=1800 ECO_CLOCK_ROUTE_SPAN=1000
 TOP_ECO_ROUND2 = ECO_ROUND=2 ECO_INPUT=5_5_eco1_routed.odb ECO_PARASITICS=extraction \
 	ECO_BALANCE=0.3 ECO_CLOCK_NET_SLEW=0.7 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	ECO_ANTENNA_ROUNDS=0 ECO_GLOBAL_ROUTE=full
@@ -354,6 +354,11 @@ eco-top-final-stage:
 	rm -f $(TOP_BUILD)/results/5_4_eco_final.odb $(TOP_BUILD)/results/5_4_eco_final_route.odb
 	$(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_final.tcl RUN_LOG_NAME_STEM=5_6_eco_final \
 	  ECO_FINAL_LOG=$(abspath $(TOP_BUILD)/logs/5_6_eco_final.log)
+	test -s $(TOP_BUILD)/results/5_4_eco_final.odb
+	if [ "$(ECO_FINAL_ROUTE)" != changed ]; then \
+	  $(TOP_FINAL_ORFS) run RUN_SCRIPT=flow/kylite_trg/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_final_route \
+	    ECO_ROUND=_final ECO_GLOBAL_ROUTE=incremental; \
+	fi
 	test -s $(TOP_BUILD)/results/5_4_eco_final_route.odb
 	$(MAKE) --no-print-directory eco-top-final-antenna
 
@@ -399,5 +404,4 @@ eco-top-final-fill:
 # ======================================================================
 .PHONY: signoff-top
 signoff-top: eco-top-final
-	$(MAKE) --no-print-directory eco-top-touch
 	signoff run signoff/kylite_trg.toml -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
