@@ -188,10 +188,9 @@ export ECO_HOLD_MARGIN           ?= 0.15
 export ECO_ANTENNA_ROUNDS        ?= 0
 export ECO_ANTENNA_MARGIN         = 30
 # Antenna repair on the detailed wires in the session of each whole-top
-# route (eco_route.tcl): repair_antennas with this ratio margin (%) and a
-# detailed route of its diodes, at most this many times
-export ECO_ROUTE_ANTENNA_ITERATIONS ?= 5
-export ECO_ROUTE_ANTENNA_MARGIN     ?= 10
+# route (eco_route.tcl): a diode beside each pin over the rule and a
+# detailed route of the diodes, at most this many times
+export ECO_ROUTE_ANTENNA_ITERATIONS ?= 3
 # Then nets with a pin over the slew limit (ns) less this margin (%) at
 # the slow corner, on the wires extracted with these rules, are split
 # and routed in the same session, at most this many passes; a margin of

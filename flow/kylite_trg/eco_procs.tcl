@@ -594,23 +594,26 @@ proc eco_route_cleanup {report tries label} {
 # ======================================================================
 # Antenna repair in the session of the route
 # ======================================================================
-# repair_antennas on the detailed wires and a detailed route of what it
+# One diode beside each pin that breaks the rule on the detailed wires
+# (eco_diodes_at, every other cell held), guides for the nets that they
+# join from an incremental global route, and a detailed route of what
 # changed, in the session whose route laid those wires, as the stock
-# flow's detailed-route stage does: the router keeps its pin access from
-# that route and finds access only for the new diodes. A route in a new
-# session on a routed top looks for access to every pin among the other
-# nets' wires, and stopped there on RESET_B pins (DRT-1231). The SRAM
-# chains' marks are lifted for the repair and set again, so that their
-# nets get diodes too. Returns the nets that break the rule at the end.
-# Each check's report is REPORTS_DIR/PREFIX_N.log.
-proc eco_antenna_in_session {iterations margin prefix label} {
+# flow's detailed-route stage and the partition's ECO repair: the router
+# keeps its pin access from that route and finds access only for the new
+# cells. A route in a new session on a routed top stopped on RESET_B pins
+# without access point (DRT-1231). On run c9's first round,
+# repair_antennas put 2,277 diodes on 698 nets, packed at the corners of
+# the partition cluster, and their route stood at 703 violations after
+# ten passes. Returns the nets that break the rule at the end. Each
+# check's report is REPORTS_DIR/PREFIX_N.log.
+proc eco_antenna_in_session {iterations prefix label} {
   set report $::env(REPORTS_DIR)/${prefix}_0.log
   set failing [check_antennas -report_file $report]
   puts "$label: $failing nets break the antenna rule after the route"
   for {set iteration 1} {$failing && $iteration <= $iterations} {incr iteration} {
-    hold_sram_chains 0
-    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $margin
-    hold_sram_chains 1
+    global_route -start_incremental
+    eco_diodes_at [antenna_pins $report] ${prefix}_$iteration $label
+    global_route -end_incremental
     puts "$label: detailed route of the diodes, iteration $iteration"
     detailed_route {*}$::eco_route_args
     if {![design_is_routed]} { error "$label: unrouted nets after iteration $iteration" }

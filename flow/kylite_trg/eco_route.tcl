@@ -4,8 +4,10 @@
 # Routes the whole top on the ECO's guides (5_4_ecoN.odb, or with
 # ECO_ROUND=_final the last ECO's 5_4_eco_final.odb), then repairs the
 # antennas on its wires in the same session, up to
-# ECO_ROUTE_ANTENNA_ITERATIONS times (eco_antenna_in_session), and
-# writes 5_4_ecoN_route.odb.
+# ECO_ROUTE_ANTENNA_ITERATIONS times (eco_antenna_in_session), and the
+# slew on their extraction (eco_slew_in_session), and writes
+# 5_4_ecoN_route.odb; the whole route alone is kept as
+# 5_4_ecoN_route_whole.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_4_eco$::env(ECO_ROUND).odb 5_1_grt.sdc
@@ -49,14 +51,15 @@ if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
 }
 
 route_round "every net"
-set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) $::env(ECO_ROUTE_ANTENNA_MARGIN) \
+write_db $::env(RESULTS_DIR)/5_4_eco$::env(ECO_ROUND)_route_whole.odb
+set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) \
   eco$::env(ECO_ROUND)_route_antennas eco_route]
 # Slew on the extracted wires, each pass followed by the antenna repair
 for {set pass 1} {$::env(ECO_ROUTE_SLEW_MARGIN) > 0 && $pass <= $::env(ECO_ROUTE_SLEW_PASSES)} {incr pass} {
   set split [eco_slew_in_session $::env(ECO_ROUTE_SLEW_MARGIN) $::env(ECO_ROUTE_SLEW_LIMIT) \
     $::env(ECO_ROUTE_RCX_RULES) 5_4_eco$::env(ECO_ROUND)_$pass eco_route]
   if {!$split} break
-  set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) $::env(ECO_ROUTE_ANTENNA_MARGIN) \
+  set failing [eco_antenna_in_session $::env(ECO_ROUTE_ANTENNA_ITERATIONS) \
     eco$::env(ECO_ROUND)_slew${pass}_antennas eco_route]
 }
 puts "eco_route: $failing nets break the antenna rule at the end"
