@@ -250,10 +250,11 @@ export ECO_FINAL_ANTENNA_SPLIT   ?= 2400
 # A scan output with less slack than this loses its repeaters to the
 # repair (scan_tail.tcl)
 export ECO_SCAN_TAIL_MARGIN      ?= 0.3
-# Antenna rounds after the last ECO's route (eco_final_antenna.tcl). Off:
-# on run c8 the first round's route, after three stops on RESET_B pins
-# without access point, stood at 5,613 violations, and the touch-up's
-# diodes before its own route stand in for the rounds.
+# Antenna rounds after the last ECO's route, in a session of their own
+# (eco_final_antenna.tcl). Off: on run c8 the first round's route, after
+# three stops on RESET_B pins without access point, stood at 5,613
+# violations; the repair in the session of the route (eco_route.tcl)
+# stands in for the rounds.
 export ECO_FINAL_ANTENNA_ROUNDS  ?= 0
 export ECO_FINAL_POST_SLEW_MARGIN ?= 10
 # A net that the slew round leaves over the slew limit, or a pin that

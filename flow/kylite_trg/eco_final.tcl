@@ -28,10 +28,11 @@
 #   the new cell's input gets a diode too;
 # - only new and resized cells are legalised, and the nets whose pins
 #   changed or moved lose their wires. An incremental global route gives
-#   them guides, and then every signal wire is taken up and the whole top
-#   is routed again on its guides;
-# eco_final_antenna.tcl then adds the antenna diodes and the filler
-# cells.
+#   them guides, and then every signal wire is taken up, and the stage
+#   ends at 5_4_eco_final.odb;
+# eco_route.tcl then routes the whole top on its guides and repairs its
+# antennas and slew in the same session, and eco_final_antenna.tcl adds
+# the filler cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design $::env(ECO_FINAL_INPUT) 5_1_grt.sdc

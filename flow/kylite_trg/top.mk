@@ -310,6 +310,8 @@ TOP_FINAL_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) \
 	ECO_FINAL_SPEF_FAST=$(abspath $(TOP_FINAL_PARASITICS)/parasitics/ff_n40C_1v95.spef)
 
 .PHONY: eco-top-final eco-top-final-stage
+# The last ECO's edits end at their guides, and eco_route.tcl routes the
+# whole top and repairs its antennas and slew in one session.
 eco-top-final: finish-top
 	signoff run signoff/kylite_trg.toml --only parasitics --out $(TOP_FINAL_PARASITICS) \
 	  -D top_build=$(TOP_BUILD) -D quad_views=$(TOP_VIEW_DIR)
@@ -317,7 +319,11 @@ eco-top-final: finish-top
 	$(MAKE) --no-print-directory finish-top-stages
 
 # Touch-up: the last ECO once more on the finished top, on sign-off's
-# parasitics of that finish, routing only the nets that it changes. Its
+# parasitics of that finish, routing only the nets that it changes, in
+# a new session on the routed top. It is not part of signoff-top, since
+# such routes stopped on RESET_B pins without access point (DRT-1231)
+# on run c8 (run record top_route_19); the last ECO's own route repairs
+# antennas and slew in its session instead (eco_route.tcl). Its
 # input is kept as 5_5_eco_touch_input.odb, so that the target can start
 # again. Since all but the changed nets keep sign-off's parasitics, the
 # repair keeps 0.05 ns of setup, 0.08 ns of hold and 10% of slew to
