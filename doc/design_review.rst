@@ -165,10 +165,11 @@ L19    timing        On sign-off's extraction of t27's first     The last ECO ba
                      registers 0.6 ns after the port             as L23 gives; the port registers as L21
                      registers' mean (sign-off port skew         gives (specification, 9.1)
                      0.605 ns, run record top_route_11)
-L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit, then a slew round on  sign-off ``electrical`` of the top
-                     slew repair changed 4,159 cells and its     the antenna rounds' extracted route, 10%
-                     incremental global route had not ended      inside, routing only what it changed
-                     after 75 minutes (run t29)
+L20    sign-off      At 50% inside the limit, the last ECO's     30% inside the limit; then, in the session  sign-off ``electrical`` of the top
+                     slew repair changed 4,159 cells and its     of the whole top's route, each net with a
+                     incremental global route had not ended      pin over the limit less 5% on that route's
+                     after 75 minutes (run t29)                  extraction is split halfway and routed
+                                                                 there (eco_route.tcl)
 L21    timing        Run t29's port balance brought the early    The port registers are those of the port    sign-off ``clocks`` of the top
                      groups up to the latest one and counted a   paths as timed, each read against the mean
                      nested group's delay twice: sign-off read   of all the clock's registers, midway
@@ -177,11 +178,11 @@ L21    timing        Run t29's port balance brought the early    The port regist
                      mean that it holds port registers to (run   early one's leaf gets delay, each shift
                      record top_route_11)                        counted once for every register below it
                                                                  (specification, 9.1)
-L22    sign-off      After t29's slew round the 12 diode pins    The slew round splits each net left over    sign-off ``electrical`` and
-                     of one net stayed at 0.936 ns, its route    the slew limit, and each pin left over the  ``antenna`` of the top
-                     running round the NW partition, and one     antenna rule, with a buffer halfway along
-                     register's D pin kept a met1 side ratio of  the route, and runs up to five antenna
-                     682 through five antenna rounds, its ten    rounds after its route instead of one
+L22    sign-off      After t29's slew round the 12 diode pins    Each net left over the slew limit is split  sign-off ``electrical`` and
+                     of one net stayed at 0.936 ns, its route    with a buffer halfway along its route, and  ``antenna`` of the top
+                     running round the NW partition, and one     up to three rounds of one diode beside
+                     register's D pin kept a met1 side ratio of  each pin over the antenna rule follow, all
+                     682 through five antenna rounds, its ten    in the session of the whole top's route
                      diodes joining on other layers
 L23    timing        Flat timing of t32 and t34 put the          The snapshot gates aim 0.40 ns before the   flat timing's candidate minimum;
                      candidates' hold-side figure at -0.32 and   partitions' registers (their clock pins     sign-off ``clocks`` of the top
