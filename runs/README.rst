@@ -57,6 +57,7 @@ q15     routed       --          --          --          0         0      --    
 q16     global rte   +0.32       0.000       +0.10       22        --     --               ``quadrant_route_6``
 q16     routed       --          --          --          --        0      --               ``quadrant_route_6``
 q16     sign-off     +0.390      0.000       +0.081      --        --     202,724 (50.3%)  ``quadrant_route_6``
+q17     sign-off     +0.390      0.000       +0.081      --        --     202,724 (50.3%)  ``top_route_20``
 ======  ===========  ==========  ==========  ==========  ========  =====  ===============  =====================
 
 A dash marks a figure that the run did not measure. The clock tree rows
@@ -93,8 +94,10 @@ Run q16 takes q15's stages up to the clock tree, whose inputs are the
 same, and places each port cell beside its pin before its own global
 route stage, which leaves 22 gcells of overflow that the detailed route
 clears; its abstract states antenna figures that hold with its own
-metal. It ran on 8 cores, gives ``SIGNOFF PASS`` and is the partition of
-record (run record quadrant_route_6).
+metal. It ran on 8 cores, gives ``SIGNOFF PASS`` (run record
+quadrant_route_6). Run q17 is the same flow built from RTL on an empty
+build folder, on 8 cores, and gives ``SIGNOFF PASS`` with q16's
+figures; it is the partition of record (run record top_route_20).
 
 2 Top kylite_trg
 ================
@@ -350,4 +353,8 @@ c8          b4a0819  PASS (q16)      open: antenna   top from synthesis on      
             9687278                  239),           mended faults went on
                                      electrical (12  from where they stopped;
                                      pins)           touch-up stopped
+c9          5c0f788  PASS (q17)      stopped in the  top from synthesis on      ``top_route_20``
+            and                      first ECO's     q17; antenna and slew
+            47cc5d8                  route           repair in the session of
+                                                     the route; not finished
 ==========  =======  ==============  ==============  =========================  ======================
