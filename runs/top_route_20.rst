@@ -81,7 +81,8 @@ pin without access point. Of the 185 violations after the fifth pass,
 300 um, y 1400 to 1600 um, at the north-west corner of the partition
 cluster. After that route 184 nets (185 pins) were still over the rule.
 The second iteration put 185 diodes beside those pins; its route began
-at 2,021 violations after its first pass, and the run was stopped there
+at 2,021 violations after its first pass and stood at 343 after its
+second, and the run was stopped there
 when this record was written, so c9 has no routed database after its
 repair, no finish and no sign-off.
 
